@@ -1,0 +1,134 @@
+module rxpcs_snapshot #(
+  parameter WIDTH = 32
+) (
+  input  wire             ring_clk,
+  input  wire             ring_rst_n,
+  input  wire             snapshot_request,
+  input  wire             clear_request,
+  output reg  [1:0]       snapshot_status,
+  output reg  [WIDTH-1:0] snapshot_data,
+  input  wire             count_clk,
+  input  wire             count_rst_n,
+  input  wire [WIDTH-1:0] count_value,
+  output reg              count_clear
+);
+
+  localparam IDLE    = 2'd0;
+  localparam BUSY    = 2'd1;
+  localparam DONE    = 2'd2;
+  localparam TIMEOUT = 2'd3;
+
+  reg  [1:0] request_sequence;
+  reg  [7:0] timer;
+  reg  [1:0] acknowledge_last;
+  reg        clear_toggle;
+  wire [1:0] acknowledge_ring;
+  wire       clear_seen_ring;
+
+  reg  [1:0] seen_sequence;
+  reg  [1:0] acknowledge_sequence;
+  reg        clear_seen;
+  wire [1:0] request_count;
+  wire       clear_count;
+
+  // ring side
+  rxpcs_sync #(.STAGES(2), .WIDTH(2)) u_acknowledge_sync (
+    .clk (ring_clk),
+    .d   (acknowledge_sequence),
+    .q   (acknowledge_ring)
+  );
+
+  rxpcs_sync #(.STAGES(2), .WIDTH(1)) u_clear_seen_sync (
+    .clk (ring_clk),
+    .d   (clear_seen),
+    .q   (clear_seen_ring)
+  );
+
+  // the request number steps in gray code, so a change of one bit is the request itself
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      request_sequence <= 2'b00;
+    end else if (snapshot_request && snapshot_status != BUSY) begin
+      request_sequence <= {request_sequence[0], ~request_sequence[1]};
+    end
+  end
+
+  // two equal samples, because the acknowledge can change two bits at once
+  always @(posedge ring_clk) begin
+    acknowledge_last <= acknowledge_ring;
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      snapshot_status <= IDLE;
+    end else if (snapshot_request && snapshot_status != BUSY) begin
+      snapshot_status <= BUSY;
+    end else if (snapshot_status == BUSY) begin
+      if (acknowledge_ring == request_sequence && acknowledge_last == request_sequence) begin
+        snapshot_status <= DONE;
+      end else if (timer == 8'd255) begin
+        snapshot_status <= TIMEOUT;
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (snapshot_status != BUSY) begin
+      timer <= 8'd0;
+    end else begin
+      timer <= timer + 8'd1;
+    end
+  end
+
+  // in reset the toggle takes the counter side's value, so a ring reset clears nothing
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      clear_toggle <= clear_seen_ring;
+    end else if (clear_request) begin
+      clear_toggle <= ~clear_toggle;
+    end
+  end
+
+  // counter side
+  rxpcs_sync #(.STAGES(2), .WIDTH(2)) u_request_sync (
+    .clk (count_clk),
+    .d   (request_sequence),
+    .q   (request_count)
+  );
+
+  rxpcs_sync #(.STAGES(2), .WIDTH(1)) u_clear_sync (
+    .clk (count_clk),
+    .d   (clear_toggle),
+    .q   (clear_count)
+  );
+
+  // a request that arrives in reset is absorbed and never answered
+  always @(posedge count_clk) begin
+    if (!count_rst_n) begin
+      seen_sequence <= request_count;
+      acknowledge_sequence <= ~request_count;
+    end else if (request_count != seen_sequence) begin
+      seen_sequence <= request_count;
+      acknowledge_sequence <= request_count;
+    end
+  end
+
+  always @(posedge count_clk) begin
+    if (!count_rst_n) begin
+      snapshot_data <= {WIDTH{1'b0}};
+    end else if (request_count != seen_sequence) begin
+      snapshot_data <= count_value;
+    end
+  end
+
+  always @(posedge count_clk) begin
+    if (!count_rst_n) begin
+      clear_seen <= clear_count;
+      count_clear <= 1'b0;
+    end else begin
+      clear_seen <= clear_count;
+      count_clear <= clear_count ^ clear_seen;
+    end
+  end
+
+endmodule

@@ -1,0 +1,542 @@
+`timescale 1ns/1ps
+
+module lane_tb #(
+  parameter EB_DEPTH = 16
+);
+
+  localparam MAX_WORDS = 8192;
+  localparam MAX_ENTRIES = 4096;
+  localparam LOOP_WORDS = 67;
+  localparam RING_RESET_CYCLES = 3;
+
+  // ring status codes
+  localparam FOUND = 2'b01;
+  localparam REFUSED = 2'b11;
+
+  reg          rxclk = 1'b0;
+  reg          core_clk = 1'b0;
+  reg          ring_clk = 1'b0;
+  reg          rst_rx_n = 1'b0;
+  reg          rst_core_n = 1'b0;
+  reg          rst_ring_n = 1'b0;
+  reg  [63:0]  pma_data = 64'd0;
+  reg          ring_in_valid = 1'b0;
+  reg  [7:0]   ring_in_data = 8'd0;
+  reg          scan_en = 1'b0;
+  reg          scan_mode = 1'b0;
+  wire         blk_valid;
+  wire [63:0]  blk_data;
+  wire         blk_type;
+  wire         blk_marker;
+  wire         blk_chunk_start;
+  wire         blk_lock_lost;
+  wire         syn_valid;
+  wire [139:0] syn_data;
+  wire [16:0]  syn_tag;
+  wire         lane_locked;
+  wire         lane_clock_ok;
+  wire         ring_out_valid;
+  wire [7:0]   ring_out_data;
+  wire [2:0]   scan_out;
+
+  rxpcs_lane #(.EB_DEPTH(EB_DEPTH)) dut (
+    .rxclk           (rxclk),
+    .rst_rx_n        (rst_rx_n),
+    .pma_data        (pma_data),
+    .core_clk        (core_clk),
+    .rst_core_n      (rst_core_n),
+    .ring_clk        (ring_clk),
+    .rst_ring_n      (rst_ring_n),
+    .blk_valid       (blk_valid),
+    .blk_data        (blk_data),
+    .blk_type        (blk_type),
+    .blk_marker      (blk_marker),
+    .blk_chunk_start (blk_chunk_start),
+    .blk_lock_lost   (blk_lock_lost),
+    .syn_valid       (syn_valid),
+    .syn_data        (syn_data),
+    .syn_tag         (syn_tag),
+    .lane_locked     (lane_locked),
+    .lane_clock_ok   (lane_clock_ok),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (3'b000),
+    .scan_out        (scan_out)
+  );
+
+  // vectors
+  reg [63:0]  words [0:MAX_WORDS-1];
+  reg [67:0]  entries [0:MAX_ENTRIES-1];
+  reg [159:0] syndromes [0:MAX_ENTRIES-1];
+  reg [31:0]  counts [0:5];
+  reg [31:0]  sizes [0:4];
+  string      vectors;
+  string      test;
+  integer     word_count;
+  integer     entry_count;
+  integer     syndrome_count;
+  integer     errors = 0;
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("ERROR %0t ns: %s", $realtime, message);
+  endtask
+
+  // clocks
+  reg rx_run = 1'b1;
+  real rx_half = 1.241;
+
+  always begin
+    #(rx_half);
+    if (rx_run) rxclk = ~rxclk;
+  end
+
+  always #0.5 core_clk = ~core_clk;
+  always #5.0 ring_clk = ~ring_clk;
+
+  // line words, with the quiet tail replayed after the end
+  integer word_index = 0;
+  reg     feeding = 1'b0;
+
+  always @(negedge rxclk) begin
+    if (feeding) begin
+      if (word_index < word_count) begin
+        pma_data <= words[word_index];
+      end else begin
+        pma_data <= words[word_count - LOOP_WORDS + (word_index - word_count) % LOOP_WORDS];
+      end
+      word_index <= word_index + 1;
+    end
+  end
+
+  task automatic wait_word(input integer index);
+    while (word_index < index) @(posedge rxclk);
+  endtask
+
+  // elastic buffer entries against the model, resynchronised after a disturbance
+  integer entry_pointer = 0;
+  integer syndrome_pointer = 0;
+  reg     syndrome_synced = 1'b1;
+  reg [1:0] epoch_shift = 2'd0;
+  integer syndromes_seen = 0;
+  reg     entry_synced = 1'b1;
+  integer entries_seen = 0;
+  integer lost_seen = 0;
+  integer resyncs = 0;
+  reg     expect_loss = 1'b0;
+
+  wire [67:0] entry_now = {blk_lock_lost, blk_marker, blk_chunk_start, blk_type, blk_data};
+
+  always @(posedge core_clk) begin
+    if (blk_valid) begin
+      entries_seen = entries_seen + 1;
+      if (blk_lock_lost) lost_seen = lost_seen + 1;
+      if (blk_lock_lost && expect_loss) begin
+        expect_loss = 1'b0;
+        entry_synced = 1'b0;
+        syndrome_synced = 1'b0;
+      end else if (entry_synced) begin
+        if (entry_pointer >= entry_count) begin
+          fail($sformatf("entry %h after the last expected one", entry_now));
+        end else if (entry_now !== entries[entry_pointer]) begin
+          fail($sformatf("entry %0d is %h, expected %h", entry_pointer, entry_now, entries[entry_pointer]));
+          entry_pointer = entry_pointer + 1;
+        end else begin
+          entry_pointer = entry_pointer + 1;
+        end
+      end else if (!blk_lock_lost) begin
+        integer k;
+        k = entry_pointer;
+        while (k < entry_count && entries[k] !== entry_now) k = k + 1;
+        if (k == entry_count) begin
+          fail($sformatf("entry %h matches nothing after a disturbance", entry_now));
+        end else begin
+          entry_pointer = k + 1;
+          entry_synced = 1'b1;
+          resyncs = resyncs + 1;
+        end
+      end
+    end
+  end
+
+  // syndrome entries, the epoch may restart after an rx reset
+
+  always @(posedge core_clk) begin
+    if (syn_valid) begin
+      syndromes_seen = syndromes_seen + 1;
+      if (!syndrome_synced) begin
+        integer k;
+        k = syndrome_pointer;
+        while (k < syndrome_count && (syndromes[k][139:0] !== syn_data || syndromes[k][154:140] !== syn_tag[14:0])) k = k + 1;
+        if (k == syndrome_count) begin
+          fail($sformatf("syndromes %h tag %h match nothing after a disturbance", syn_data, syn_tag));
+        end else begin
+          syndrome_pointer = k;
+          syndrome_synced = 1'b1;
+          epoch_shift = syn_tag[16:15] - syndromes[k][156:155];
+        end
+      end
+      if (syndrome_synced) begin
+        if (syndrome_pointer >= syndrome_count) begin
+          fail($sformatf("syndrome entry %h after the last expected one", syn_data));
+        end else if (syn_data !== syndromes[syndrome_pointer][139:0]
+                     || syn_tag !== {syndromes[syndrome_pointer][156:155] + epoch_shift, syndromes[syndrome_pointer][154:140]}) begin
+          fail($sformatf("syndrome entry %0d is %h tag %h, expected %h", syndrome_pointer, syn_data, syn_tag,
+                         syndromes[syndrome_pointer][156:0]));
+        end
+        syndrome_pointer = syndrome_pointer + 1;
+      end
+    end
+  end
+
+  // no transfer leaves a read side in reset
+  reg [3:0] core_reset_age = 4'd0;
+
+  always @(posedge core_clk) begin
+    if (!rst_core_n || !rst_rx_n) begin
+      if (core_reset_age != 4'hF) core_reset_age <= core_reset_age + 4'd1;
+    end else begin
+      core_reset_age <= 4'd0;
+    end
+    if (core_reset_age >= 4'd3 && (blk_valid || syn_valid || lane_locked || lane_clock_ok)) begin
+      fail("core side output active in reset");
+    end
+  end
+
+  // every step of a write pointer changes one bit, the wrap included
+  reg [5:0] ebuf_gray_last;
+  reg [5:0] synfifo_gray_last;
+  integer   ebuf_wraps = 0;
+
+  always @(posedge rxclk) begin
+    ebuf_gray_last <= 6'(dut.u_ebuf.u_fifo.write_gray);
+    synfifo_gray_last <= 6'(dut.u_synfifo.u_fifo.write_gray);
+    if (dut.rx_rst_n && ebuf_gray_last !== 6'(dut.u_ebuf.u_fifo.write_gray)) begin
+      if ($countones(ebuf_gray_last ^ 6'(dut.u_ebuf.u_fifo.write_gray)) != 1) fail("elastic buffer pointer step changes more than one bit");
+      if (dut.u_ebuf.u_fifo.write_address == 0) ebuf_wraps = ebuf_wraps + 1;
+    end
+    if (dut.rx_rst_n && synfifo_gray_last !== 6'(dut.u_synfifo.u_fifo.write_gray)) begin
+      if ($countones(synfifo_gray_last ^ 6'(dut.u_synfifo.u_fifo.write_gray)) != 1) fail("syndrome fifo pointer step changes more than one bit");
+    end
+  end
+
+  // ring frames, the lane node is the only node so it answers node 0
+  reg [7:0] reply [0:5];
+
+  task automatic ring_frame(input [1:0] op, input [3:0] node, input [7:0] address, input [31:0] data);
+    reg [7:0] frame [0:5];
+    frame[0] = {op, 2'b00, node};
+    frame[1] = address;
+    frame[2] = data[31:24];
+    frame[3] = data[23:16];
+    frame[4] = data[15:8];
+    frame[5] = data[7:0];
+    @(negedge ring_clk);
+    fork
+      begin
+        integer j;
+        for (j = 0; j < 6; j = j + 1) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = frame[j];
+          @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+      end
+      begin
+        integer j;
+        j = 0;
+        while (!ring_out_valid && j < 20) begin
+          @(negedge ring_clk);
+          j = j + 1;
+        end
+        if (!ring_out_valid) fail("no frame out of the ring");
+        for (j = 0; j < 6; j = j + 1) begin
+          if (!ring_out_valid) fail("frame out of the ring is short");
+          reply[j] = ring_out_data;
+          @(negedge ring_clk);
+        end
+      end
+    join
+    if (ring_out_valid) fail("frame out of the ring is long");
+    if (reply[0][7:6] !== op || reply[0][3:0] !== node - 4'd1 || reply[1] !== address) begin
+      fail($sformatf("frame header out %h %h", reply[0], reply[1]));
+    end
+  endtask
+
+  // a frame that starts while the node is still in reset must vanish whole
+  task automatic ring_frame_dropped(input [7:0] address);
+    integer j;
+    integer seen;
+    seen = 0;
+    for (j = 0; j < 26; j = j + 1) begin
+      ring_in_valid = j < 6;
+      ring_in_data = (j == 1) ? address : 8'h00;
+      @(negedge ring_clk);
+      if (ring_out_valid) seen = seen + 1;
+    end
+    ring_in_valid = 1'b0;
+    if (seen != 0) fail($sformatf("%0d bytes out of a frame sent while the node was in reset", seen));
+  endtask
+
+  task automatic ring_read(input [7:0] address, output [31:0] data);
+    ring_frame(2'b00, 4'd0, address, 32'hA5A5_5A5A);
+    data = {reply[2], reply[3], reply[4], reply[5]};
+    if (reply[0][5:4] !== FOUND) fail($sformatf("read of %h has status %b", address, reply[0][5:4]));
+  endtask
+
+  task automatic ring_write(input [7:0] address, input [31:0] data);
+    ring_frame(2'b01, 4'd0, address, data);
+    if (reply[0][5:4] !== FOUND) fail($sformatf("write of %h has status %b", address, reply[0][5:4]));
+  endtask
+
+  task automatic snapshot(output [1:0] status, output integer cycles);
+    reg [31:0] value;
+    ring_write(8'h04, 32'd0);
+    cycles = 0;
+    ring_read(8'h05, value);
+    while (value[1:0] == 2'd1 && cycles < 400) begin
+      repeat (4) @(posedge ring_clk);
+      cycles = cycles + 13;
+      ring_read(8'h05, value);
+    end
+    status = value[1:0];
+  endtask
+
+  task automatic check_counters(input integer slips_exact);
+    reg [31:0] value;
+    reg [1:0]  status;
+    integer    cycles;
+    integer    c;
+    snapshot(status, cycles);
+    if (status !== 2'd2) fail($sformatf("snapshot ends with status %0d", status));
+    for (c = 0; c < 6; c = c + 1) begin
+      ring_read(8'h08 + c[7:0], value);
+      if (c == 1 && !slips_exact) begin
+        if (value < counts[1] || value > counts[1] + 67) fail($sformatf("slips %0d, model %0d", value, counts[1]));
+      end else if (value !== counts[c]) begin
+        fail($sformatf("counter %h reads %0d, model %0d", 8'h08 + c, value, counts[c]));
+      end
+    end
+  endtask
+
+  task automatic reset_all;
+    rst_rx_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (20) @(posedge ring_clk);
+    rst_ring_n = 1'b1;
+    rst_core_n = 1'b1;
+    @(negedge rxclk);
+    rst_rx_n = 1'b1;
+    feeding = 1'b1;
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    if ($isunknown({blk_valid, blk_type, blk_marker, blk_chunk_start, blk_lock_lost, syn_valid,
+                    lane_locked, lane_clock_ok, ring_out_valid, scan_out})) begin
+      fail("control output unknown after reset");
+    end
+  endtask
+
+  task automatic finish_stream;
+    wait_word(word_count + 300);
+    if (entry_pointer != entry_count) fail($sformatf("%0d of %0d entries seen", entry_pointer, entry_count));
+    if (syndrome_pointer != syndrome_count) fail($sformatf("%0d of %0d syndrome entries seen", syndrome_pointer, syndrome_count));
+  endtask
+
+  // register access, ring passing and status
+  task automatic check_registers;
+    reg [31:0] value;
+    ring_read(8'h00, value);
+    if (value !== 32'd1) fail($sformatf("LANE_CONTROL reads %h", value));
+    ring_write(8'h00, 32'd1);
+    ring_read(8'h00, value);
+    if (value !== 32'd1) fail($sformatf("LANE_CONTROL reads %h", value));
+    ring_frame(2'b00, 4'd0, 8'h02, 32'h1234_5678);
+    if (reply[0][5:4] !== REFUSED || {reply[2], reply[3], reply[4], reply[5]} !== 32'h1234_5678) begin
+      fail("unknown address not refused with its data");
+    end
+    ring_frame(2'b10, 4'd0, 8'h00, 32'h0000_0000);
+    if (reply[0][5:4] !== REFUSED) fail("reserved op not refused");
+    ring_frame(2'b01, 4'd3, 8'h00, 32'h0000_0000);
+    if (reply[0][5:4] !== 2'b00) fail("frame for another node was served");
+    ring_write(8'h01, 32'hFFFF_FFFF);
+    ring_read(8'h00, value);
+    if (value !== 32'd1) fail("write to another node or to LANE_STATUS changed LANE_CONTROL");
+    ring_read(8'h04, value);
+    if (value !== 32'd0) fail("SNAPSHOT does not read 0");
+  endtask
+
+  task automatic check_status(input [5:0] expected);
+    reg [31:0] value;
+    ring_read(8'h01, value);
+    if (value !== {26'd0, expected}) fail($sformatf("LANE_STATUS reads %h, expected %h", value, expected));
+  endtask
+
+  // tests
+  task automatic test_stream;
+    reset_all();
+    check_registers();
+    wait_word(sizes[4]);
+    check_status({sizes[3][2:0], 3'b111});
+    if (!lane_locked || !lane_clock_ok) fail("lane_locked or lane_clock_ok low in lock");
+    finish_stream();
+    check_status({sizes[3][2:0], 3'b101});
+    check_counters(test == "stream_exact");
+    ring_write(8'h06, 32'd0);
+    begin
+      reg [31:0] value;
+      reg [1:0]  status;
+      integer    cycles;
+      integer    c;
+      snapshot(status, cycles);
+      for (c = 0; c < 6; c = c + 1) begin
+        ring_read(8'h08 + c[7:0], value);
+        if (value !== 32'd0) fail($sformatf("counter %h reads %0d after clear", 8'h08 + c, value));
+      end
+    end
+  endtask
+
+  task automatic test_clock;
+    reg [31:0] value;
+    reg [1:0]  status;
+    integer    cycles;
+    integer    c;
+    reset_all();
+    finish_stream();
+    if (!lane_clock_ok) fail("lane_clock_ok low with rxclk running");
+
+    // stop rxclk: the flag falls and a snapshot times out
+    rx_run = 1'b0;
+    c = 0;
+    while (lane_clock_ok && c < 200) begin
+      @(posedge core_clk);
+      c = c + 1;
+    end
+    if (lane_clock_ok) fail("lane_clock_ok stays high with rxclk stopped");
+    if (c < 32) fail($sformatf("lane_clock_ok fell after %0d core cycles", c));
+    $display("lane_clock_ok fell %0d core cycles after rxclk stopped", c);
+    ring_write(8'h04, 32'd0);
+    repeat (240) @(posedge ring_clk);
+    ring_read(8'h05, value);
+    if (value[1:0] !== 2'd1) fail($sformatf("snapshot status %0d before the time-out", value[1:0]));
+    repeat (20) @(posedge ring_clk);
+    ring_read(8'h05, value);
+    if (value[1:0] !== 2'd3) fail($sformatf("snapshot status %0d after the time-out", value[1:0]));
+    check_status({sizes[3][2:0], 3'b001});
+
+    // the late acknowledge of the timed-out request is ignored
+    rx_run = 1'b1;
+    repeat (30) @(posedge ring_clk);
+    ring_read(8'h05, value);
+    if (value[1:0] !== 2'd3) fail("a late acknowledge changed the snapshot status");
+    if (!lane_clock_ok) fail("lane_clock_ok low after rxclk restarted");
+    check_counters(0);
+  endtask
+
+  task automatic wait_lock(input integer limit);
+    while (!dut.u_descram.marker_lock && word_index < limit) @(posedge rxclk);
+    if (!dut.u_descram.marker_lock) fail("lane did not return to marker lock");
+  endtask
+
+  task automatic test_reset;
+    reg [31:0] value;
+    reset_all();
+
+    // rx reset alone, 16 cycles of rxclk
+    wait_word(450);
+    @(negedge rxclk);
+    rst_rx_n = 1'b0;
+    repeat (16) @(negedge rxclk);
+    entry_synced = 1'b0;
+    syndrome_synced = 1'b0;
+    rst_rx_n = 1'b1;
+    @(posedge core_clk);
+    if (blk_valid || syn_valid) fail("entry in the first core cycle after an rx reset");
+    wait_lock(900);
+
+    // core reset alone, 16 cycles of core_clk
+    wait_word(word_index + 30);
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    repeat (16) @(negedge core_clk);
+    entry_synced = 1'b0;
+    syndrome_synced = 1'b0;
+    rst_core_n = 1'b1;
+    if (!dut.u_descram.marker_lock) fail("a core reset dropped marker lock");
+
+    // ring reset alone, the datapath carries on and an access right after it works
+    wait_word(word_index + 100);
+    ring_write(8'h00, 32'd1);
+    @(negedge ring_clk);
+    rst_ring_n = 1'b0;
+    repeat (16) @(negedge ring_clk);
+    rst_ring_n = 1'b1;
+    ring_frame_dropped(8'h00);
+    ring_read(8'h00, value);
+    if (value !== 32'd1) fail("LANE_CONTROL after a ring reset");
+    if (!dut.u_descram.marker_lock) fail("a ring reset dropped marker lock");
+    finish_stream();
+    if (resyncs != 2) fail($sformatf("%0d resynchronisations, expected 2", resyncs));
+  endtask
+
+  task automatic test_control;
+    reset_all();
+
+    // lane disabled and enabled again
+    wait_word(450);
+    expect_loss = 1'b1;
+    ring_write(8'h00, 32'd0);
+    wait_word(500);
+    if (dut.u_descram.marker_lock) fail("disabled lane still in marker lock");
+    ring_write(8'h00, 32'd1);
+    wait_lock(700);
+
+    // relock request
+    wait_word(word_index + 30);
+    expect_loss = 1'b1;
+    ring_write(8'h00, 32'd3);
+    wait_word(word_index + 5);
+    if (dut.u_descram.marker_lock) fail("relock request left the lane in marker lock");
+    wait_lock(word_index + 200);
+    finish_stream();
+    if (lost_seen != 3) fail($sformatf("%0d lock_lost entries, expected 3", lost_seen));
+    if (resyncs != 2) fail($sformatf("%0d resynchronisations, expected 2", resyncs));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/unit-lane/vectors/traffic";
+    if (!$value$plusargs("test=%s", test)) test = "stream";
+    $readmemh({vectors, "/sizes.hex"}, sizes);
+    $readmemh({vectors, "/words.hex"}, words);
+    $readmemh({vectors, "/entries.hex"}, entries);
+    $readmemh({vectors, "/syndromes.hex"}, syndromes);
+    $readmemh({vectors, "/counts.hex"}, counts);
+    word_count = sizes[0];
+    entry_count = sizes[1];
+    syndrome_count = sizes[2];
+
+    case (test)
+      "stream", "stream_exact": test_stream();
+      "clock": test_clock();
+      "reset": test_reset();
+      "control": test_control();
+      default: fail({"unknown test ", test});
+    endcase
+
+    $display("%s on %s: %0d entries, %0d syndrome entries, %0d lock_lost, %0d resyncs, %0d buffer wraps",
+             test, vectors, entries_seen, syndromes_seen, lost_seen, resyncs, ebuf_wraps);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule

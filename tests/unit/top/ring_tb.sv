@@ -1,0 +1,245 @@
+`timescale 1ns/1ps
+
+module ring_tb;
+
+  reg ring_clk = 1'b0;
+  reg core_clk = 1'b0;
+  always #5 ring_clk = ~ring_clk;
+  always #0.5 core_clk = ~core_clk;
+
+  reg          ring_rst_n;
+  reg          core_rst_n;
+  reg          ring_in_valid;
+  reg  [7:0]   ring_in_data;
+  wire         ring_out_valid;
+  wire [7:0]   ring_out_data;
+  wire         core_enable;
+  wire [1:0]   core_width;
+  wire [7:0]   core_lane_mask;
+  wire [11:0]  core_marker_period;
+  reg          core_aligned;
+  reg  [7:0]   core_lane_locked;
+  reg  [7:0]   core_lane_clock_ok;
+  reg  [223:0] core_counters;
+  wire         core_counter_clear;
+
+  top_ring dut (
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_n),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_data       (ring_in_data),
+    .ring_out_valid     (ring_out_valid),
+    .ring_out_data      (ring_out_data),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .core_enable        (core_enable),
+    .core_width         (core_width),
+    .core_lane_mask     (core_lane_mask),
+    .core_marker_period (core_marker_period),
+    .core_aligned       (core_aligned),
+    .core_lane_locked   (core_lane_locked),
+    .core_lane_clock_ok (core_lane_clock_ok),
+    .core_counters      (core_counters),
+    .core_counter_clear (core_counter_clear)
+  );
+
+  integer errors = 0;
+
+  task automatic fail(input string text);
+    errors = errors + 1;
+    $display("ERROR %0t: %s", $time, text);
+  endtask
+
+  // collect frames leaving the node
+  reg [7:0] out_bytes [$];
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid) begin
+      out_bytes.push_back(ring_out_data);
+    end
+  end
+
+  task automatic frame(input [1:0] op, input [3:0] node, input [7:0] address, input [31:0] data, output [1:0] status, output [31:0] result);
+    reg [7:0] bytes [0:5];
+    integer i;
+    bytes[0] = {op, 2'b00, node};
+    bytes[1] = address;
+    bytes[2] = data[31:24];
+    bytes[3] = data[23:16];
+    bytes[4] = data[15:8];
+    bytes[5] = data[7:0];
+    @(negedge ring_clk);
+    out_bytes.delete();
+    for (i = 0; i < 6; i = i + 1) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[i];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    if (out_bytes.size() != 6) begin
+      fail($sformatf("%0d bytes out", out_bytes.size()));
+      status = 2'b00;
+      result = 32'd0;
+    end else begin
+      status = out_bytes[0][5:4];
+      result = {out_bytes[2], out_bytes[3], out_bytes[4], out_bytes[5]};
+      if (out_bytes[0][3:0] != node - 4'd1 || out_bytes[1] != address) begin
+        fail("header not passed on");
+      end
+    end
+  endtask
+
+  task automatic write_register(input [7:0] address, input [31:0] data);
+    reg [1:0] status;
+    reg [31:0] result;
+    frame(2'b01, 4'd0, address, data, status, result);
+    if (status != 2'b01) fail($sformatf("write %h: status %b", address, status));
+  endtask
+
+  task automatic check_register(input [7:0] address, input [31:0] expected);
+    reg [1:0] status;
+    reg [31:0] result;
+    frame(2'b00, 4'd0, address, 32'hDEADBEEF, status, result);
+    if (status != 2'b01 || result != expected) begin
+      fail($sformatf("read %h: status %b data %h, expected %h", address, status, result, expected));
+    end
+  endtask
+
+  // count core-side enable drops, which force a realignment
+  integer enable_drops;
+  reg     enable_last;
+
+  always @(posedge core_clk) begin
+    enable_last <= core_enable;
+    if (enable_last && !core_enable) begin
+      enable_drops = enable_drops + 1;
+    end
+  end
+
+  reg [1:0]  status;
+  reg [31:0] result;
+  integer    i;
+
+  initial begin
+    ring_rst_n = 0;
+    core_rst_n = 0;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    core_aligned = 1;
+    core_lane_locked = 8'hA5;
+    core_lane_clock_ok = 8'h3C;
+    enable_drops = 0;
+    for (i = 0; i < 7; i = i + 1) begin
+      core_counters[32*i +: 32] = 32'h1000 * (i + 1) + i;
+    end
+    repeat (20) @(posedge ring_clk);
+    ring_rst_n = 1;
+    core_rst_n = 1;
+    repeat (4) @(posedge ring_clk);
+
+    // reset values
+    check_register(8'h00, 32'h52585038);
+    check_register(8'h01, 32'h0000FF05);
+    check_register(8'h02, 32'd1024);
+    check_register(8'h03, 32'h003CA501);
+    check_register(8'h05, 32'd0);
+    if (!core_enable || core_width != 2'b10 || core_lane_mask != 8'hFF || core_marker_period != 12'd1024) begin
+      fail("core configuration after reset");
+    end
+
+    // width and lane enables are kept while the receiver stays enabled
+    write_register(8'h01, 32'h00000F03);
+    check_register(8'h01, 32'h0000FF05);
+    if (enable_drops != 0) fail("enable dropped by an ignored write");
+
+    // disable and new width in one write, then enable
+    write_register(8'h01, 32'h00000F02);
+    check_register(8'h01, 32'h00000F02);
+    repeat (2) @(posedge ring_clk);
+    if (core_enable || core_width != 2'b01 || core_lane_mask != 8'h0F) fail("core configuration after disable");
+    write_register(8'h01, 32'h00000F03);
+    repeat (2) @(posedge ring_clk);
+    if (!core_enable || core_width != 2'b01) fail("core configuration after enable");
+
+    // marker period: any change drops the core enable once
+    enable_drops = 0;
+    write_register(8'h02, 32'hFFFF0003);
+    check_register(8'h02, 32'd3);
+    repeat (2) @(posedge ring_clk);
+    if (core_marker_period != 12'd3 || !core_enable || enable_drops != 1) fail($sformatf("marker period change: %0d drops", enable_drops));
+
+    // status levels
+    core_aligned = 0;
+    core_lane_locked = 8'h0F;
+    core_lane_clock_ok = 8'hF0;
+    repeat (3) @(posedge ring_clk);
+    check_register(8'h03, 32'h00F00F00);
+
+    // snapshot of the core counters
+    write_register(8'h04, 32'd0);
+    repeat (12) @(posedge ring_clk);
+    check_register(8'h05, 32'd2);
+    for (i = 0; i < 7; i = i + 1) begin
+      check_register(8'h08 + i, 32'h1000 * (i + 1) + i);
+    end
+    core_counters[31:0] = 32'h12345678;
+    check_register(8'h08, 32'h1000);
+
+    // counter clear reaches the core domain as one pulse
+    fork
+      write_register(8'h06, 32'd0);
+      begin
+        integer pulses;
+        pulses = 0;
+        repeat (300) begin
+          @(posedge core_clk);
+          if (core_counter_clear) pulses = pulses + 1;
+        end
+        if (pulses != 1) fail($sformatf("%0d clear pulses", pulses));
+      end
+    join
+
+    // snapshot with the core clock held in reset times out
+    core_rst_n = 0;
+    write_register(8'h04, 32'd0);
+    repeat (270) @(posedge ring_clk);
+    check_register(8'h05, 32'd3);
+    core_rst_n = 1;
+
+    // unknown address and frames for other nodes
+    frame(2'b00, 4'd0, 8'h07, 32'h01020304, status, result);
+    if (status != 2'b11 || result != 32'h01020304) fail($sformatf("unknown address: status %b data %h", status, result));
+    frame(2'b01, 4'd3, 8'h01, 32'h00000000, status, result);
+    if (status != 2'b00 || result != 32'h00000000) fail("frame for lane 2 changed");
+    check_register(8'h01, 32'h00000F03);
+
+    // writes to read-only registers change nothing
+    write_register(8'h00, 32'h0);
+    check_register(8'h00, 32'h52585038);
+
+    // ring reset returns the configuration to its reset values
+    ring_rst_n = 0;
+    repeat (4) @(posedge ring_clk);
+    ring_rst_n = 1;
+    repeat (4) @(posedge ring_clk);
+    check_register(8'h01, 32'h0000FF05);
+    if (!core_enable || core_width != 2'b10 || core_lane_mask != 8'hFF || core_marker_period != 12'd1024) begin
+      fail("core configuration after ring reset");
+    end
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
