@@ -462,6 +462,7 @@ module rxpcs (
   wire [31:0]  skew_refusals;
   wire [31:0]  overruns;
   wire         aligned;
+  wire [1:0]   run_width;
 
   top_ring u_ring (
     .ring_clk           (ring_clk),
@@ -530,6 +531,7 @@ module rxpcs (
     .free               (free),
     .lanes_ready        (lanes_ready),
     .aligned            (aligned),
+    .run_width          (run_width),
     .loss               (loss),
     .type_read_enable   (type_read_enable),
     .type_read_group    (type_read_group),
@@ -645,7 +647,7 @@ module rxpcs (
     .rst_n          (core_rst_n),
     .clear          (decoder_clear),
     .scan_en        (scan_en),
-    .width          (width),
+    .width          (run_width),
     .lane_valid     (synsum_valid),
     .lane_syndromes (syn_data),
     .lane_position  (synsum_position),
@@ -704,7 +706,7 @@ module rxpcs (
     .clk                     (core_clk),
     .rst_n                   (core_rst_n),
     .scan_en                 (scan_en),
-    .width                   (width),
+    .width                   (run_width),
     .aligned                 (aligned),
     .loss                    (loss),
     .lanes_ready             (lanes_ready),

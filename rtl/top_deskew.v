@@ -28,6 +28,7 @@ module top_deskew (
   input  wire          free,
   output reg           lanes_ready,
   output reg           aligned,
+  output reg  [1:0]    run_width,
   output wire          loss,
 
   input  wire          type_read_enable,
@@ -54,8 +55,9 @@ module top_deskew (
   reg  [14:0] last_chunk;
 
   wire [11:0] period = (marker_period[11:1] == 11'd0) ? 12'd2 : marker_period;
-  wire        next_x8 = width[1];
-  wire        next_x4 = (width == 2'b01);
+  wire [1:0]  next_width;
+  wire        next_x8 = next_width[1];
+  wire        next_x4 = (next_width == 2'b01);
   wire [7:0]  next_active = next_x8 ? 8'hFF : (next_x4 ? 8'h0F : 8'h01);
   wire [18:0] spacing_x8 = {4'd0, period, 3'd0} + {6'd0, period, 1'b0};
   wire [14:0] chunks_x8 = {3'd0, period};
@@ -67,6 +69,7 @@ module top_deskew (
       mode_x8 <= 1'b1;
       mode_x4 <= 1'b0;
       mode_x1 <= 1'b0;
+      run_width <= 2'b10;
       active <= 8'hFF;
       enable_ok <= 1'b0;
       marker_spacing <= 19'd0;
@@ -74,7 +77,8 @@ module top_deskew (
     end else begin
       mode_x8 <= next_x8;
       mode_x4 <= next_x4;
-      mode_x1 <= !width[1] && !width[0];
+      mode_x1 <= !next_width[1] && !next_width[0];
+      run_width <= next_width;
       active <= next_active;
       enable_ok <= enable && ((lane_mask | ~next_active) == 8'hFF);
       if (next_x8) begin
@@ -111,6 +115,10 @@ module top_deskew (
   wire lanes_ok = (((lane_locked & lane_clock_ok) | ~active) == 8'hFF);
   wire [7:0] lane_fall = (locked_last & ~lane_locked) | (clock_ok_last & ~lane_clock_ok);
   wire all_started = ((lane_started | ~active) == 8'hFF);
+
+  // the width in use follows the register only while no lane has started, so the blocks of
+  // every codeword are mapped, decoded and read out at the width they were sent with
+  assign next_width = ((|lane_started) || (|lane_start)) ? run_width : width;
   wire all_starting = ((lane_started | lane_start | ~active) == 8'hFF);
   wire [5:0] start_row = reading ? hold_row + 6'd10 : hold_row;
   wire [6:0] start_ahead = (reading && !free) ? 7'd10 : 7'd0;

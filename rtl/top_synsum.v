@@ -54,34 +54,54 @@ module top_synsum (
     end
   endgenerate
 
-  // lowest lane first. a lane delivers at most once a chunk (over 20 core cycles at any width),
-  // so a held chunk waits for at most seven other grants and its hold is always empty before its
-  // lane delivers again
-  wire [7:0] grant = pending & (~pending + 8'd1) & {8{!flush}};
+  // grants are taken one cycle ahead, lowest lane first. a lane delivers at most once a chunk
+  // (over 20 core cycles at any width), so a held chunk waits for at most seven other grants and
+  // its hold is always empty before its lane delivers again
+  reg  [7:0] grant;
+  reg        grant_skip;
+  wire [7:0] waiting = (pending & ~grant) | lane_valid;
+  wire [7:0] grant_next = waiting & (~waiting + 8'd1);
   wire       granted = (grant != 8'd0);
+  reg        skip_next;
+  integer    j;
+
+  always @* begin
+    skip_next = 1'b0;
+    for (j = 0; j < 8; j = j + 1) begin
+      if (grant_next[j])
+        skip_next = skip_next | (lane_valid[j] ? lane_position[3*j+2] : hold_position[3*j+2]);
+    end
+  end
 
   always @(posedge clk) begin
-    if (flush)
+    if (flush) begin
       pending <= 8'd0;
-    else
-      pending <= (pending & ~grant) | lane_valid;
+      grant <= 8'd0;
+    end else begin
+      pending <= waiting;
+      grant <= grant_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    grant_skip <= skip_next;
   end
 
   // granted chunk
   reg [139:0] grant_syndromes;
   reg [2:0]   grant_position;
   reg [2:0]   grant_slot;
-  integer     j;
+  integer     k;
 
   always @* begin
     grant_syndromes = 140'd0;
     grant_position = 3'd0;
     grant_slot = 3'd0;
-    for (j = 0; j < 8; j = j + 1) begin
-      if (grant[j]) begin
-        grant_syndromes = grant_syndromes | hold_syndromes[140*j +: 140];
-        grant_position = grant_position | hold_position[3*j +: 3];
-        grant_slot = grant_slot | hold_slot[3*j +: 3];
+    for (k = 0; k < 8; k = k + 1) begin
+      if (grant[k]) begin
+        grant_syndromes = grant_syndromes | hold_syndromes[140*k +: 140];
+        grant_position = grant_position | hold_position[3*k +: 3];
+        grant_slot = grant_slot | hold_slot[3*k +: 3];
       end
     end
   end
@@ -92,30 +112,35 @@ module top_synsum (
   top_synsum_weight #(
     .POWER (4)
   ) u_weight_four (
-    .skip      (grant_position[2]),
+    .skip      (grant_skip),
     .syndromes (grant_syndromes),
     .weighted  (weighted_four)
   );
 
   // selected chunk. the register also loads the zeros of an empty grant in the cycle after a
-  // chunk and during a flush, so it holds zeros whenever no chunk is selected: an idle cycle then
-  // selects no slot to update and adds nothing to the slot that it reads
+  // chunk and in the cycle after a flush, so it holds zeros whenever no chunk is selected and an
+  // idle cycle adds nothing to the slot that it reads
   wire        selected_clock;
+  reg         flushed;
   reg [139:0] selected_syndromes;
-  reg [2:0]   selected_position;
-  reg [7:0]   selected_slot;
+  reg [1:0]   selected_position;
+  reg [7:0]   position_bit;
+
+  always @(posedge clk) begin
+    flushed <= flush;
+  end
 
   rxpcs_clock_gate u_selected_gate (
     .clk         (clk),
-    .enable      ((pending != 8'd0) || selected_valid || flush),
+    .enable      (granted || selected_valid || flushed),
     .test_enable (scan_en),
     .gated_clk   (selected_clock)
   );
 
   always @(posedge selected_clock) begin
     selected_syndromes <= weighted_four;
-    selected_position <= grant_position;
-    selected_slot <= {7'd0, granted} << grant_slot;
+    selected_position <= grant_position[1:0];
+    position_bit <= 8'd1 << grant_position;
   end
 
   always @(posedge clk) begin
@@ -146,11 +171,10 @@ module top_synsum (
 
   // one read port: the selected chunk's slot, or the output slot when no chunk is selected.
   // an empty slot reads as zero, so a handed-off or cleared sum needs no clearing
-  wire [7:0] read_slot = selected_valid ? selected_slot : out_slot;
-  wire [7:0] position_bit = 8'd1 << selected_position;
-  reg  [7:0] read_mask;
+  reg  [7:0]   read_slot;
+  reg  [7:0]   read_mask;
   reg  [139:0] slot_read;
-  integer    s;
+  integer      s;
 
   always @* begin
     read_mask = 8'd0;
@@ -166,7 +190,8 @@ module top_synsum (
   wire [7:0]   write_mask = read_mask | (position_bit & {8{selected_valid}});
   wire [139:0] slot_write = slot_read ^ weighted;
 
-  // hand-off in codeword order, straight from the update that completes the output slot
+  // hand-off in codeword order, from the update that completes the output slot or, when the
+  // key equation was busy then, from a later idle read of it
   wire take = ((read_slot & out_slot) != 8'd0) && (write_mask == 8'hff) && (!kes_start || kes_ready);
 
   always @(posedge clk) begin
@@ -191,17 +216,22 @@ module top_synsum (
     kes_syndromes <= slot_write;
   end
 
+  wire [7:0] out_slot_next = take ? {out_slot[6:0], out_slot[7]} : out_slot;
+
   always @(posedge clk) begin
-    if (flush)
+    if (flush) begin
       out_slot <= 8'd1;
-    else if (take)
-      out_slot <= {out_slot[6:0], out_slot[7]};
+      read_slot <= 8'd1;
+    end else begin
+      out_slot <= out_slot_next;
+      read_slot <= granted ? (8'd1 << grant_slot) : out_slot_next;
+    end
   end
 
   // slot sums
   generate
     for (l = 0; l < 8; l = l + 1) begin : g_slot
-      wire        update = selected_slot[l];
+      wire        update = selected_valid && read_slot[l];
       wire        slot_clock;
       reg [139:0] sum;
 

@@ -109,6 +109,7 @@ module decoder_tb;
   integer worst_kes;
   integer handoff_slot;
   integer full_hold_loads;
+  integer waited_starts;
   bit     start_waiting;
   reg [139:0] waiting_syndromes;
 
@@ -132,6 +133,7 @@ module decoder_tb;
     codeword_count = 0;
     while (codeword_count < 256 && expect_word[codeword_count] !== '1)
       codeword_count++;
+    backlog = (name == "x8_backlog");
     case (name.substr(0, 1))
       "x8": width = 2'b10;
       "x4": width = 2'b01;
@@ -184,6 +186,11 @@ module decoder_tb;
     end
   end
 
+  // a backlog run stops taking results for 80 cycles in every 1000, so that codewords complete
+  // while the key equation and the hand-off still hold earlier ones
+  bit backlog;
+  wire stalled = backlog && (cycle % 1000 >= 300) && (cycle % 1000 < 380);
+
   // readout: a codeword is loaded when its result is offered, beats follow one or more cycles later
   integer readout_codeword;
   integer readout_beat;
@@ -210,7 +217,7 @@ module decoder_tb;
           if (readout_beat == 20)
             reading = 1'b0;
         end
-      end else if (result_valid && !clearing && (cycle < clear_cycle - 40 || cycle > clear_cycle) && $urandom_range(0, 4) != 0) begin
+      end else if (result_valid && !clearing && (cycle < clear_cycle - 40 || cycle > clear_cycle) && !stalled && $urandom_range(0, 4) != 0) begin
         load = 1'b1;
         reading = 1'b1;
         readout_beat = 0;
@@ -242,6 +249,8 @@ module decoder_tb;
         $display("kes_start withdrawn or its syndromes changed at cycle %0d", cycle);
         errors++;
       end
+      if (kes_start && !kes_ready && !start_waiting)
+        waited_starts++;
       start_waiting = kes_start && !kes_ready && !decoder_clear;
       waiting_syndromes = kes_syndromes;
       if (decoder_clear)
@@ -326,6 +335,7 @@ module decoder_tb;
     eight_lane_cycles = 0;
     handoff_slot = 0;
     full_hold_loads = 0;
+    waited_starts = 0;
     start_waiting = 1'b0;
     reading = 1'b0;
     for (int i = 0; i < 4; i++)
@@ -349,8 +359,8 @@ module decoder_tb;
     join_any
     $display("%s: %0d codewords, %0d beats checked, %0d cycles with lanes into different slots, %0d with eight lanes, %0d loads into a full hold, %0d results withdrawn, %0d errors",
              name, solved, checked_beats, multi_slot_cycles, eight_lane_cycles, full_hold_loads, withdrawn_cycles, errors);
-    $display("%s: last chunk to kes_start %0d to %0d cycles, start to result_valid %0d to %0d cycles, beat to mask 3 cycles",
-             name, sum_latency_min, sum_latency_max, kes_latency_min, kes_latency_max);
+    $display("%s: last chunk to kes_start %0d to %0d cycles, %0d starts waited for the key equation, start to result_valid %0d to %0d cycles, beat to mask 3 cycles",
+             name, sum_latency_min, sum_latency_max, waited_starts, kes_latency_min, kes_latency_max);
     if (errors == 0)
       $display("BENCH PASS");
     else

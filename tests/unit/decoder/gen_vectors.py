@@ -187,6 +187,7 @@ RUNS = [
     ("x8_spread", 8, 60, "spread"),
     ("x8_burst_clear", 8, 40, "aligned"),
     ("x8_spread_clear", 8, 40, "spread"),
+    ("x8_backlog", 8, 80, "skewed"),
 ]
 
 # cycles from a delivery to the clear that cuts a run

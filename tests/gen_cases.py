@@ -1,0 +1,636 @@
+#!/usr/bin/env python3
+"""Generate the testbench's input vectors and expected beats into tests/cases/<run>/."""
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from rxpcs_model import framing, receiver, rs, transmitter  # noqa: E402
+from rxpcs_model.framing import CONTROL, DATA  # noqa: E402
+
+LANES = 8
+LANE_WORDS = 16384
+BEATS = 20
+PARAM_WORDS = 256
+INDEX_TAG = 0x1D0C5E
+INDEX_END = 0xA5
+BLOCK = framing.BLOCK_BITS
+
+# parameter words shared with tb/rxpcs_tb.sv
+P_WIDTH = 0
+P_MARKER_PERIOD = 1
+P_WORDS = 2
+P_BASE = 3
+P_COUNT = 4
+P_WIDTH_B = 5
+P_MARKER_PERIOD_B = 6
+P_SWITCH_WORD = 7
+P_CODEWORDS = 8
+P_EVENT = 9
+P_LANE_A = 16
+P_LANE_B = 24
+P_LANE_C = 32
+P_LANE_D = 40
+P_LIST_COUNT = 63
+P_LIST = 64
+
+# the earliest word at which a lane can see its first marker after the bench's bring-up
+EARLIEST_MARKER_WORD = 100
+
+# a bit slip or a cut leaves the lane misframed until header lock is lost
+MISFRAMED_BLOCKS = 160
+
+
+def index_payload(number):
+    return (INDEX_TAG << 40) | ((number & 0xFFFFFFFF) << 8) | INDEX_END
+
+
+def control_payload(rng):
+    payload = rng.getrandbits(64)
+    if payload & 0xFF == 0:
+        payload |= 0x11
+    return payload
+
+
+def random_content(rng, number, control_fraction=0.1, idle_fraction=0.0, structured=False):
+    """77 payload blocks; the first carries the codeword's index."""
+    content = [(DATA, index_payload(number))]
+    for i in range(1, framing.PAYLOAD_BLOCKS):
+        if structured:
+            value = (number << 32) | (i << 16) | 0x5A5A
+        else:
+            value = rng.getrandbits(64)
+        if rng.random() < control_fraction:
+            if rng.random() < idle_fraction:
+                content.append((CONTROL, value & ~0xFF))
+            else:
+                content.append((CONTROL, value if value & 0xFF else value | 0x11))
+        else:
+            content.append((DATA, value))
+    return content
+
+
+def pattern_content(rng, number, width, pattern):
+    """Types by codeword block b: 'cd' alternates from block 1, 'dccd' repeats per readout group."""
+    content = []
+    for b in framing.payload_blocks(width):
+        if b == 0:
+            content.append((DATA, index_payload(number)))
+            continue
+        if pattern == "cd":
+            control = b % 2 == 1
+        else:
+            control = b % 4 in (1, 2)
+        content.append((CONTROL, control_payload(rng)) if control else (DATA, rng.getrandbits(64)))
+    return content
+
+
+def idle_content(number):
+    """An idle link: every block is a control block, all idle but the indexed first one."""
+    return [(CONTROL, index_payload(number))] + [(CONTROL, 0)] * (framing.PAYLOAD_BLOCKS - 1)
+
+
+class CodewordInfo:
+
+    def __init__(self, number, width):
+        self.number = number
+        self.width = width
+        self.starts = [[] for _ in range(LANES)]
+        self.marker_before = False
+        self.tainted = False
+        self.received = None
+        self.keys = None
+        self.outcome = None
+
+
+class Case:
+    """Lane line bits built from one or more transmitter segments, with channel edits."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.texts = [""] * LANES
+        self.codewords = {}
+        self.params = [0] * PARAM_WORDS
+        self.next_number = 0
+        self.states = {}
+        self.illegal = [[] for _ in range(LANES)]
+
+    def lead(self, skews, offsets):
+        """Idle fill before the first segment: skews in whole blocks plus offsets in bits."""
+        for lane in range(LANES):
+            bits = skews[lane] * BLOCK + offsets[lane]
+            if bits == 0:
+                continue
+            count = -(-bits // BLOCK)
+            seed = framing.scrambler_advance(transmitter.FILL_SEED, 7 * lane + 1)
+            text = "".join(framing.line_string(line) for line in transmitter.fill_blocks(count, seed))
+            self.texts[lane] += text[len(text) - bits:]
+
+    def segment(self, contents, width, period, phase=0, seeds=None, errors=()):
+        """Append codewords at one width; lanes past the width idle at zero."""
+        if seeds is None:
+            seeds = [self.states.get(lane, transmitter.DEFAULT_SEEDS[lane]) for lane in range(width)]
+        base = self.next_number
+        for lane in range(width, LANES):
+            self.texts[lane] = self.texts[lane].ljust(len(self.texts[0]), "0")
+        tx = transmitter.transmit(contents, width=width, period=period, seeds=seeds, phase=phase,
+                                  errors=errors, tail_blocks=0)
+        for n in range(len(contents)):
+            self.codewords[base + n] = CodewordInfo(base + n, width)
+        for stream in tx.lanes:
+            lane = stream.lane
+            position = len(self.texts[lane])
+            pieces = []
+            for block in stream.blocks:
+                if block.codeword >= 0 and block.kind in ("payload", "fec"):
+                    self.codewords[base + block.codeword].starts[lane].append(position)
+                if block.kind == "am0":
+                    self.codewords[base + block.codeword].marker_before = True
+                if not framing.header_legal(block.line):
+                    self.illegal[lane].append(position)
+                pieces.append(framing.line_string(block.line))
+                position += BLOCK
+            self.texts[lane] += "".join(pieces)
+            advanced = len(contents) * framing.blocks_per_lane(width)
+            self.states[lane] = framing.scrambler_advance(seeds[lane], advanced)
+        for record in tx.codewords:
+            info = self.codewords[base + record.number]
+            info.received = list(record.received)
+            info.keys = list(record.keys)
+        self.next_number += len(contents)
+        return tx, base
+
+    def edit(self, lane, position, delete=0, insert=""):
+        """Cut or insert line bits at a bit position; the lane is misframed from there."""
+        text = self.texts[lane]
+        self.texts[lane] = text[:position] + insert + text[position + delete:]
+        shift = len(insert) - delete
+        for info in self.codewords.values():
+            moved = []
+            for start in info.starts[lane]:
+                if start + BLOCK > position and start < position + delete + MISFRAMED_BLOCKS * BLOCK:
+                    info.tainted = True
+                moved.append(start + shift if start >= position + delete else start)
+            info.starts[lane] = moved
+
+    def decode(self):
+        for info in self.codewords.values():
+            info.outcome = receiver.decode_codeword(info.received, info.keys, info.width)
+
+    def write(self, folder, base=None, last=None):
+        self.decode()
+        words = max(-(-len(text) // 64) for text in self.texts) + 8
+        if words > LANE_WORDS:
+            raise SystemExit("%s: %d words a lane, over %d" % (self.name, words, LANE_WORDS))
+        if base is None:
+            base = min(n for n, info in self.codewords.items() if info.marker_before
+                       and min(info.starts[lane][0] for lane in range(info.width)) >= EARLIEST_MARKER_WORD * 64)
+        if last is None:
+            last = max(self.codewords)
+        self.params[P_WORDS] = words
+        self.params[P_BASE] = base
+        self.params[P_COUNT] = last - base + 1
+        os.makedirs(folder, exist_ok=True)
+
+        with open(os.path.join(folder, "lanes.hex"), "w") as out:
+            for lane in range(LANES):
+                text = self.texts[lane].ljust(words * 64, "0")
+                out.write("@%x\n" % (lane * LANE_WORDS))
+                for i in range(words):
+                    out.write("%016x\n" % int(text[64 * i:64 * i + 64][::-1], 2))
+
+        with open(os.path.join(folder, "params.hex"), "w") as out:
+            for value in self.params:
+                out.write("%08x\n" % (value & 0xFFFFFFFF))
+
+        with open(os.path.join(folder, "codewords.hex"), "w") as out:
+            for n in range(base, last + 1):
+                out.write("%072x\n" % self.codeword_word(self.codewords[n]))
+
+        with open(os.path.join(folder, "beats.hex"), "w") as out:
+            for n in range(base, last + 1):
+                for entry in self.beat_words(self.codewords[n]):
+                    out.write("%067x\n" % entry)
+
+    def codeword_word(self, info):
+        """{roots of a bad codeword, corrected symbols, per lane {first word, last word}}."""
+        value = 0
+        for lane in range(LANES):
+            if lane < info.width:
+                first = info.starts[lane][0] // 64
+                last = (info.starts[lane][-1] + BLOCK - 1) // 64
+            else:
+                first = last = 0xFFFF
+            value |= ((first << 16) | last) << (32 * lane)
+        errors = len(info.outcome.result.errors)
+        if info.outcome.bad:
+            value |= errors << 272
+        else:
+            value |= errors << 256
+        return value
+
+    def beat_words(self, info):
+        """20 readout groups: {marker, tainted, bad, end, ctl_keep, pay_keep, slot data}."""
+        entries = [0] * BEATS
+        for beat in receiver.readout(info.outcome, info.width, info.number):
+            data = 0
+            for slot in range(4):
+                mask = ((1 << 64) - 1) << (64 * slot)
+                data |= (beat.pay_data & mask) if beat.pay_keep >> slot & 1 else (beat.ctl_data & mask)
+            entries[beat.group] = (data | beat.pay_keep << 256 | beat.ctl_keep << 260 | beat.cw_end << 264)
+        flags = (int(info.outcome.bad) << 265) | (int(info.tainted) << 266) | (int(info.marker_before) << 267)
+        return [entry | flags for entry in entries]
+
+
+# error patterns
+
+def symbol_errors(rng, number, count, avoid_first=True):
+    """count symbol errors at distinct positions, away from block 0 where the index sits."""
+    protected = set()
+    if avoid_first:
+        for m in range(framing.CODE_BITS):
+            protected.add(framing.code_bit_position(0, m, 8) // 10)
+    positions = rng.sample([q for q in range(rs.N) if q not in protected], count)
+    return [transmitter.SymbolError(number, q, rng.randrange(1, 1024)) for q in positions]
+
+
+def bad_symbol_errors(rng, number, count, received, width):
+    """Symbol errors that both verdict rules of the decoder call uncorrectable."""
+    for _ in range(100):
+        errors = symbol_errors(rng, number, count)
+        symbols = framing.symbols_from_blocks(received, width)
+        for error in errors:
+            symbols[error.q] ^= error.value
+        if all(not rs.ribm_decode(symbols, rule).ok for rule in ("degree", "length")):
+            return errors
+    raise SystemExit("no uncorrectable pattern of %d errors found" % count)
+
+
+def lane_counters(case, lane, end_word):
+    """The model lane's header error count and flywheel counters over the vectors up to end_word."""
+    model = receiver.LaneModel().run(case.texts[lane][:end_word * 64])
+    return model.header.header_errors, model.flywheel.counters, model.locked
+
+
+def check_clean(case, numbers):
+    """Codewords without injected errors must decode to what was sent."""
+    case.decode()
+    for n in numbers:
+        outcome = case.codewords[n].outcome
+        if outcome.bad or outcome.result.errors:
+            raise SystemExit("%s: codeword %d unexpectedly needs correction" % (case.name, n))
+
+
+def skewed_lead(case, width, spread, rng, lagging=None, leading=None):
+    """Lead fill giving the lanes a spread of exactly spread blocks between two chosen lanes."""
+    lanes = list(range(width))
+    lagging = rng.choice(lanes) if lagging is None else lagging
+    leading = rng.choice([l for l in lanes if l != lagging]) if leading is None else leading
+    skews = [0] * LANES
+    offsets = [0] * LANES
+    for lane in lanes:
+        if lane == lagging:
+            skews[lane] = spread
+        elif lane != leading and spread > 0:
+            skews[lane] = rng.randrange(0, spread)
+            offsets[lane] = rng.randrange(0, BLOCK)
+    case.lead(skews, offsets)
+    return skews, offsets
+
+
+def small_lead(case, width, rng, blocks=3):
+    skews = [rng.randrange(0, blocks + 1) if lane < width else 0 for lane in range(LANES)]
+    offsets = [rng.randrange(0, BLOCK) if lane < width else 0 for lane in range(LANES)]
+    case.lead(skews, offsets)
+
+
+# runs
+
+def case_workload(seed):
+    case = Case("workload", seed)
+    rng = case.rng
+    period = 128
+    lead = 30
+    total = lead + period + 240
+    small_lead(case, 8, rng, 2)
+    contents = [random_content(rng, n, control_fraction=0.1) for n in range(total)]
+    errors = []
+    for n in range(lead + period, total, 9):
+        errors += symbol_errors(rng, n, rng.randrange(1, 8))
+    case.segment(contents, 8, period, phase=period - lead, errors=errors)
+    case.params[P_WIDTH] = 8
+    case.params[P_MARKER_PERIOD] = period
+    case.params[P_CODEWORDS] = period + 14
+    return case
+
+
+def case_latency(name, seed, width, period, total, checked, spread=None):
+    case = Case(name, seed)
+    rng = case.rng
+    if spread is None:
+        small_lead(case, width, rng, 3)
+    else:
+        skewed_lead(case, width, spread, rng)
+    contents = [random_content(rng, n, control_fraction=0.15, idle_fraction=0.2) for n in range(total)]
+    errors = []
+    for n in range(8, total, 5):
+        errors += symbol_errors(rng, n, rng.randrange(1, 8))
+    case.segment(contents, width, period, errors=errors)
+    case.params[P_WIDTH] = width
+    case.params[P_MARKER_PERIOD] = period
+    case.params[P_CODEWORDS] = checked
+    return case
+
+
+def case_control_mix(seed):
+    case = Case("control_mix", seed)
+    rng = case.rng
+    small_lead(case, 8, rng, 3)
+    contents = []
+    for n in range(110):
+        if n % 3 == 0:
+            contents.append(pattern_content(rng, n, 8, "cd"))
+        elif n % 3 == 1:
+            contents.append(pattern_content(rng, n, 8, "dccd"))
+        else:
+            contents.append(random_content(rng, n, control_fraction=0.5, idle_fraction=0.3))
+    case.segment(contents, 8, 4)
+    check_clean(case, range(110))
+    case.params[P_WIDTH] = 8
+    case.params[P_MARKER_PERIOD] = 4
+    case.params[P_CODEWORDS] = 48
+    return case
+
+
+def case_marker_errors(seed):
+    case = Case("marker_errors", seed)
+    rng = case.rng
+    period = 4
+    first_error_marker = 26
+    reseed_marker = 32
+    idle_codeword = 380
+    total = 480
+    small_lead(case, 8, rng, 3)
+    contents = [random_content(rng, n, control_fraction=0.2, idle_fraction=0.3, structured=True)
+                if n < idle_codeword else idle_content(n) for n in range(total)]
+
+    # marker indices count from the first marker of each segment
+    k = first_error_marker
+    fake_codeword = 4 * (k + 1) + 1
+    errors_a = [
+        transmitter.FlipMarker(1, k, am1_mask=1 << 10),
+        transmitter.FlipMarker(2, k, am0_mask=(1 << 20) | (1 << 45)),
+        transmitter.FlipMarker(2, k + 2, am0_mask=0b11111 << 30),
+        transmitter.FlipMarker(3, k + 2, am0_mask=0b11111 << 12),
+        transmitter.FlipMarker(3, k + 3, am0_mask=0b11111 << 50),
+        transmitter.FlipMarker(6, k + 4, header_mask=0b10),
+        transmitter.FakeMarker(fake_codeword, 5 * 8 + 4),
+        transmitter.FakeMarker(fake_codeword + 1, 3 * 8 + 7, lane_number=7, flips=1 << 33),
+    ]
+    split = 4 * reseed_marker
+    case.segment(contents[:split], 8, period, errors=errors_a)
+    old_state = case.states[5]
+    new_seeds = [case.states[lane] for lane in range(8)]
+    new_seeds[5] = framing.scrambler_advance(0x155_5AA5_0FF0_1234, 3)
+    case.segment(contents[split:], 8, period, seeds=new_seeds)
+
+    # lane 5 is descrambled with its old state until the third new seed reloads it
+    scrambler = framing.Scrambler(old_state)
+    for n in range(split, split + 2 * period):
+        info = case.codewords[n]
+        for k5 in range(framing.blocks_per_lane(8)):
+            b = framing.block_index(5, k5, 8)
+            key = scrambler.next_key()
+            if b not in framing.fec_blocks(8):
+                info.keys[b] = key
+
+    case.params[P_WIDTH] = 8
+    case.params[P_MARKER_PERIOD] = period
+    case.params[P_CODEWORDS] = 8
+    marker_word = case.codewords[4 * first_error_marker].starts[0][0] // 64
+    case.params[P_EVENT + 0] = marker_word - 40
+    case.params[P_EVENT + 1] = case.codewords[split + 3 * period].starts[0][0] // 64
+    case.params[P_EVENT + 2] = case.codewords[idle_codeword].starts[0][0] // 64
+    seed_mismatches = [0, 1, 0, 0, 0, 3, 0, 0]
+    marker_misses = [0, 0, 1, 2, 0, 0, 1, 0]
+    reloads = [0, 0, 0, 0, 0, 1, 0, 0]
+    header_errors = [len(case.illegal[lane]) for lane in range(8)]
+    for lane in range(8):
+        found = lane_counters(case, lane, case.params[P_EVENT + 2])
+        expected = (header_errors[lane], seed_mismatches[lane], marker_misses[lane], reloads[lane], 0, True)
+        if (found[0], found[1].seed_mismatches, found[1].marker_misses, found[1].reloads,
+                found[1].lock_losses, found[2]) != expected:
+            raise SystemExit("marker_errors: lane %d model counters %r, planned %r" % (lane, found, expected))
+    for lane in range(8):
+        case.params[P_LANE_A + lane] = seed_mismatches[lane]
+        case.params[P_LANE_B + lane] = marker_misses[lane]
+        case.params[P_LANE_C + lane] = reloads[lane]
+        case.params[P_LANE_D + lane] = header_errors[lane]
+    return case
+
+
+def case_bad_codewords(seed):
+    case = Case("bad_codewords", seed)
+    rng = case.rng
+    total = 300
+    small_lead(case, 8, rng, 3)
+    contents = [random_content(rng, n, control_fraction=0.15, idle_fraction=0.2) for n in range(total)]
+
+    # a clean pass gives the sent code bits that the bad patterns are checked against
+    probe = transmitter.transmit(contents, width=8, period=4, tail_blocks=0)
+    sent = {record.number: record.received for record in probe.codewords}
+    first = 76
+    errors = []
+    errors += bad_symbol_errors(rng, first + 0, 8, sent[first + 0], 8)
+    errors += symbol_errors(rng, first + 3, 7)
+    errors += bad_symbol_errors(rng, first + 5, 12, sent[first + 5], 8)
+    errors += bad_symbol_errors(rng, first + 6, 9, sent[first + 6], 8)
+    errors += [transmitter.FlipInversion(first + 8, b) for b in (5, 40, 70)]
+    errors += [transmitter.HeaderError(first + 10, b, "swap") for b in (9, 50)]
+    errors += [transmitter.HeaderError(first + 10, b, "illegal") for b in (17, 66)]
+    errors += [transmitter.SymbolError(first + 10, framing.code_bit_position(71, 20, 8) // 10, 0x2A5)]
+    errors += [transmitter.FlipInversion(first + 12, 12), transmitter.HeaderError(first + 12, 30, "h0")]
+    errors += symbol_errors(rng, first + 12, 5)
+    errors += [transmitter.HeaderError(first + 14, 79, "h0"), transmitter.FlipInversion(first + 14, 63)]
+    errors += bad_symbol_errors(rng, first + 16, 8, sent[first + 16], 8)
+    case.segment(contents, 8, 4, errors=errors)
+
+    header_errors = [len(case.illegal[lane]) for lane in range(8)]
+    for lane in range(8):
+        end_word = case.codewords[first + 30].starts[0][0] // 64
+        found = lane_counters(case, lane, end_word)
+        if (found[0], found[1].lock_losses, found[2]) != (header_errors[lane], 0, True):
+            raise SystemExit("bad_codewords: lane %d model counters %r" % (lane, found))
+    case.decode()
+    expected_bad = {first, first + 5, first + 6, first + 16}
+    for n in range(first - 4, first + 24):
+        if case.codewords[n].outcome.bad != (n in expected_bad):
+            raise SystemExit("bad_codewords: codeword %d verdict %s" % (n, case.codewords[n].outcome.bad))
+    case.params[P_WIDTH] = 8
+    case.params[P_MARKER_PERIOD] = 4
+    case.params[P_CODEWORDS] = 8
+    case.params[P_EVENT + 0] = case.codewords[first].starts[0][0] // 64 - 60
+    case.params[P_EVENT + 1] = first + 24
+    for lane in range(8):
+        case.params[P_LANE_A + lane] = header_errors[lane]
+    return case
+
+
+def case_skew_limit(seed):
+    case = Case("skew_limit", seed)
+    rng = case.rng
+    period = 8
+    total = 340
+    lagging = 5
+    leading = 2
+    skewed_lead(case, 8, 29, rng, lagging=lagging, leading=leading)
+    contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(total)]
+    case.segment(contents, 8, period)
+
+    # over the limit: lane 5 falls 7 blocks and 13 bits further behind, then catches up by 30 blocks
+    grow_word = 1400
+    shrink_word = 2450
+    noise = "".join(rng.choice("01") for _ in range(7 * BLOCK + 13))
+    case.edit(lagging, grow_word * 64, insert=noise)
+    case.edit(lagging, shrink_word * 64, delete=30 * BLOCK + 13)
+    case.params[P_WIDTH] = 8
+    case.params[P_MARKER_PERIOD] = period
+    case.params[P_CODEWORDS] = 10
+    case.params[P_EVENT + 0] = grow_word
+    case.params[P_EVENT + 1] = shrink_word
+    case.params[P_EVENT + 2] = lagging
+    return case
+
+
+def case_lane_loss(seed):
+    case = Case("lane_loss", seed)
+    rng = case.rng
+    first_total = 320
+    second_total = 26
+    small_lead(case, 8, rng, 3)
+    contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(first_total)]
+    case.segment(contents, 8, 4)
+    contents = [random_content(rng, first_total + n, control_fraction=0.1, structured=True)
+                for n in range(second_total)]
+    case.segment(contents, 1, 2, seeds=[case.states[0]])
+
+    slip_word = 1150
+    case.edit(3, slip_word * 64 + 17, delete=1)
+    case.params[P_WIDTH] = 8
+    case.params[P_MARKER_PERIOD] = 4
+    case.params[P_WIDTH_B] = 1
+    case.params[P_MARKER_PERIOD_B] = 2
+    case.params[P_SWITCH_WORD] = case.codewords[first_total].starts[0][0] // 64 - 3
+    case.params[P_CODEWORDS] = 6
+    case.params[P_EVENT + 0] = slip_word
+    return case
+
+
+def case_resets(seed):
+    case = Case("resets", seed)
+    rng = case.rng
+    small_lead(case, 8, rng, 3)
+    contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(620)]
+    case.segment(contents, 8, 4)
+    case.params[P_WIDTH] = 8
+    case.params[P_MARKER_PERIOD] = 4
+    case.params[P_CODEWORDS] = 6
+    return case
+
+
+def case_ring(seed):
+    case = Case("ring", seed)
+    rng = case.rng
+    total = 1260
+    small_lead(case, 8, rng, 3)
+    contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(total)]
+
+    # illegal headers (H1 flipped) on lane 2, one in 30 of its blocks, for the clear race, and five
+    # on lane 4 for the values held over a snapshot time-out
+    errors = []
+    race = []
+    for n in range(60, 200, 3):
+        errors.append(transmitter.HeaderError(n, 8 * (n % 10) + 2, "illegal"))
+        race.append((n, 8 * (n % 10) + 2))
+    held = []
+    for n in range(330, 350, 4):
+        errors.append(transmitter.HeaderError(n, 8 * (n % 10) + 4, "illegal"))
+        held.append((n, 8 * (n % 10) + 4))
+    case.segment(contents, 8, 4, errors=errors)
+    words = []
+    for n, b in race:
+        start = case.codewords[n].starts[2][b // 8]
+        words.append((start + 2) // 64)
+    if len(words) > PARAM_WORDS - P_LIST:
+        raise SystemExit("ring: too many header error words")
+    case.params[P_LIST_COUNT] = len(words)
+    for i, word in enumerate(words):
+        case.params[P_LIST + i] = word
+    case.params[P_WIDTH] = 8
+    case.params[P_MARKER_PERIOD] = 4
+    case.params[P_CODEWORDS] = 6
+    case.params[P_EVENT + 0] = case.codewords[held[0][0]].starts[4][0] // 64
+    case.params[P_EVENT + 1] = case.codewords[held[-1][0] + 1].starts[4][0] // 64
+    case.params[P_EVENT + 2] = len(held)
+    return case
+
+
+def case_fallback(seed):
+    case = Case("fallback", seed)
+    rng = case.rng
+    period = 16
+    first_total = 144
+    second_total = 96
+    small_lead(case, 8, rng, 3)
+    contents = [random_content(rng, n, control_fraction=0.1, idle_fraction=0.2) for n in range(first_total)]
+    case.segment(contents, 8, period)
+    contents = [random_content(rng, first_total + n, control_fraction=0.1, idle_fraction=0.2)
+                for n in range(second_total)]
+    case.segment(contents, 4, period)
+    case.params[P_WIDTH] = 8
+    case.params[P_MARKER_PERIOD] = period
+    case.params[P_WIDTH_B] = 4
+    case.params[P_MARKER_PERIOD_B] = period
+    case.params[P_SWITCH_WORD] = case.codewords[first_total].starts[0][0] // 64 - 3
+    case.params[P_CODEWORDS] = 10
+    return case
+
+
+CASES = {
+    "workload": lambda seed: case_workload(seed),
+    "latency_x8_skew": lambda seed: case_latency("latency_x8_skew", seed, 8, 8, 110, 40, spread=28),
+    "latency_x4": lambda seed: case_latency("latency_x4", seed, 4, 4, 70, 30),
+    "latency_x1": lambda seed: case_latency("latency_x1", seed, 1, 2, 24, 10),
+    "control_mix": case_control_mix,
+    "marker_errors": case_marker_errors,
+    "bad_codewords": case_bad_codewords,
+    "skew_limit": case_skew_limit,
+    "lane_loss": case_lane_loss,
+    "resets": case_resets,
+    "ring": case_ring,
+    "fallback": case_fallback,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    for name in args.runs or list(CASES):
+        if name not in CASES:
+            raise SystemExit("unknown run %s" % name)
+        case = CASES[name](args.seed)
+        case.write(os.path.join(args.out, name))
+        print("%s: %d words a lane, codewords %d..%d" % (
+            name, case.params[P_WORDS], case.params[P_BASE], case.params[P_BASE] + case.params[P_COUNT] - 1))
+
+
+if __name__ == "__main__":
+    main()
