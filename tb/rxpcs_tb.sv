@@ -27,6 +27,7 @@ module rxpcs_tb;
   localparam int P_LANE_B = 24;
   localparam int P_LANE_C = 32;
   localparam int P_LANE_D = 40;
+  localparam int P_LANE_E = 48;
   localparam int P_LIST_COUNT = 63;
   localparam int P_LIST = 64;
 
@@ -79,6 +80,9 @@ module rxpcs_tb;
   int lane_period_ps [LANES];
   int lane_phase_ps [LANES];
   bit lane_stopped [LANES];
+  int lane_burst [LANES];
+  int lane_skip [LANES];
+  longint lane_edge_ps [LANES];
   int lane_index [LANES];
   bit clocks_go = 1'b0;
   bit stream_started = 1'b0;
@@ -227,12 +231,14 @@ module rxpcs_tb;
   // the vectors start when the rx resets are first released, so their length does not depend on
   // how long the ring set-up takes. The word index runs on while a clock is stopped, so the lane
   // resumes where the line is by then and the words in the gap are lost, as at a real PMA, unless
-  // a run holds the vectors with the clock.
+  // a run holds the vectors with the clock. A stopped lane can be given a burst of rising edges,
+  // and a running one can skip edges with its vectors held.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic clock = 1'b0;
     logic [63:0] word = 64'd0;
     bit rose = 1'b0;
     bit advance = 1'b0;
+    bit skipped = 1'b0;
 
     function automatic logic [63:0] line_word(int index);
       if (index < words_per_lane) begin
@@ -249,10 +255,18 @@ module rxpcs_tb;
         if (lane_index[l] >= LANE_WORDS) begin
           lane_index[l] = LANE_WORDS - 1;
         end
-        rose = !lane_stopped[l];
-        advance = rose || !hold_when_stopped;
+        skipped = lane_skip[l] > 0;
+        if (skipped) begin
+          lane_skip[l]--;
+        end
+        rose = !skipped && (!lane_stopped[l] || lane_burst[l] > 0);
+        if (rose && lane_stopped[l]) begin
+          lane_burst[l]--;
+        end
+        advance = rose || (!hold_when_stopped && !skipped);
         if (rose) begin
           clock = 1'b1;
+          lane_edge_ps[l] = $time;
           capture_ps[l*LANE_WORDS + lane_index[l]] = $time;
         end else begin
           capture_ps[l*LANE_WORDS + lane_index[l]] = 0;
@@ -899,6 +913,25 @@ module rxpcs_tb;
     end
   endtask
 
+  // gives every stopped lane count rising edges and returns 12 ns after the last of them, so that a
+  // ring frame started now samples the live status between 7 and 17 ns after that edge
+  task automatic burst_lanes(int count);
+    longint last;
+    for (int l = 0; l < LANES; l++) begin
+      lane_burst[l] = count;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      while (lane_burst[l] != 0) begin
+        @(negedge core_clk);
+      end
+    end
+    last = 0;
+    for (int l = 0; l < LANES; l++) begin
+      last = lane_edge_ps[l] > last ? lane_edge_ps[l] : last;
+    end
+    wait_ps(last + 12_000 - $time);
+  endtask
+
   task automatic pulse_rx_reset(int lane, longint length);
     disturb_recent(lane);
     rst_rx_n[lane] = 1'b0;
@@ -1034,6 +1067,16 @@ module rxpcs_tb;
       if (lanes[l]) begin
         int expected;
         expected = base_index < 0 ? 0 : int'(params[base_index + l]);
+        check_range($sformatf("lane %0d %s", l, name), values[l], expected, expected);
+      end
+    end
+  endtask
+
+  task automatic expect_lane_value(logic [7:0] lanes, logic [7:0] address, int expected, string name);
+    logic [31:0] values [8];
+    read_lane_registers(lanes, address, values);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
         check_range($sformatf("lane %0d %s", l, name), values[l], expected, expected);
       end
     end
@@ -1227,7 +1270,7 @@ module rxpcs_tb;
         for (int l = 0; l < LANES; l++) begin
           lane_period_ps[l] = 2481 + random_below(3);
         end
-        watchdog_ps = 30_000_000;
+        watchdog_ps = test_name == "latency_x1" ? 45_000_000 : 30_000_000;
       end
       // equal periods where a long run at a short marker spacing would let the lanes drift apart
       default: begin
@@ -1269,6 +1312,18 @@ module rxpcs_tb;
     wait_aligned(6_000_000, test_name);
     wait_codewords(int'(params[P_CODEWORDS]), 8_000_000, test_name);
     report_latency();
+
+    // lane 1 lies outside the x1 link and counts marker misses past 2048 meanwhile
+    if (test_name == "latency_x1") begin
+      while (lane_index[1] < int'(params[P_EVENT])) begin
+        @(posedge core_clk);
+      end
+      snapshot_lanes(8'h02, "lane 1 marker misses");
+      expect_lane_counters(8'h02, LANE_MARKER_MISSES, P_LANE_B, "MARKER_MISSES");
+      expect_lane_counters(8'h02, LANE_SEED_MISMATCHES, -1, "SEED_MISMATCHES");
+      expect_lane_counters(8'h02, LANE_RELOADS, -1, "RELOADS");
+      expect_lane_counters(8'h02, LANE_LOCK_LOSSES, -1, "LOCK_LOSSES");
+    end
   endtask
 
   task automatic run_control_mix();
@@ -1299,6 +1354,14 @@ module rxpcs_tb;
     expect_lane_counters(8'h40, LANE_HEADER_ERRORS, P_LANE_D, "HEADER_ERRORS");
     expect_lane_counters(8'hFF, LANE_LOCK_LOSSES, -1, "LOCK_LOSSES");
 
+    // three markers missed in a row on every lane: each lane hunts again
+    wait_lane_word(0, int'(params[P_EVENT + 3]), "three missed markers");
+    disturb_begin(breaks);
+    disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "three missed markers on every lane");
+    snapshot_lanes(8'hFF, "three missed markers");
+    expect_lane_counters(8'hFF, LANE_MARKER_MISSES, P_LANE_E, "MARKER_MISSES after three in a row");
+    expect_lane_value(8'hFF, LANE_LOCK_LOSSES, 1, "LOCK_LOSSES after three missed markers");
+
     // relock every lane on a link of control blocks only; only true markers may align it
     wait_lane_word(0, int'(params[P_EVENT + 2]) + 40, "idle link");
     disturb_begin(breaks);
@@ -1311,6 +1374,8 @@ module rxpcs_tb;
     ring_expect(1, LANE_CONTROL, 32'h3, 32'h1, "relock bit reads 0");
     read_lane_registers(8'h01, LANE_STATUS, values);
     check_range("lane 0 LANE_STATUS locks", values[0] & 32'h3F, 32'h07, 32'h07);
+    snapshot_lanes(8'hFF, "relock on an idle link");
+    expect_lane_value(8'hFF, LANE_LOCK_LOSSES, 2, "LOCK_LOSSES after the relock");
   endtask
 
   task automatic run_bad_codewords();
@@ -1324,7 +1389,7 @@ module rxpcs_tb;
       fail("not aligned before the first damaged codeword");
     end
     last = int'(params[P_EVENT + 1]);
-    deadline = $time + 2_000_000;
+    deadline = $time + 3_000_000;
     while (last_codeword < last && $time < deadline && errors == 0) begin
       @(negedge core_clk);
     end
@@ -1417,6 +1482,37 @@ module rxpcs_tb;
     wait_ps(200_000);
     start_lanes(8'hFF);
     disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "all rxclks stopped");
+
+    // pauses of five rxclk cycles with the vectors held stay within the clock monitor's margin
+    for (int k = 0; k < 2; k++) begin
+      wait_core(37 + 50 * k);
+      for (int l = 0; l < LANES; l++) begin
+        lane_skip[l] = 5;
+      end
+      wait_ps(40_000);
+    end
+    ring_expect(0, TOP_STATUS, 32'h00FFFF01, 32'h00FFFF01, "STATUS after rxclk pauses of five cycles");
+    wait_codewords(run_length + 4, 1_000_000, "after rxclk pauses");
+
+    // every rxclk stopped with its vectors held: lane_clock_ok falls, and returns after exactly four
+    // toggle edges. Twelve rxclk edges give three toggle edges whatever the divider held, and four
+    // more give the fourth.
+    disturb_begin(breaks);
+    hold_when_stopped = 1'b1;
+    stop_lanes(8'hFF);
+    wait_ps(80_000);
+    ring_expect(0, TOP_STATUS, 32'h00FF0000, 32'h00000000, "lane_clock_ok with every rxclk stopped");
+    read_lane_registers(8'hFF, LANE_STATUS, values);
+    for (int l = 0; l < LANES; l++) begin
+      check_range($sformatf("lane %0d LANE_STATUS clock bit with rxclk stopped", l), values[l] & 32'h4, 0, 0);
+    end
+    burst_lanes(12);
+    ring_expect(0, TOP_STATUS, 32'h00FF0000, 32'h00000000, "lane_clock_ok after three toggle edges");
+    burst_lanes(4);
+    ring_expect(0, TOP_STATUS, 32'h00FF0000, 32'h00FF0000, "lane_clock_ok after four toggle edges");
+    start_lanes(8'hFF);
+    hold_when_stopped = 1'b0;
+    disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "rxclks back after toggle bursts");
 
     // x1, then its only lane's clock stopped
     wait_lane_word(0, int'(params[P_SWITCH_WORD]) - 400, "change to x1");
@@ -1588,6 +1684,15 @@ module rxpcs_tb;
     add_check(checks, OP_READ, 5, LANE_STATUS, 32'h0, ST_DONE, 32'hFFFFFFFF, 32'd0, "LANE_STATUS after a write");
     add_check(checks, OP_READ, 0, TOP_CONTROL, 32'h0, ST_DONE, 32'hFFFFFFFF, CONTROL_RESET, "CONTROL after frames that change nothing");
     add_check(checks, OP_READ, 5, LANE_CONTROL, 32'h0, ST_DONE, 32'hFFFFFFFF, 32'h1, "LANE_CONTROL after a reserved op");
+    run_checks(checks);
+
+    // lane enables written off and on again
+    checks.delete();
+    for (int l = 0; l < LANES; l++) begin
+      add_check(checks, OP_WRITE, l + 1, LANE_CONTROL, 32'h0, ST_DONE, 32'h0, 32'h0, "LANE_CONTROL enable off");
+      add_check(checks, OP_READ, l + 1, LANE_CONTROL, 32'h0, ST_DONE, 32'hFFFFFFFF, 32'h0, "LANE_CONTROL with the enable off");
+      add_check(checks, OP_WRITE, l + 1, LANE_CONTROL, 32'h1, ST_DONE, 32'h0, 32'h0, "LANE_CONTROL enable on");
+    end
     run_checks(checks);
     ring_write(0, TOP_MARKER_PERIOD, 32'hFFFFFABC);
     ring_expect(0, TOP_MARKER_PERIOD, 32'hFFFFFFFF, 32'h00000ABC, "MARKER_PERIOD field");
@@ -1777,23 +1882,39 @@ module rxpcs_tb;
     ring_write(0, TOP_MARKER_PERIOD, 32'(marker_period));
     disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "marker period changed back");
 
-    // relock one lane, disable another
-    snapshot_lanes(8'h42, "lock losses before");
-    read_lane_registers(8'h42, LANE_LOCK_LOSSES, held_values);
+    // relock one lane, then disable every lane
+    snapshot_lanes(8'hFF, "lock losses before");
+    read_lane_registers(8'hFF, LANE_LOCK_LOSSES, held_values);
     disturb_begin(breaks);
     ring_write(7, LANE_CONTROL, 32'h3);
     ring_expect(7, LANE_CONTROL, 32'h3, 32'h1, "LANE_CONTROL after relock");
     disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "lane 6 relock");
     disturb_begin(breaks);
-    ring_write(2, LANE_CONTROL, 32'h0);
+    checks.delete();
+    for (int l = 0; l < LANES; l++) begin
+      add_check(checks, OP_WRITE, l + 1, LANE_CONTROL, 32'h0, ST_DONE, 32'h0, 32'h0, "lane disable");
+    end
+    run_checks(checks);
     wait_core(200);
-    ring_expect(0, TOP_STATUS, 32'h00000201, 32'h0, "STATUS with lane 1 disabled");
-    ring_write(2, LANE_CONTROL, 32'h1);
-    disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "lane 1 enabled again");
-    snapshot_lanes(8'h42, "lock losses");
-    read_lane_registers(8'h42, LANE_LOCK_LOSSES, values);
-    check_range("lane 1 LOCK_LOSSES after disable", values[1], int'(held_values[1]) + 1, int'(held_values[1]) + 1);
-    check_range("lane 6 LOCK_LOSSES after relock", values[6], int'(held_values[6]) + 1, int'(held_values[6]) + 1);
+    ring_expect(0, TOP_STATUS, 32'h0000FF01, 32'h0, "STATUS with every lane disabled");
+    read_lane_registers(8'hFF, LANE_STATUS, values);
+    for (int l = 0; l < LANES; l++) begin
+      check_range($sformatf("lane %0d LANE_STATUS marker lock while disabled", l), values[l] & 32'h2, 0, 0);
+    end
+    checks.delete();
+    for (int l = 0; l < LANES; l++) begin
+      add_check(checks, OP_READ, l + 1, LANE_CONTROL, 32'h0, ST_DONE, 32'hFFFFFFFF, 32'h0, "LANE_CONTROL while disabled");
+      add_check(checks, OP_WRITE, l + 1, LANE_CONTROL, 32'h1, ST_DONE, 32'h0, 32'h0, "lane enable");
+    end
+    run_checks(checks);
+    disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "lanes enabled again");
+    snapshot_lanes(8'hFF, "lock losses");
+    read_lane_registers(8'hFF, LANE_LOCK_LOSSES, values);
+    for (int l = 0; l < LANES; l++) begin
+      int expected;
+      expected = int'(held_values[l]) + (l == 6 ? 2 : 1);
+      check_range($sformatf("lane %0d LOCK_LOSSES after relock and disable", l), values[l], expected, expected);
+    end
     check_core_counters("core counters", clear_low, clear_high, 0, 1 << 30, 0);
   endtask
 
@@ -1916,6 +2037,9 @@ module rxpcs_tb;
       lane_period_ps[l] = 2482;
       lane_phase_ps[l] = 0;
       lane_stopped[l] = 1'b0;
+      lane_burst[l] = 0;
+      lane_skip[l] = 0;
+      lane_edge_ps[l] = 0;
       lane_index[l] = 0;
       disturb_until[l] = -1;
     end

@@ -35,6 +35,7 @@ P_LANE_A = 16
 P_LANE_B = 24
 P_LANE_C = 32
 P_LANE_D = 40
+P_LANE_E = 48
 P_LIST_COUNT = 63
 P_LIST = 64
 
@@ -271,6 +272,54 @@ def bad_symbol_errors(rng, number, count, received, width):
     raise SystemExit("no uncorrectable pattern of %d errors found" % count)
 
 
+def block_symbols(b, width):
+    """Symbols q that start in codeword block b, in order (the Chien points of its slot)."""
+    start = framing.code_bit_position(b, 0, width)
+    return list(range(-(-start // 10), (start + framing.CODE_BITS - 1) // 10 + 1))
+
+
+def burst_errors(rng, number, width, layout):
+    """Symbol errors gathered in one readout beat: layout lists (slot, count) pairs.
+
+    The beat is drawn among those whose slots own enough points, away from block 0.
+    """
+    beats = [g for g in range(BEATS)
+             if all(len(block_symbols(4 * g + slot, width)) >= count for slot, count in layout)
+             and not (g == 0 and any(slot == 0 for slot, _ in layout))]
+    beat = rng.choice(beats)
+    errors = []
+    for slot, count in layout:
+        for q in sorted(rng.sample(block_symbols(4 * beat + slot, width), count)):
+            errors.append(transmitter.SymbolError(number, q, rng.randrange(1, 1024)))
+    return errors
+
+
+# every divider of the Chien pool takes roots from each slot, counting up from slot 0 and
+# down from slot 3
+BURST_LAYOUTS = [
+    [(0, 7)], [(1, 7)], [(2, 7)], [(3, 7)],
+    [(0, 4), (1, 3)], [(2, 3), (3, 4)], [(0, 5), (3, 2)], [(1, 6), (2, 1)],
+    [(0, 1), (3, 6)], [(1, 3), (2, 4)], [(0, 2), (1, 2), (2, 2), (3, 1)], [(0, 3), (2, 2), (3, 2)],
+]
+
+
+def swap_errors(rng, number, value=0x020):
+    """Symbol errors whose key equation meets a discrepancy of value at an iteration that swaps.
+
+    A single error of that value gives it as S_0 in the first iteration. Otherwise patterns
+    are drawn until a later iteration shows it.
+    """
+    for _ in range(20000):
+        errors = symbol_errors(rng, number, rng.randrange(2, 8))
+        word = [0] * rs.N
+        for error in errors:
+            word[error.q] ^= error.value
+        states = rs.ribm(rs.syndromes(word), trace=True)
+        if any(state.delta[0] == value and state.k >= 0 for state in states[1:rs.PARITY]):
+            return errors
+    raise SystemExit("no error pattern meets a discrepancy of %03x" % value)
+
+
 def lane_counters(case, lane, end_word):
     """The model lane's header error count and flywheel counters over the vectors up to end_word."""
     model = receiver.LaneModel().run(case.texts[lane][:end_word * 64])
@@ -317,19 +366,32 @@ def case_workload(seed):
     period = 128
     lead = 30
     total = lead + period + 240
-    small_lead(case, 8, rng, 2)
+    skews = [rng.randrange(0, 3) for lane in range(LANES)]
+    offsets = [rng.randrange(0, BLOCK) for lane in range(LANES)]
+
+    # lane 3 hunts on its first marker, which is placed so that the gearbox has no block for one
+    # cycle between AM0 and AM1
+    am0_end = lead * 10 * BLOCK + BLOCK - 1
+    bits = skews[3] * BLOCK + offsets[3]
+    bits += (62 - am0_end - bits) % 64
+    skews[3], offsets[3] = divmod(bits, BLOCK)
+    case.lead(skews, offsets)
+    am1_end = bits + am0_end + BLOCK
     contents = [random_content(rng, n, control_fraction=0.1) for n in range(total)]
     errors = []
     for n in range(lead + period, total, 9):
         errors += symbol_errors(rng, n, rng.randrange(1, 8))
     case.segment(contents, 8, period, phase=period - lead, errors=errors)
+    events = receiver.LaneModel().run(case.texts[3]).flywheel.events
+    if events[0] != ("marker", receiver.VERIFY, am1_end) or (am1_end - BLOCK) % 64 != 62:
+        raise SystemExit("workload: lane 3 hunts at %r, not at its first marker" % (events[0],))
     case.params[P_WIDTH] = 8
     case.params[P_MARKER_PERIOD] = period
     case.params[P_CODEWORDS] = period + 14
     return case
 
 
-def case_latency(name, seed, width, period, total, checked, spread=None):
+def case_latency(name, seed, width, period, total, checked, spread=None, bursts=False):
     case = Case(name, seed)
     rng = case.rng
     if spread is None:
@@ -340,10 +402,65 @@ def case_latency(name, seed, width, period, total, checked, spread=None):
     errors = []
     for n in range(8, total, 5):
         errors += symbol_errors(rng, n, rng.randrange(1, 8))
+    if bursts:
+        free = [n for n in range(9, total) if n % 5 != 3]
+        for n, layout in zip(free, BURST_LAYOUTS):
+            errors += burst_errors(rng, n, width, layout)
     case.segment(contents, width, period, errors=errors)
     case.params[P_WIDTH] = width
     case.params[P_MARKER_PERIOD] = period
     case.params[P_CODEWORDS] = checked
+    return case
+
+
+def marker_stress_text(rng, lane, places, length):
+    """Line bits of a lane that locks on markers one block apart and then misses two in every three.
+
+    The flywheel learns a spacing of one block from the first markers. After that, every place
+    holds two data blocks that are not AM0, two times in three, which gives two marker misses per
+    nine blocks without ever three in a row. Good markers fill the line up to length bits.
+    """
+    lines = transmitter.fill_blocks(250, framing.scrambler_advance(transmitter.FILL_SEED, 97))
+    state = transmitter.DEFAULT_SEEDS[lane]
+    misses = 0
+
+    def good():
+        lines.extend(framing.marker_blocks(lane, state))
+
+    def miss():
+        lines.extend(framing.line_block(0, DATA, rng.getrandbits(64)) for _ in range(2))
+
+    def data():
+        lines.append(framing.line_block(0, DATA, rng.getrandbits(64)))
+
+    for kind in ["good"] * 20 + ["miss", "miss", "good"] * places:
+        if kind == "good":
+            good()
+        else:
+            miss()
+            misses += 1
+        data()
+        state = framing.scrambler_advance(state, 1)
+    end = len(lines) * BLOCK
+    while len(lines) * BLOCK < length:
+        good()
+        data()
+        state = framing.scrambler_advance(state, 1)
+    return "".join(framing.line_string(line) for line in lines), misses, end
+
+
+def case_latency_x1(seed):
+    """Latency at x1. Lane 1, which x1 leaves out, counts over 2048 marker misses meanwhile."""
+    case = case_latency("latency_x1", seed, 1, 2, 136, 10, bursts=True)
+    text, misses, end = marker_stress_text(case.rng, 1, 1040, len(case.texts[0]))
+    case.texts[1] = text
+    model = receiver.LaneModel().run(text)
+    counters = model.flywheel.counters
+    found = (counters.marker_misses, counters.seed_mismatches, counters.reloads, counters.lock_losses, model.locked)
+    if found != (misses, 0, 0, 0, True) or misses < 2048:
+        raise SystemExit("latency_x1: lane 1 model counters %r, planned %d misses" % (found, misses))
+    case.params[P_EVENT + 0] = end // 64 + 8
+    case.params[P_LANE_B + 1] = misses
     return case
 
 
@@ -373,8 +490,9 @@ def case_marker_errors(seed):
     period = 4
     first_error_marker = 26
     reseed_marker = 32
-    idle_codeword = 380
-    total = 480
+    run_out_marker = 162
+    idle_codeword = 900
+    total = 1060
     small_lead(case, 8, rng, 3)
     contents = [random_content(rng, n, control_fraction=0.2, idle_fraction=0.3, structured=True)
                 if n < idle_codeword else idle_content(n) for n in range(total)]
@@ -394,43 +512,72 @@ def case_marker_errors(seed):
     ]
     split = 4 * reseed_marker
     case.segment(contents[:split], 8, period, errors=errors_a)
-    old_state = case.states[5]
-    new_seeds = [case.states[lane] for lane in range(8)]
-    new_seeds[5] = framing.scrambler_advance(0x155_5AA5_0FF0_1234, 3)
-    case.segment(contents[split:], 8, period, seeds=new_seeds)
 
-    # lane 5 is descrambled with its old state until the third new seed reloads it
-    scrambler = framing.Scrambler(old_state)
+    # every lane restarts its scrambler, then misses three markers in a row and hunts again
+    old_states = [case.states[lane] for lane in range(8)]
+    new_seeds = [framing.scrambler_advance(0x155_5AA5_0FF0_1234, 3 + 5 * lane) for lane in range(8)]
+
+    # until the reload lane 0 is descrambled with its old key, so the first block of each codeword
+    # is sent such that it still gives the codeword's index then
+    old_key = framing.Scrambler(old_states[0])
+    new_key = framing.Scrambler(new_seeds[0])
     for n in range(split, split + 2 * period):
-        info = case.codewords[n]
-        for k5 in range(framing.blocks_per_lane(8)):
-            b = framing.block_index(5, k5, 8)
-            key = scrambler.next_key()
-            if b not in framing.fec_blocks(8):
-                info.keys[b] = key
+        for k_lane in range(framing.blocks_per_lane(8)):
+            mixed = old_key.next_key() ^ new_key.next_key()
+            if k_lane == 0:
+                contents[n][0] = (DATA, index_payload(n) ^ mixed)
+
+    # two misses in a row must not end the lock. Markers come 42 blocks apart, which the gearbox
+    # mostly delivers in 44 rxclk cycles and sometimes in 43, and each lane's two pairs start on
+    # markers that follow the odd count.
+    errors_b = []
+    pairs = 2
+    for lane in range(8):
+        base = len(case.texts[lane])
+        ends = [base + (i * 42 + 1) * BLOCK + BLOCK - 1 for i in range(80)]
+        odd = [i for i in range(3, 66) if (ends[i] // 64 - ends[i - 1] // 64) % 2 == 1][:pairs]
+        missed = [m + j for m in odd for j in range(2)] + [run_out_marker - reseed_marker + j for j in range(3)]
+        errors_b += [transmitter.FlipMarker(lane, m, am0_mask=0b1111 << (9 + 6 * lane)) for m in missed]
+    case.segment(contents[split:], 8, period, seeds=new_seeds, errors=errors_b)
+
+    # each lane is descrambled with its old state until the third new seed reloads it
+    for lane in range(8):
+        scrambler = framing.Scrambler(old_states[lane])
+        for n in range(split, split + 2 * period):
+            info = case.codewords[n]
+            for k_lane in range(framing.blocks_per_lane(8)):
+                b = framing.block_index(lane, k_lane, 8)
+                key = scrambler.next_key()
+                if b not in framing.fec_blocks(8):
+                    info.keys[b] = key
 
     case.params[P_WIDTH] = 8
     case.params[P_MARKER_PERIOD] = period
     case.params[P_CODEWORDS] = 8
     marker_word = case.codewords[4 * first_error_marker].starts[0][0] // 64
+    run_out_word = case.codewords[4 * run_out_marker].starts[0][0] // 64
     case.params[P_EVENT + 0] = marker_word - 40
-    case.params[P_EVENT + 1] = case.codewords[split + 3 * period].starts[0][0] // 64
+    case.params[P_EVENT + 1] = case.codewords[split + 70 * period].starts[0][0] // 64
     case.params[P_EVENT + 2] = case.codewords[idle_codeword].starts[0][0] // 64
-    seed_mismatches = [0, 1, 0, 0, 0, 3, 0, 0]
-    marker_misses = [0, 0, 1, 2, 0, 0, 1, 0]
-    reloads = [0, 0, 0, 0, 0, 1, 0, 0]
+    case.params[P_EVENT + 3] = run_out_word - 60
+    seed_mismatches = [3, 4, 3, 3, 3, 3, 3, 3]
+    marker_misses = [misses + 2 * pairs for misses in (0, 0, 1, 2, 0, 0, 1, 0)]
+    reloads = [1] * 8
     header_errors = [len(case.illegal[lane]) for lane in range(8)]
     for lane in range(8):
-        found = lane_counters(case, lane, case.params[P_EVENT + 2])
-        expected = (header_errors[lane], seed_mismatches[lane], marker_misses[lane], reloads[lane], 0, True)
-        if (found[0], found[1].seed_mismatches, found[1].marker_misses, found[1].reloads,
-                found[1].lock_losses, found[2]) != expected:
-            raise SystemExit("marker_errors: lane %d model counters %r, planned %r" % (lane, found, expected))
+        for end_word, misses, losses in ((run_out_word - 60, marker_misses[lane], 0),
+                                         (case.params[P_EVENT + 2], marker_misses[lane] + 3, 1)):
+            found = lane_counters(case, lane, end_word)
+            expected = (header_errors[lane], seed_mismatches[lane], misses, reloads[lane], losses, True)
+            if (found[0], found[1].seed_mismatches, found[1].marker_misses, found[1].reloads,
+                    found[1].lock_losses, found[2]) != expected:
+                raise SystemExit("marker_errors: lane %d model counters %r, planned %r" % (lane, found, expected))
     for lane in range(8):
         case.params[P_LANE_A + lane] = seed_mismatches[lane]
         case.params[P_LANE_B + lane] = marker_misses[lane]
         case.params[P_LANE_C + lane] = reloads[lane]
         case.params[P_LANE_D + lane] = header_errors[lane]
+        case.params[P_LANE_E + lane] = marker_misses[lane] + 3
     return case
 
 
@@ -458,24 +605,36 @@ def case_bad_codewords(seed):
     errors += symbol_errors(rng, first + 12, 5)
     errors += [transmitter.HeaderError(first + 14, 79, "h0"), transmitter.FlipInversion(first + 14, 63)]
     errors += bad_symbol_errors(rng, first + 16, 8, sent[first + 16], 8)
+    bursts = first + 18
+    for i, layout in enumerate(BURST_LAYOUTS):
+        errors += burst_errors(rng, bursts + i, 8, layout)
+    swaps = bursts + len(BURST_LAYOUTS) + 1
+    q = rng.choice(range(framing.CODE_BITS, rs.N))
+    errors += [transmitter.SymbolError(swaps, q, 0x020)]
+    errors += swap_errors(rng, swaps + 2)
+    errors += swap_errors(rng, swaps + 4)
+    last_damaged = swaps + 4
     case.segment(contents, 8, 4, errors=errors)
 
     header_errors = [len(case.illegal[lane]) for lane in range(8)]
     for lane in range(8):
-        end_word = case.codewords[first + 30].starts[0][0] // 64
+        end_word = case.codewords[last_damaged + 4].starts[0][0] // 64
         found = lane_counters(case, lane, end_word)
         if (found[0], found[1].lock_losses, found[2]) != (header_errors[lane], 0, True):
             raise SystemExit("bad_codewords: lane %d model counters %r" % (lane, found))
     case.decode()
     expected_bad = {first, first + 5, first + 6, first + 16}
-    for n in range(first - 4, first + 24):
+    for n in range(first - 4, last_damaged + 8):
         if case.codewords[n].outcome.bad != (n in expected_bad):
             raise SystemExit("bad_codewords: codeword %d verdict %s" % (n, case.codewords[n].outcome.bad))
+    for n in range(bursts, bursts + len(BURST_LAYOUTS)):
+        if len(case.codewords[n].outcome.result.errors) != sum(count for _, count in BURST_LAYOUTS[n - bursts]):
+            raise SystemExit("bad_codewords: burst codeword %d corrected %r" % (n, case.codewords[n].outcome.result.errors))
     case.params[P_WIDTH] = 8
     case.params[P_MARKER_PERIOD] = 4
     case.params[P_CODEWORDS] = 8
     case.params[P_EVENT + 0] = case.codewords[first].starts[0][0] // 64 - 60
-    case.params[P_EVENT + 1] = first + 24
+    case.params[P_EVENT + 1] = last_damaged + 8
     for lane in range(8):
         case.params[P_LANE_A + lane] = header_errors[lane]
     return case
@@ -510,7 +669,7 @@ def case_skew_limit(seed):
 def case_lane_loss(seed):
     case = Case("lane_loss", seed)
     rng = case.rng
-    first_total = 320
+    first_total = 400
     second_total = 26
     small_lead(case, 8, rng, 3)
     contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(first_total)]
@@ -546,7 +705,7 @@ def case_resets(seed):
 def case_ring(seed):
     case = Case("ring", seed)
     rng = case.rng
-    total = 1260
+    total = 1450
     small_lead(case, 8, rng, 3)
     contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(total)]
 
@@ -604,8 +763,8 @@ def case_fallback(seed):
 CASES = {
     "workload": lambda seed: case_workload(seed),
     "latency_x8_skew": lambda seed: case_latency("latency_x8_skew", seed, 8, 8, 110, 40, spread=28),
-    "latency_x4": lambda seed: case_latency("latency_x4", seed, 4, 4, 70, 30),
-    "latency_x1": lambda seed: case_latency("latency_x1", seed, 1, 2, 24, 10),
+    "latency_x4": lambda seed: case_latency("latency_x4", seed, 4, 4, 70, 30, bursts=True),
+    "latency_x1": case_latency_x1,
     "control_mix": case_control_mix,
     "marker_errors": case_marker_errors,
     "bad_codewords": case_bad_codewords,
