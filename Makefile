@@ -1,0 +1,126 @@
+THREADS := 6
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS := yosys
+KLAYOUT := klayout -zz
+
+# rtl from each level's design description
+rtl_of = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+RTL_rxpcs_lane := $(call rtl_of,designs/rxpcs_lane.json)
+RTL_rxpcs := $(call rtl_of,design.json)
+
+# one tool session at a time, each within the thread budget
+.NOTPARALLEL:
+.PHONY: FORCE all synth lane-views early check-floorplan check-floorplan-top check-floorplan-fault ci test clean
+
+all: top-place
+
+synth: lane-synth top-synth
+
+# a stage is rebuilt when the content of its inputs changes, whatever their dates
+stamp = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run one stage, keep its log and its time
+run = echo "$(1): $(2)"; start=$$(date +%s); \
+  LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) $(3) > build/$(1)/$(2).log 2>&1 || { tail -40 build/$(1)/$(2).log; exit 1; }; \
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/times.txt
+
+COMMON := flow/common.tcl flow/platform.tcl
+
+# $(1) target prefix, $(2) level, $(3) views of the level below, $(4) and $(5) picture size
+define level
+
+$(1)-synth: build/$(2)/synth.v
+$(1)-floorplan: build/$(2)/floorplan.odb
+$(1)-scan: build/$(2)/scan.odb
+$(1)-pdn: build/$(2)/pdn.odb
+$(1)-global: build/$(2)/global.odb
+$(1)-stitch: build/$(2)/stitch.odb
+$(1)-place: build/$(2)/placed.png
+
+build/$(2)/synth.hash: flow/synth.tcl flow/abc.script flow/platform.tcl flow/config/$(2).tcl $$(RTL_$(2)) FORCE
+	@$$(stamp)
+build/$(2)/synth.v: build/$(2)/synth.hash
+	@rm -f build/$(2)/times.txt
+	@$$(call run,$(2),synth,RTL_FILES="$$(RTL_$(2))" $$(YOSYS) -c flow/synth.tcl)
+
+build/$(2)/floorplan.hash: flow/floorplan.tcl flow/macro_place.tcl $$(COMMON) flow/config/$(2).tcl constraints/$(2).func.sdc constraints/$(2).sdc $(3) build/$(2)/synth.v FORCE
+	@$$(stamp)
+build/$(2)/floorplan.odb: build/$(2)/floorplan.hash
+	@$$(call run,$(2),floorplan,$$(OPENROAD) flow/floorplan.tcl)
+
+build/$(2)/scan.hash: flow/scan_insert.tcl $$(COMMON) flow/config/$(2).tcl build/$(2)/floorplan.odb FORCE
+	@$$(stamp)
+build/$(2)/scan.odb: build/$(2)/scan.hash
+	@$$(call run,$(2),scan,$$(OPENROAD) flow/scan_insert.tcl)
+
+build/$(2)/pdn.hash: flow/pdn.tcl $$(COMMON) flow/config/$(2).tcl build/$(2)/scan.odb FORCE
+	@$$(stamp)
+build/$(2)/pdn.odb: build/$(2)/pdn.hash
+	@$$(call run,$(2),pdn,$$(OPENROAD) flow/pdn.tcl)
+
+build/$(2)/global.hash: flow/global_place.tcl $$(COMMON) flow/config/$(2).tcl constraints/$(2).func.sdc constraints/$(2).sdc build/$(2)/pdn.odb FORCE
+	@$$(stamp)
+build/$(2)/global.odb: build/$(2)/global.hash
+	@$$(call run,$(2),global,$$(OPENROAD) flow/global_place.tcl)
+
+build/$(2)/stitch.hash: flow/scan_stitch.tcl $$(COMMON) flow/config/$(2).tcl build/$(2)/global.odb FORCE
+	@$$(stamp)
+build/$(2)/stitch.odb: build/$(2)/stitch.hash
+	@$$(call run,$(2),stitch,$$(OPENROAD) flow/scan_stitch.tcl)
+
+build/$(2)/placed.hash: flow/place.tcl $$(COMMON) flow/config/$(2).tcl constraints/$(2).func.sdc constraints/$(2).sdc build/$(2)/stitch.odb FORCE
+	@$$(stamp)
+build/$(2)/placed.odb: build/$(2)/placed.hash
+	@$$(call run,$(2),place,$$(OPENROAD) flow/place.tcl)
+
+build/$(2)/report.hash: flow/report.tcl flow/image.py $$(COMMON) flow/config/$(2).tcl build/$(2)/placed.odb FORCE
+	@$$(stamp)
+build/$(2)/placed.png: build/$(2)/report.hash
+	@$$(call run,$(2),report,STAGE=placed $$(OPENROAD) flow/report.tcl)
+	@$$(KLAYOUT) -r flow/image.py -rd shapes=build/$(2)/placed_shapes.txt -rd image=$$@ -rd width=$(4) -rd height=$(5)
+	@cat build/$(2)/placed_slack.txt build/$(2)/placed_cells.txt
+
+endef
+
+LANE_VIEWS := $(addprefix build/rxpcs_lane/views/rxpcs_lane,.lef _slow.lib _fast.lib _typical.lib)
+
+$(eval $(call level,lane,rxpcs_lane,,400,800))
+$(eval $(call level,top,rxpcs,$(LANE_VIEWS),1296,492))
+
+# the lane's views for the top, each corner in its own session
+lane-views: $(LANE_VIEWS)
+build/rxpcs_lane/views.hash: flow/abstract.tcl $(COMMON) flow/config/rxpcs_lane.tcl constraints/rxpcs_lane.func.sdc constraints/rxpcs_lane.sdc build/rxpcs_lane/placed.odb FORCE
+	@$(stamp)
+$(LANE_VIEWS) &: build/rxpcs_lane/views.hash
+	@mkdir -p build/rxpcs_lane/views
+	@$(call run,rxpcs_lane,views_slow,CORNER=slow $(OPENROAD) flow/abstract.tcl)
+	@$(call run,rxpcs_lane,views_fast,CORNER=fast $(OPENROAD) flow/abstract.tcl)
+	@$(call run,rxpcs_lane,views_typical,CORNER=typical $(OPENROAD) flow/abstract.tcl)
+
+# checks held in ci: the lane as placed, the top as synthesized
+early: build/rxpcs_lane/stitch.odb build/rxpcs/synth.v
+	signoff run signoff/rxpcs_lane.toml --early build/rxpcs_lane/stitch.odb
+	signoff run signoff/rxpcs.toml --early build/rxpcs/synth.v
+
+check_floorplan = LEVEL=$(1) DATABASE=$(2) $(OPENROAD) signoff/check_floorplan.tcl
+
+check-floorplan: build/rxpcs_lane/stitch.odb
+	$(call check_floorplan,rxpcs_lane,$<)
+
+check-floorplan-top: build/rxpcs/placed.odb
+	$(call check_floorplan,rxpcs,$<)
+
+# the check must fail on a broken chain
+check-floorplan-fault: build/rxpcs_lane/stitch.odb
+	@! FAULT=chain $(call check_floorplan,rxpcs_lane,$<) > build/rxpcs_lane/check_fault.log 2>&1
+	@grep "^FAIL  scan_chains" build/rxpcs_lane/check_fault.log
+
+ci: lane-stitch early check-floorplan check-floorplan-fault
+
+test: ci
+
+FORCE:
+
+clean:
+	rm -rf build/rxpcs_lane build/rxpcs

@@ -1,0 +1,85 @@
+set top rxpcs
+
+# synthesis, with the lanes and the srams as black boxes
+set synth_units {top_lane_pipe top_ring top_deskew top_synsum top_kes top_chien top_readout top_extract}
+set synth_blackbox_parameters {EB_DEPTH}
+set synth_blackboxes {rxpcs_lane}
+set synth_delay_ps 1000
+set synth_load_ff 4
+
+# constraints
+set sdc_func constraints/rxpcs.func.sdc
+set sdc_shift constraints/rxpcs.shift.sdc
+
+# views of the lane partition and the srams
+set lane_master rxpcs_lane
+set sram_master fakeregfile_64x64
+set macro_lefs [list build/rxpcs_lane/views/rxpcs_lane.lef $sram_lef]
+set macro_libs(slow) [list build/rxpcs_lane/views/rxpcs_lane_slow.lib $sram_lib]
+set macro_libs(fast) [list build/rxpcs_lane/views/rxpcs_lane_fast.lib $sram_lib]
+
+# floorplan: an L of 432 x 164 um without its north-east notch
+set die_area {0 0 432 164}
+set core_space 0.54
+set notch {270 108 432 164}
+set leg {0 108 270 164}
+set notch_margin 0.54
+
+# macros sit on a 0.432 um grid, common to the M3, M5 and row pitches, so that lane pins stay on the top's tracks
+set macro_grid 0.432
+set macro_halo 1.08
+set lane_origin {4.32 4.32}
+set lane_pitch 54
+set sram_channel 12
+set sram_back_gap 2.16
+set sram_margin 2.16
+set max_channel 12
+set macro_orientations {rxpcs_lane R0 fakeregfile_64x64 {R0 MY}}
+
+# pins: pma pins under their lanes, the rest on the west edge, none on the notch
+set pma_pin_length 0.2
+set lane_pins {^(?:rxclk|rst_rx|pma_data)(\d)}
+set lane_instance u_lane%d
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_regions {
+  ll_* left:108-164
+  * left:*
+}
+set pin_exclude {-exclude top:270-432 -exclude right:108-164}
+
+# routing
+set routing_layers {M2 M7}
+
+# scan: the top's own chains; lane chains pass through scan_in and scan_out bits 3l to 3l+2
+set scan_enable_port scan_en
+set scan_controls {scan_en scan_mode}
+set scan_chains {
+  scan_in[24] scan_out[24] core_clk
+  scan_in[25] scan_out[25] core_clk
+  scan_in[26] scan_out[26] core_clk
+  scan_in[27] scan_out[27] core_clk
+  scan_in[28] scan_out[28] ring_clk
+}
+set scan_column_width 10.0
+set async_inputs {rst_core_n rst_ring_n}
+
+# power grid: layer width spacing pitch offset, power pins on M7.
+# the rows reach M7 by stacked vias, so M6 straps stay over the macros, where they would not cut the rails
+# off; the M7 pairs repeat every 5.4 um so that one lands in every channel between lanes
+set pdn_pin_layers M7
+set pdn_straps {
+  M7 0.544 0.096 5.4 4.58
+}
+set pdn_connects {{M1 M2} {M2 M7}}
+set pdn_macro_grids {
+  lanes rxpcs_lane {0 0 0 0} {M6 0.288 0.096 5.4 1.35} {{M5 M6} {M6 M7}}
+  srams fakeregfile_64x64 {1.08 1.08 1.08 1.08} {M5 0.12 0.072 4.0 1.0 M6 0.288 0.096 5.4 1.35} {{M4 M5} {M5 M6} {M6 M7}}
+}
+
+# placement
+# routability mode cost the top 15 minutes of global routes and left the overflow where it was, since that
+# follows from the leg's height
+set place_options {-timing_driven}
+set place_density 0.60
+set setup_margin 0
