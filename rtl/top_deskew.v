@@ -54,7 +54,7 @@ module top_deskew (
   reg  [18:0] marker_spacing;
   reg  [14:0] last_chunk;
 
-  wire [11:0] period = (marker_period[11:1] == 11'd0) ? 12'd2 : marker_period;
+  reg  [11:0] period;
   wire [1:0]  next_width;
   wire        next_x8 = next_width[1];
   wire        next_x4 = (next_width == 2'b01);
@@ -70,6 +70,7 @@ module top_deskew (
       mode_x4 <= 1'b0;
       mode_x1 <= 1'b0;
       run_width <= 2'b10;
+      period <= 12'd1024;
       active <= 8'hFF;
       enable_ok <= 1'b0;
       marker_spacing <= 19'd0;
@@ -79,6 +80,10 @@ module top_deskew (
       mode_x4 <= next_x4;
       mode_x1 <= !next_width[1] && !next_width[0];
       run_width <= next_width;
+
+      // the period is registered before the spacing arithmetic, which is too deep for one cycle after the synchronizer
+      period <= (marker_period[11:1] == 11'd0) ? 12'd2 : marker_period;
+
       active <= next_active;
       enable_ok <= enable && ((lane_mask | ~next_active) == 8'hFF);
       if (next_x8) begin
