@@ -1,0 +1,96 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Timing is
+at the slow corner (SS, 5% derate, the specification's uncertainties), after placement and
+repair with ideal clocks, scan flops and clock gates in place. Hold is read at the fast corner
+with ideal clocks, so it is shown only once the clock tree exists. Overflow and DRC counts start
+with global routing. Cells are placed instances without taps. Every figure with an SRAM path rests
+on the kit's typical-only fakeregfile model and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS core_clk (ps)
+     - TNS core_clk (ps)
+     - WNS rxclk (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record (title)
+   * - lane-place-1
+     - rxpcs_lane
+     - placement
+     - +173.7
+     - 0
+     - +917.8
+     - not built
+     - not run
+     - not run
+     - 15,695
+     - 2,420.1
+     - lane-place-1
+   * - top-place-1
+     - rxpcs
+     - placement
+     - -45.4
+     - -336.4
+     - +671.7 (rxclk7)
+     - not built
+     - not run
+     - not run
+     - 73,210 synthesized
+     - not read
+     - top-place-1
+   * - top-place-2
+     - rxpcs
+     - placement
+     - -6.1
+     - -10.2
+     - +665.4 (rxclk7)
+     - not built
+     - not run
+     - not run
+     - 65,640
+     - 9,254.1
+     - top-place-1
+   * - lane-place-2
+     - rxpcs_lane
+     - placement
+     - +159.7
+     - 0
+     - +895.8
+     - not built
+     - not run
+     - not run
+     - 15,706
+     - 2,420.7
+     - lane-place-1
+
+Function runs of the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+     - Record (title)
+   * - bench-1
+     - bench
+     - 11 of 12 runs, then 12 of 12 after the fix
+     - bench-1
+   * - mutants-1
+     - coverage, mutants
+     - 23 of 30 and 14 of 20
+     - mutants-1
+   * - mutants-2
+     - bench, coverage, mutants
+     - 29 of 30 and 20 of 20, 99.06% of lines, 98.85% of branches
+     - mutants-1
