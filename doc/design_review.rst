@@ -5,11 +5,12 @@ Design review
 Before design work began, engineers who had no part in the plan reviewed it by reading, working
 concrete cases through it and recomputing its budgets. Each fault they could show is
 listed below with its fix (DR-01 to DR-09), followed by four cases that a second reading of the
-plan found (SR-1 to SR-4).
+plan found (SR-1 to SR-4) and one fault that a run of the testbench found in the RTL (TB-1). The
+status gives the outcome of the covering run, and the bench check is that of run mutants-2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 14 8
+   :widths: 6 30 7 27 15 15
 
    * - ID
      - Failing case
@@ -27,7 +28,7 @@ plan found (SR-1 to SR-4).
        slot for slot beside ``ll_pay_keep`` and ``ll_pay_data``, so readout never waits for
        control symbols.
      - bench run control_mix
-     - planned
+     - passes (signoff bench check)
    * - DR-02
      - One bit error in lane 3's marker seed loads a wrong descrambler state, and lane 3 is
        descrambled wrongly for the next M = 1024 codewords (26.6 us at x8, 213 us at x1). An
@@ -38,7 +39,7 @@ plan found (SR-1 to SR-4).
        the expected place. In lock the seed is compared and counted, and the lane reloads only
        after three markers in a row disagree with it and agree with each other.
      - bench run marker_errors
-     - planned
+     - passes (signoff bench check)
    * - DR-03
      - A codeword with 8 symbol errors gives a locator whose missing roots are known only when
        the root search reaches the last window, about cycle 67, while the first beat left at
@@ -49,7 +50,7 @@ plan found (SR-1 to SR-4).
        ``ll_cw_bad`` with it says that the codeword could not be corrected. The link layer
        discards packets that touch a bad codeword.
      - bench run bad_codewords
-     - planned
+     - passes (signoff bench check)
    * - DR-04
      - At x8, lane 0 leading lane 7 by 45 blocks writes row 10c in the rows of codeword c + 6
        before codeword c is read. The syndromes were taken from the original block, so a block of
@@ -58,8 +59,9 @@ plan found (SR-1 to SR-4).
      - The skew limit is 32 rows. Alignment refuses a wider marker spread, and each write is
        checked against the oldest unread codeword. An overrun drops ``ll_aligned``, ends the open
        codewords and realigns.
-     - bench run skew_limit
-     - planned
+     - bench run skew_limit for the limit and the refusal. No run of the testbench overruns, and
+       the overrun is exercised only by the unit testbench of ``top_deskew``.
+     - passes (signoff bench check)
    * - DR-05
      - Lane 3 loses header lock mid-chunk without a reset, or its rxclk stops. Readout waits for
        its chunk, the other lanes' syndrome FIFOs fill and their rows are overwritten, and when
@@ -70,7 +72,7 @@ plan found (SR-1 to SR-4).
        entry carries a chunk tag. Loss of lock, a lane reset or a stopped clock drops
        ``ll_aligned``, ends the open codewords as bad and realigns at the next markers.
      - bench runs lane_loss and resets
-     - planned
+     - passes (signoff bench check)
    * - DR-06
      - An error in the inversion bit of a block flips 64 payload bits over 8 symbols, beyond
        t = 7, and an error in a sync header leaves the block type unknown. 3 of every 67 line
@@ -80,7 +82,7 @@ plan found (SR-1 to SR-4).
        payload), 80 x 66 = 5280 bits, exactly RS(528,514). Syndromes are taken before
        de-inversion and descrambling, and a corrected inversion bit complements the payload.
      - bench run bad_codewords
-     - planned
+     - passes (signoff bench check)
    * - DR-07
      - The top's units were costed at 20,000 cells. A root search of about 28 positions a cycle,
        22 solver elements with two general multipliers each, parallel chunk weighting and SRAM
@@ -90,7 +92,9 @@ plan found (SR-1 to SR-4).
        the first synthesis sets the planned size and the leg's height (56 um to start), and the
        outline is frozen at RTL freeze.
      - first synthesis of the top, cell count per unit
-     - planned
+     - The first synthesis gave about 57,700 logic cells at the top (65,640 placed with the
+       macros, run top-place-2), above the 39,000 estimate. That is within the size check of the
+       top, whose bound is 60,000.
    * - DR-08
      - The latency table left out chunk weighting and Chien setup. With a serial weighting unit
        the total is 58 of 60 cycles.
@@ -98,7 +102,8 @@ plan found (SR-1 to SR-4).
      - Weighting is parallel, with constant multipliers per lane. The table is recounted to 49
        cycles and carried cycle by cycle in the specification.
      - bench runs latency_x8_skew, latency_x4 and latency_x1
-     - planned
+     - passes (signoff bench check). The weighting was later shared between the lanes for size,
+       at 3 to 10 cycles, and the worst measured latency is 39 cycles (run mutants-2).
    * - DR-09
      - The framing delivers 2.963 payload blocks per core cycle (189.6 Gb/s) at x8, below the
        stated 192 Gb/s. No framing reaches more than 191.8 Gb/s, and packing the parity of 16
@@ -108,7 +113,7 @@ plan found (SR-1 to SR-4).
        none lost, which is 3.0 to two figures. The core accepts all 3.078 blocks per cycle from
        the lanes.
      - bench run workload
-     - planned
+     - passes (signoff bench check)
    * - SR-1
      - After a fallback from x8 to x4 without a reset, a lane in lock keeps the marker spacing
        that it learned at x8. At x4 its expected marker places hold data, and with no rule for
@@ -117,7 +122,7 @@ plan found (SR-1 to SR-4).
      - LOCK returns to HUNT after three bad expected marker places in a row, so the lane relearns
        the spacing. LANE_CONTROL also has a relock bit.
      - bench run fallback
-     - planned
+     - passes (signoff bench check)
    * - SR-2
      - A one-block marker leaves only 6 bits beside the 58-bit seed. With bit errors allowed in
        its fixed field, most control blocks of an idle link look like a marker, and a hunting lane
@@ -126,7 +131,7 @@ plan found (SR-1 to SR-4).
      - The marker is two control blocks. AM0 carries a 61-bit fixed pattern, matched within
        Hamming distance 3, and AM1 carries the seed.
      - bench run marker_errors
-     - planned
+     - passes (signoff bench check)
    * - SR-3
      - A snapshot sent to a counter domain whose clock is stopped or whose reset is held is not
        acknowledged, so it stays busy. An acknowledge that arrives late can complete a later
@@ -135,7 +140,8 @@ plan found (SR-1 to SR-4).
      - A snapshot times out after 256 ``ring_clk`` cycles with status 3. Request and acknowledge
        carry a 2-bit sequence number, so a late acknowledge is ignored.
      - bench run ring
-     - planned
+     - passes (signoff bench check). The sequence number has four values, so with the counter
+       clock stopped a late acknowledge can still meet a later request after it wraps.
    * - SR-4
      - When a lane's rxclk stops, its synchronized lock level keeps its last value and no
        lock-lost entry is written, so the top waits for the lane with ``ll_aligned`` high. At x1
@@ -145,4 +151,15 @@ plan found (SR-1 to SR-4).
        been seen for 32 core cycles. Its fall in an active lane makes the top lose alignment and
        realign.
      - bench run lane_loss
-     - planned
+     - passes (signoff bench check)
+   * - TB-1
+     - CONTROL is written with the receiver disabled and the width changed in one write. When
+       the write reaches the core in the cycle in which a readout begins, the codeword is read
+       with the new width's FEC positions, and an FEC block is delivered as a control block. Found
+       by the ring run of run bench-1 on 8 of 10 seeds.
+     - high
+     - The width in use is held while any lane has started or is starting and is taken from the
+       register only when no lane has started. The readout latches it for each codeword and gives
+       it to the Chien search.
+     - bench run ring, which steps the write across a codeword period 26 times
+     - passes (signoff bench check)

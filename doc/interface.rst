@@ -57,7 +57,7 @@ Top ports
      - out
      - 256
      - ``core_clk``
-     - slot i in bits [64i+63:64i]
+     - slot i in bits [64i+63:64i], the same register as ``ll_ctl_data``
    * - ``ll_ctl_valid``
      - out
      - 1
@@ -72,7 +72,7 @@ Top ports
      - out
      - 256
      - ``core_clk``
-     - slot i in bits [64i+63:64i]
+     - slot i in bits [64i+63:64i], the same register as ``ll_pay_data``
    * - ``ll_cw_end``
      - out
      - 1
@@ -194,11 +194,13 @@ data in a slot is the corrected, descrambled 64-bit payload of the block.
      - 0
      - 0
 
-``ll_pay_keep[i]`` and ``ll_ctl_keep[i]`` are not both 1. A slot whose keep bit is 0 has no
-defined data. ``ll_pay_valid`` is the OR of ``ll_pay_keep`` and ``ll_ctl_valid`` the OR of
-``ll_ctl_keep``. A beat is presented when it holds a kept block or ends a codeword. Other beats
-are not presented, and in their cycles both valids and ``ll_cw_end`` are 0. The link layer takes
-a beat when ``ll_pay_valid``, ``ll_ctl_valid`` or ``ll_cw_end`` is 1.
+``ll_pay_keep[i]`` and ``ll_ctl_keep[i]`` are not both 1. ``ll_pay_data`` and ``ll_ctl_data`` are
+driven from one register and carry the same four blocks, so a slot whose keep bit is 0 on one bus
+holds the block of the other bus, or an idle or FEC block, and must not be used. Between beats the
+register keeps the last beat. ``ll_pay_valid`` is the OR of ``ll_pay_keep`` and ``ll_ctl_valid``
+the OR of ``ll_ctl_keep``. A beat is presented when it holds a kept block or ends a codeword.
+Other beats are not presented, and in their cycles both valids and ``ll_cw_end`` are 0. The link
+layer takes a beat when ``ll_pay_valid``, ``ll_ctl_valid`` or ``ll_cw_end`` is 1.
 
 For example, blocks data, control, control, data in one beat give ``ll_pay_keep = 4'b1001`` and
 ``ll_ctl_keep = 4'b0110``, and the link layer takes the four symbols in the order of slots 0 to 3.
@@ -212,23 +214,29 @@ Codeword end and verdict
 ``ll_cw_end`` is 1 on beat 19 of each codeword, which is presented even when none of its blocks is
 kept. ``ll_cw_bad`` is 1 with it when the codeword could not be corrected, and 0 whenever
 ``ll_cw_end`` is 0. The verdict is known only when the root search has covered the whole codeword,
-so the earlier beats of a bad codeword can carry false corrections. The link layer discards each
-packet that touches a codeword ended with ``ll_cw_bad``.
+so the earlier beats of a bad codeword can carry false corrections, and the data of a bad codeword
+is not specified. The link layer discards each packet that touches a codeword ended with
+``ll_cw_bad``. The rule of the verdict, and the uncorrectable words that it passes, are given in
+*okehampton-rxpcs specification*, section Decoder.
 
 Alignment
 ~~~~~~~~~
 
-``ll_aligned`` rises when each active lane has delivered its marker within the skew limit, and
-falls on loss of alignment. Beats are valid whatever the level of ``ll_aligned``.
+``ll_aligned`` rises when each active lane has delivered a marker whose AM0 matched within the
+skew limit, and falls on loss of alignment. Beats are valid whatever the level of ``ll_aligned``.
+An alignment that is lost in the cycle in which ``ll_aligned`` would first rise is not shown, so
+``ll_aligned`` stays low and no break beat follows.
 
 Loss of alignment
 ~~~~~~~~~~~~~~~~~
 
-When ``ll_aligned`` falls, a codeword whose readout has begun is delivered to its end. Then one
-break beat is presented with ``ll_cw_end = 1``, ``ll_cw_bad = 1`` and no keep bits set. No beat
-of any other open codeword is presented. The break beat follows each beat of the codeword in
-readout and comes before any beat after realignment, and there is one for each fall of
-``ll_aligned``.
+On loss of alignment, a codeword whose readout has begun is delivered to its end. Then one break
+beat is presented with ``ll_cw_end = 1``, ``ll_cw_bad = 1`` and no keep bits set, and
+``ll_aligned`` falls in the same cycle. No beat of any other open codeword is presented. The break
+beat follows each beat of the codeword in readout and comes before any beat after realignment, and
+there is one for each fall of ``ll_aligned``. It comes about 5 core cycles after the event that
+ends the alignment, or up to about 25 cycles after it when a codeword is in readout. A second loss
+before the break beat of the first adds no break beat.
 
 
 Lane partition ports
@@ -408,8 +416,8 @@ Chain and timing
 ~~~~~~~~~~~~~~~~
 
 The ring runs from ``ring_in`` through the top node, then lanes 0 to 7 in order, and back to
-``ring_out``. Each node delays a byte by two ``ring_clk`` cycles, so a byte leaves ``ring_out``
-18 cycles after it entered ``ring_in``.
+``ring_out``. Each node has two register stages and delays a byte by two ``ring_clk`` cycles, so a
+byte leaves ``ring_out`` 18 cycles after it entered ``ring_in``.
 
 Frames
 ~~~~~~
@@ -466,7 +474,8 @@ Node behaviour
 
 Nodes are addressed by position, because the eight lanes are one hardened macro with no input
 for their number. Each node passes each frame on and decrements its node field by one, modulo 16.
-A node serves a frame that reaches it with node field 0 and status 00.
+A node serves a frame that reaches it with node field 0 and status 00. The node field is taken
+from the first byte as it arrives, and the serving node also decrements it.
 
 .. list-table::
    :header-rows: 1
@@ -486,6 +495,14 @@ A node serves a frame that reaches it with node field 0 and status 00.
 A frame that arrives with a status other than 00 is passed on and not served. At ``ring_out`` the
 node field holds the requested node minus 9, modulo 16. A frame that leaves ``ring_out`` with
 status 00 reached no node, which is the case for node fields 9 to 15 at ``ring_in``.
+
+While its reset is asserted a node ignores its input and drives ``ring_out_valid`` low. Out of
+reset it takes a frame only after it has seen ``ring_in_valid`` low once, so a frame that is
+already running when the reset ends is dropped whole and not passed on. At the top this drops a
+frame whose first byte is sampled on one of the first three rising edges of ``ring_clk`` after
+``rst_ring_n`` rises. A frame whose first byte is sampled on the fourth edge is served unless the
+first flip-flop of the reset synchronizer resolved late, and one from the fifth edge on is served
+in each case.
 
 
 Registers
@@ -570,12 +587,13 @@ Top node
      - SKEW_REFUSALS
      - RO, snapshot
      - 0
-     - alignments refused for skew
+     - alignments refused for skew while every active lane reports ``lane_locked`` and
+       ``lane_clock_ok``
    * - 0x0E
      - OVERRUNS
      - RO, snapshot
      - 0
-     - writes refused by the overrun check
+     - writes refused by the overrun check in the first cycle of each overrun, one for each lane
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +612,9 @@ while bit 0 is 1 and that keeps bit 0 at 1 changes nothing. A write that sets bi
 carries a new width or mask takes all of them, so the receiver is disabled and the new width
 applies. A write that sets bit 0 to 1 while the receiver is disabled also takes all fields. The
 core domain sees the enable only after all fields have agreed for one cycle, so the top then
-aligns at the new width.
+aligns at the new width. A change of any field that reaches the core domain holds the enable low
+there for at least one cycle, which ends an alignment that has begun. A codeword in readout at that
+moment is still read out at the width it was sent with.
 
 MARKER_PERIOD holds M as written. Values 0 and 1 act as 2. The lanes learn the spacing from the
 line, so only the marker check of the top uses this register, and it must equal the transmitter's
@@ -681,7 +701,9 @@ Lane node
      - returns from LOCK to HUNT
 
 With its enable low a lane writes no entries and its flywheel stays in HUNT. Writing 1 to relock
-makes the gearbox drop header lock and the flywheel return to HUNT. The relock bit reads 0.
+makes the gearbox drop header lock and the flywheel return to HUNT. The relock bit reads 0. The
+relock crosses to rxclk as a toggle, which takes the rx side's value during a ring reset, so a
+ring reset sets the enable to 1 and starts no relock.
 
 .. list-table::
    :header-rows: 1
@@ -706,13 +728,15 @@ Counters and snapshots
 Counters are 32 bits and saturate at all ones. The top counters count on ``core_clk`` and the lane
 counters on the lane's rxclk, and a reset of that domain returns them to 0.
 
-Counters are read through a snapshot. A write to SNAPSHOT sets SNAP_STATUS to busy and sends a
-request with a 2-bit sequence number to the counter domain. The counter domain copies each
-counter of the node into its holding register and returns an acknowledge with the same sequence
-number, and SNAP_STATUS becomes done. The snapshot registers read the holding registers. If no
-matching acknowledge arrives within 256 ``ring_clk`` cycles, as when the counter domain's clock
-is stopped or its reset is held, SNAP_STATUS becomes time-out and the holding registers keep their
-values.
+Counters are read through a snapshot. A write to SNAPSHOT sets SNAP_STATUS to busy and advances
+the request number, a 2-bit Gray counter that the counter domain samples through two flip-flops.
+The counter domain copies each counter of the node into its holding register when it sees a new
+number and returns that number as its acknowledge. SNAP_STATUS becomes done when the acknowledge
+equals the request number on two ring samples in a row, because the acknowledge can change two
+bits at once. The snapshot registers read the holding registers. If no matching acknowledge
+arrives within 256 ``ring_clk`` cycles, as when the counter domain's clock is stopped or its reset
+is held, SNAP_STATUS becomes time-out and the holding registers keep their values. A request that
+reaches the counter domain while it is in reset is absorbed without an answer, and it times out.
 
 .. list-table::
    :header-rows: 1
@@ -729,11 +753,12 @@ values.
      - time-out
 
 The holding registers belong to the counter domain and read 0 after its reset until a snapshot
-completes. A write to COUNTER_CLEAR sends a clear request to the counter domain on its own
-handshake, which sets each counter of the node to 0 and leaves the holding registers unchanged.
-A clear written while the counter domain's clock is stopped takes effect when the clock runs
-again. A ring reset clears no counter, and a reset of the counter domain causes no clear of its
-own.
+completes. A write to COUNTER_CLEAR flips a clear toggle that the counter domain samples through
+two flip-flops. Each change of the sampled toggle sets each counter of the node to 0 and leaves
+the holding registers unchanged. A clear written while the counter domain's clock is stopped takes
+effect when the clock runs again. A ring reset clears no counter, because the ring side's toggle
+takes the counter side's value during the reset. A reset of the counter domain causes no clear of
+its own either, because the counter side's detector starts again from the sampled toggle.
 
 
 Requests that meet
@@ -753,11 +778,18 @@ Requests that meet
    * - SNAPSHOT and COUNTER_CLEAR written one after the other
      - They take effect in the counter domain in the order written while its clock runs. If both
        wait for a stopped clock, the snapshot holds the values from before the clear.
+   * - two COUNTER_CLEAR writes while the counter domain's clock is stopped
+     - The toggle returns to its old value, and no clear takes effect. A ring reset in the same
+       interval also cancels a clear that is waiting.
    * - an acknowledge after the time-out
      - Ignored, and SNAP_STATUS stays 3. The holding registers take the counter values of the
        moment at which the counter domain answered.
    * - an acknowledge with the sequence number of an earlier request
-     - Ignored. It never completes a later request.
+     - Ignored while the numbers differ. The number has only four values, so with the counter
+       domain's clock stopped a later request can meet the old acknowledge: the fourth snapshot
+       after the last one answered, the second after one absorbed in a counter-domain reset, or
+       the first after a ring reset, which returns the number to 0. That snapshot reads done at
+       once, and the holding registers keep their old values.
    * - SNAPSHOT while the counter domain is in reset
      - The request is absorbed and not answered, so the snapshot times out.
    * - a ring read of a register whose value changes
@@ -768,6 +800,9 @@ Requests that meet
      - The receiver is disabled and the new width and mask apply.
    * - CONTROL write with bit 0 = 1 and a new width while the receiver is disabled
      - All fields are taken, and the top aligns at the new width.
+   * - a change of width reaching the core domain in the cycle in which a readout begins
+     - The codeword is read out at the width in use, which the deskew holds while any lane has
+       started and the readout latches for each codeword.
    * - MARKER_PERIOD write of a new value while the receiver is enabled
      - Alignment is lost, and the top realigns with the new period.
    * - LANE_CONTROL enable set to 0 on an active lane while aligned
@@ -776,15 +811,16 @@ Requests that meet
      - Passed through all nodes. It leaves ``ring_out`` with status 00.
    * - a frame with status other than 00 at ``ring_in``
      - Passed through and not served.
-   * - a frame during a ring reset
-     - Ignored and lost.
+   * - a frame during a ring reset, or one already running when the reset ends
+     - Ignored and lost whole.
    * - SRAM read and write of one row in one cycle
      - Cannot happen, because the overrun check refuses a write to a row of a codeword that is
        still unread. The memory model returns the old data if it ever does.
    * - data and control blocks in one beat
      - Both are presented in the same beat, in slot order.
    * - chunks of several lanes for one codeword slot in one cycle
-     - All are summed in that cycle.
+     - Each is held in its lane's hold register and weighted and added in turn, lowest lane first,
+       one a cycle. The codeword is handed to the key equation when all eight chunks are in.
    * - a marker-like control block off position, lane in LOCK
      - Ordinary data, delivered as a control block.
    * - a marker-like control block, lane in VERIFY
@@ -793,5 +829,16 @@ Requests that meet
      - Taken as AM0, and the lane goes to VERIFY.
    * - lane entries while the top's core side is in reset
      - Discarded, since the FIFO read sides are held.
+   * - a marker entry whose AM0 did not match, lane not started
+     - Discarded, and the lane does not start on it.
+   * - a skew refusal while an active lane reports no lock or no clock
+     - The alignment is refused but not counted in SKEW_REFUSALS.
+   * - overruns on several lanes in one cycle
+     - OVERRUNS counts one for each of them. Refused writes in the next cycle, while the
+       alignment ends, are not counted.
    * - loss of alignment during a readout
      - The codeword is delivered to its end, then the break beat.
+   * - loss of alignment in the cycle in which ``ll_aligned`` would first rise
+     - ``ll_aligned`` stays low. No break beat, and ALIGN_LOSSES does not count it.
+   * - a second loss of alignment before the break beat of the first
+     - One break beat for both.
