@@ -1,5 +1,5 @@
 module rxpcs_lane #(
-  parameter EB_DEPTH = 16
+  parameter EB_DEPTH = 8
 ) (
   input  wire         rxclk,
   input  wire         rst_rx_n,

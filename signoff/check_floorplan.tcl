@@ -149,6 +149,22 @@ foreach net [$block getNets] {
 }
 verdict signal_layers [expr {![llength $high]}] "[llength $high] pins or nets above $top_layer [lrange $high 0 3]"
 
+# supply pins
+set wrong {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $pdn_pin_layers} {
+        lappend wrong "[$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict supply_pins [expr {![llength $wrong]}] "on $pdn_pin_layers, [llength $wrong] elsewhere [lrange $wrong 0 3]"
+
 # pins by edge
 set misplaced {}
 foreach bterm [$block getBTerms] {
@@ -371,7 +387,8 @@ proc reached {net} {
   return $found
 }
 
-set scan_outputs [lmap {scan_input scan_output clock} $scan_chains {set scan_output}]
+set scan_outputs [concat [lmap {scan_input scan_output clock} $scan_chains {set scan_output}] \
+  [lmap {scan_input scan_output lane bit} $scan_through {set scan_output}]]
 set domain {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -434,11 +451,20 @@ foreach {scan_input scan_output clock} $scan_chains {
   }
   lappend summary "$scan_input $length"
 }
+foreach {scan_input scan_output lane bit} $scan_through {
+  set macro [$block findInst $lane]
+  set into [reached [[$block findBTerm $scan_input] getNet]]
+  set out_of [reached [[$macro findITerm "scan_out\[$bit\]"] getNet]]
+  if {[llength $into] != 1 || [lindex $into 0] ne [$macro findITerm "scan_in\[$bit\]"] || $out_of ne [list $scan_output]} {
+    lappend faults "$scan_input does not pass through $lane chain $bit to $scan_output"
+  }
+  lappend summary "$scan_input through $lane"
+}
 set missing [expr {[dict size $domain] - [dict size $seen]}]
 if {$missing} {
   lappend faults "$missing scan flops on no chain"
 }
-verdict scan_chains [expr {![llength $faults]}] "[dict size $seen] flops, [join [lrange $summary 0 4] {, }] [lrange $faults 0 2]"
+verdict scan_chains [expr {![llength $faults]}] "[dict size $seen] flops, [llength $summary] chains, [join [lrange $summary 0 4] {, }] [lrange $faults 0 2]"
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

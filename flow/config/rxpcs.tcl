@@ -18,11 +18,12 @@ set macro_lefs [list build/rxpcs_lane/views/rxpcs_lane.lef $sram_lef]
 set macro_libs(slow) [list build/rxpcs_lane/views/rxpcs_lane_slow.lib $sram_lib]
 set macro_libs(fast) [list build/rxpcs_lane/views/rxpcs_lane_fast.lib $sram_lib]
 
-# floorplan: an L of 432 x 164 um without its north-east notch
-set die_area {0 0 432 164}
+# floorplan: an L of 432 x 174.96 um without its north-east notch; the leg is 70 um tall, because at the
+# planned 56 um its logic spilled into the lane channels and 14% of the routing tiles overflowed
+set die_area {0 0 432 174.96}
 set core_space 0.54
-set notch {270 108 432 164}
-set leg {0 108 270 164}
+set notch {270 104.976 432 174.96}
+set leg {0 104.976 270 174.96}
 set notch_margin 0.54
 
 # macros sit on a 0.432 um grid, common to the M3, M5 and row pitches, so that lane pins stay on the top's tracks
@@ -43,10 +44,10 @@ set lane_instance u_lane%d
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_regions {
-  ll_* left:108-164
+  ll_* left:104.976-174.96
   * left:*
 }
-set pin_exclude {-exclude top:270-432 -exclude right:108-164}
+set pin_exclude {-exclude top:270-432 -exclude right:104.976-174.96}
 
 # routing
 set routing_layers {M2 M7}
@@ -60,6 +61,11 @@ set scan_chains {
   scan_in[26] scan_out[26] core_clk
   scan_in[27] scan_out[27] core_clk
   scan_in[28] scan_out[28] ring_clk
+}
+# lane l's chain c passes from scan_in[3l+c] to scan_out[3l+c]
+set scan_through {}
+for {set bit 0} {$bit < 24} {incr bit} {
+  lappend scan_through "scan_in\[$bit\]" "scan_out\[$bit\]" u_lane[expr {$bit / 3}] [expr {$bit % 3}]
 }
 set scan_column_width 10.0
 set async_inputs {rst_core_n rst_ring_n}

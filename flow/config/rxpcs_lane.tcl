@@ -18,8 +18,9 @@ set macro_libs(fast) {}
 set macro_libs(typical) {}
 set macro_orientations {}
 
-# floorplan: 46 x 92 um, twice as tall as wide, pma pins south and the rest north
-set die_area {0 0 46 92}
+# floorplan: 44.496 x 88.992 um, twice as tall as wide and on the top's 0.432 um macro grid, sized for
+# 58% at EB_DEPTH 8; pma pins south and the rest north
+set die_area {0 0 44.496 88.992}
 set core_space 0.54
 set macro_halo 0
 set utilization_target 58
@@ -43,6 +44,7 @@ set scan_chains {
   scan_in[1] scan_out[1] core_clk
   scan_in[2] scan_out[2] ring_clk
 }
+set scan_through {}
 set scan_column_width 5.0
 set async_inputs {rst_rx_n rst_core_n rst_ring_n}
 

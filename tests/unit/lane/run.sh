@@ -22,7 +22,7 @@ done
 passed=0
 failed=0
 # 24 entries take the pointer code off a power of two
-for depth in 16 24; do
+for depth in 8 24; do
   dir=$build/depth$depth
   mkdir -p "$dir"
   if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module lane_tb \
