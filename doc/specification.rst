@@ -356,16 +356,17 @@ Elastic buffer depth
 top does not override it. An entry becomes visible to the read side at most 1.0 ns plus three core
 cycles after it is written (pointer crossing and read), and in those 4 ns the lane writes at
 most two more entries. The buffer therefore holds no more than about 4 entries, and any depth
-in the range is correct. ``EB_DEPTH`` is 16. Its final value is set from the cell counts of the
-first synthesis.
+in the range is correct. ``EB_DEPTH`` is 8, the value in the range that brings the block
+nearest the 172,000 placed cells planned by the block owner.
 
-At ``EB_DEPTH`` 16 the lane has 15,706 placed cells with 2,420.7 um² of cell area, which fills
-57.2% of the 46 x 92 um partition (run lane-place-2). The whole block then has 191,300 placed
-cells (eight lanes and the top with its macros, runs lane-place-2 and top-place-2) against the
-172,000 planned by the block owner. The planned sizes are corrected from these counts to about
-15,700 cells a lane and about 65,600 at the top with its macros. A synthesis of the lane alone at
-``EB_DEPTH`` 8 gave 14,975 cells against 16,365 at 16, so depth 8 would give about 14,400 placed
-cells a lane, 180,600 for the block, and allow a smaller partition.
+At ``EB_DEPTH`` 16 the lane had 15,706 placed cells with 2,420.7 um² of cell area (run
+lane-place-2), and the whole block 191,300 placed cells (eight lanes and the top with its
+macros, runs lane-place-2 and top-place-2). At ``EB_DEPTH`` 8 the lane has 14,280 placed cells
+with 2,129.6 um² of cell area (run lane-place-3), which puts the block at about 180,000. The
+planned sizes are corrected from these counts to about 14,300 cells a lane and about 65,600 at
+the top with its macros. The partition was made smaller with the buffer, to 44.496 x 88.992 um,
+so that the cells fill 56.5% of its core at scan stitching, under the 58% of the
+specification.
 
 
 Clock-domain crossings
@@ -934,24 +935,26 @@ outline is frozen at RTL freeze.
      - Size (um)
      - Contents
    * - lane partition l
-     - (4 + 54l, 4)
-     - 46 x 92
+     - (4.32 + 54l, 4.32)
+     - 44.496 x 88.992
      - ``rxpcs_lane``, R0
    * - top strip
-     - (0, 96)
-     - 432 x 12
+     - (0, 93.312)
+     - 432 x 11.664
      - lane pipeline registers, ``core_clk`` trunk
    * - west leg
-     - (0, 108)
-     - 270 x 56
+     - (0, 104.976)
+     - 270 x 69.984
      - SRAMs at its east end, decoder west of them, output logic at the west edge
    * - notch
-     - (270, 108)
-     - 162 x 56
+     - (270, 104.976)
+     - 162 x 69.984
      - not part of the block
 
-The height of the leg in the table is a starting value. It is set from the first synthesis of the
-top and frozen with the outline.
+The die is 432 x 174.96 um. The plan started the leg at 56 um. At that height the top's
+placement spilled logic into the lane channels and the routability estimate showed 14% of the
+routing tiles overflowing, so the leg is 70 um tall (69.984 um on the macro grid), which keeps
+the logic in the leg. The outline is frozen at RTL freeze.
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -959,13 +962,15 @@ Partition size
 A partition holds the 19,000-cell estimate at 58% utilization if the average cell takes
 0.129 um². That average is an estimate for a mix of about one flip-flop (0.29 um² in ASAP7) to
 five logic cells of about 0.1 um², most of them XOR and AOI gates. The partition then needs
-4,226 um², and twice as tall as wide this gives 46 x 92 um (4,232 um²). The first placement of
-the lane (run lane-place-2) has fewer cells than estimated, 15,706, and a larger average of
-0.154 um², and fills 57.2% of the partition (section Elastic buffer depth).
+4,226 um², and twice as tall as wide this gives 46 x 92 um (4,232 um²), the plan's size. The
+placements have fewer cells than estimated and a larger average, 0.149 um² at ``EB_DEPTH`` 8.
+With 2,129.6 um² of cells (run lane-place-3) the partition is 44.496 x 88.992 um, twice as tall
+as wide, on the 0.432 um grid on which the top places its macros so that lane pins stay on the
+top's tracks (section Elastic buffer depth).
 
-The partitions stand at a pitch of 54 um, which leaves 8 um channels between them, within the
-12 um limit on top channels. The row is 8 x 46 + 7 x 8 + 2 x 4 = 432 um wide, 4 um from the south
-edge, with the 12 um top strip over it. The strip (5,184 um²) holds the lane pipeline of lanes 4
+The partitions stand at a pitch of 54 um, which leaves 9.5 um channels between them, within the
+12 um limit on top channels. The row starts 4.32 um from the west and south edges, with the
+11.664 um top strip over it. The strip (5,184 um²) holds the lane pipeline of lanes 4
 to 7. Each lane has two stages of 68 flip-flops on its block bus, two of 2 on its status and one
 of 158 on its syndrome bus, 1,192 flip-flops for the four lanes or about 7% of the strip at
 0.29 um² each.
@@ -976,13 +981,10 @@ West leg
 The SRAMs (8.36 x 28.0 um, pins on M4 along one 28 um edge) stand upright in a row at the east end
 of the leg, SRAM 0 at the west. They form four pairs with their pin edges facing across a shared 12
 um channel, the even SRAM of each pair mirrored (MY, pins east) and the odd one in R0 (pins west). A
-pair with its channel is 28.72 um wide, and the four pairs take 3,217 um² of the 15,120 um² of the
-leg, leaving 11,900 um² for standard cells. At the average cell area estimated for the partitions,
-the 37,500 cells planned for the top outside the strip needed 4,840 um², 41% of that area, and at
-58% the leg would hold about 53,000 cells. The first synthesis gives about 57,700 logic cells for
-the top (section Top), and the lane placement shows a larger average cell than estimated (section
-Partition size), so the height of the leg is checked against the placement of the top before the
-outline is frozen.
+pair with its channel is 28.72 um wide, and the four pairs take 3,217 um² of the 18,896 um² of the
+leg, leaving about 15,700 um² for standard cells. The top's placement (run top-place-2, at the
+plan's 56 um leg) has 9,254 um² of cells, which is 59% of that area before clock tree and hold
+repair, and more at 56 um, hence the taller leg.
 
 Each SRAM has 144 signal pins in use (64 write data, 64 read data, 12 address, 2 enables and 2
 clocks) and 64 write-mask pins tied high. A channel carries the 288 signal pins of its pair and
