@@ -124,3 +124,25 @@ FORCE:
 
 clean:
 	rm -rf build/rxpcs_lane build/rxpcs
+
+# the project's own checks of targets that signoff does not measure, on each level's final netlist and parasitics
+OWN_STA := sta -no_init -no_splash -exit -threads $(THREADS)
+own_view = build/signoff/$(1)/layout/final.v
+own_flat = CORNER=$(1) TOP_NETLIST=$(call own_view,rxpcs) LANE_NETLIST=$(call own_view,rxpcs_lane) \
+  TOP_PARASITICS=build/signoff/rxpcs/parasitics/$(2).spef LANE_PARASITICS=build/signoff/rxpcs_lane/parasitics/$(2).spef
+
+.PHONY: signoff-own
+signoff-own:
+	@failed=0; \
+	$(call own_flat,slow,SS) $(OWN_STA) signoff/own/gray_spread.tcl || failed=1; \
+	$(call own_flat,fast,FF) $(OWN_STA) signoff/own/gray_spread.tcl || failed=1; \
+	for mode in func shift; do \
+	  $(call own_flat,slow,SS) MODE=$$mode $(OWN_STA) signoff/own/clock_tree.tcl || failed=1; \
+	  $(call own_flat,fast,FF) MODE=$$mode $(OWN_STA) signoff/own/clock_tree.tcl || failed=1; \
+	  $(call own_flat,slow,SS) MODE=$$mode $(OWN_STA) signoff/own/flat_timing.tcl || failed=1; \
+	  $(call own_flat,fast,FF) MODE=$$mode $(OWN_STA) signoff/own/flat_timing.tcl || failed=1; \
+	done; \
+	python3 signoff/own/vt_share.py $(call own_view,rxpcs) $(call own_view,rxpcs_lane) || failed=1; \
+	LANE_DATABASE=build/rxpcs_lane/final.odb TOP_DATABASE=build/rxpcs/final.odb tests/scan/run.sh || failed=1; \
+	TOP_NETLIST=build/rxpcs/synth.v LANE_NETLIST=build/rxpcs_lane/synth.v tests/fourstate/run.sh || failed=1; \
+	exit $$failed
