@@ -72,6 +72,30 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - 15,706
      - 2,420.7
      - lane-place-1
+   * - lane-place-3
+     - rxpcs_lane
+     - placement
+     - +17.8
+     - 0
+     - +918.8
+     - not built
+     - not run
+     - not run
+     - 14,280
+     - 2,129.6
+     - lane-place-3 and top-place-3
+   * - top-place-3
+     - rxpcs
+     - placement
+     - -3.0
+     - -3.1
+     - +706.4 (rxclk7)
+     - not built
+     - not run
+     - not run
+     - 65,436
+     - 9,239.2
+     - lane-place-3 and top-place-3
 
 Function runs of the sign-off command:
 

@@ -10,7 +10,7 @@ or x1. A register ring on its own 100 MHz clock carries configuration and counte
 
 ![Top level after placement: the L with the eight lane partitions along the south edge, the SRAMs and decoder in the west leg, the notch empty](doc/images/rxpcs_placed.png)
 
-The picture is written by `make top-place` (flow/image.py) from run top-place-2.
+The picture is written by `make top-place` (flow/image.py) from run top-place-3.
 
 **Status: not signed off.** The RTL, the testbench and the flow through placement are complete
 at full size for both levels. Clock trees, routing, GDS and the whole sign-off run have not
@@ -26,14 +26,15 @@ What is open stands in `signoff/pending`.
 | bench runs | 12, all passing, under 40 s | 12 pass, 14.5 s | signoff bench check |
 | coverage | 90% of lines and branches | 99.06% lines, 98.85% branches | signoff coverage check |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants check |
-| core_clk 1.0 ns at SS, top | slack at least 0 | -6.1 ps at placement, before the fix of that path | top-place-2 |
-| core_clk 1.0 ns at SS, lane | slack at least 0 | +159.7 ps at placement | lane-place-2 |
-| rxclk 2.482 ns at SS, lane | slack at least 0 | +895.8 ps at placement | lane-place-2 |
-| lane partition | 58% utilization, 2:1 | 46 x 92 um, 57.2% of cell area | lane-place-2 |
-| SLVT share | at most 35% of cells | lane 6.1%, top 4.6% | lane-place-2, top-place-2 |
-| size | about 172,000 placed cells | 191,300 (8 x 15,706 + 65,640 with macros) | lane-place-2, top-place-2 |
+| core_clk 1.0 ns at SS, top | slack at least 0 | -3.0 ps at placement (2 endpoints, in the Chien dividers) | top-place-3 |
+| core_clk 1.0 ns at SS, lane | slack at least 0 | +17.8 ps at placement | lane-place-3 |
+| rxclk 2.482 ns at SS, lane | slack at least 0 | +918.8 ps at placement, +706.4 ps at the top (rxclk7) | lane-place-3, top-place-3 |
+| lane partition | 58% utilization, 2:1 | 44.496 x 88.992 um, 56.5% at scan stitching | lane-place-3 |
+| SLVT share | at most 35% of cells | 5.6% of the block (placed netlists, signoff/own/vt_share.py) | lane-place-2, top-place-2 |
+| size | about 172,000 placed cells | 179,700 (8 x 14,280 + 65,436 with macros) at EB_DEPTH 8 | lane-place-3, top-place-3 |
 | top synthesized size | at most 60,000 logic cells | about 57,700 | top synthesis |
-| clock skew and insertion, Gray bus spread, IR drop, DRC, LVS | as the specification | not measured yet | none |
+| Gray pointer bus spread and delay | 150 ps, 1.0 ns | 19.0 ps and 101.1 ps at SS, placed databases with estimated parasitics | signoff/own/gray_spread.tcl |
+| clock skew and insertion, IR drop, DRC, LVS | as the specification | not measured: no clock tree or routing yet | none |
 
 The SRAM timing rests on the kit's typical-only fakeregfile model, so every path through it is an
 estimate.
