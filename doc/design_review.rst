@@ -5,7 +5,7 @@ Design review
 Before design work began, engineers who had no part in the plan reviewed it by reading, working
 concrete cases through it and recomputing its budgets. Each fault they could show is
 listed below with its fix (DR-01 to DR-09), followed by four cases that a second reading of the
-plan found (SR-1 to SR-4) and one fault that a run of the testbench found in the RTL (TB-1). The
+plan found (SR-1 to SR-4) one fault that a run of the testbench found in the RTL (TB-1) and one that the reference model's tests showed in the verdict rule (TB-2). The
 status gives the outcome of the covering run, and the bench check is that of run mutants-2.
 
 .. list-table::
@@ -163,3 +163,12 @@ status gives the outcome of the covering run, and the bench check is that of run
        it to the Chien search.
      - bench run ring, which steps the write across a codeword period 26 times
      - passes (signoff bench check)
+   * - TB-2
+     - A codeword whose syndromes give a locator of degree below its length L, with as many roots
+       as its degree (S_1 = 1 and every other syndrome 0 gives Lambda = 1, L = 2, no roots), passed
+       the verdict that compared the root count with the degree of Lambda, so it was delivered
+       uncorrected with ``ll_cw_bad`` low. Found by the reference model's tests.
+     - medium
+     - ``top_kes`` gives L with its result, and ``top_chien`` compares the root count with L.
+     - decoder unit runs x8_hole, x4_hole and x1_hole (the RTL before the fix fails all three)
+     - passes (decoder unit bench)

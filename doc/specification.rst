@@ -671,10 +671,10 @@ readout, and computes the error values by the Forney rule. At x8 and x4 the four
 lie in four different chunks, so the positions of a beat are not contiguous, and a beat covers
 about 28 symbols. For each slot it gives a 66-bit error mask (bit 0 for I, bit 1 for T, bit 2+i
 for P'[i]). With beat 19 it gives the verdict. The codeword is bad when the key equation failed or
-when the number of roots found in the codeword differs from the degree of Lambda. Note that this
-rule passes a word whose locator has a degree below L and as many roots as its degree. Such a
-word is not correctable and leaves non-zero syndromes behind, and it is delivered with
-``ll_cw_bad`` low.
+when the number of roots found in the codeword differs from the locator length L, which
+``top_kes`` gives with its result (L = 7 - k/2 from the final k). Comparing with L rather than with
+the degree of Lambda also flags a word whose locator has a degree below L and as many roots as its
+degree, which is not correctable.
 
 Readout and extraction
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -642,6 +642,7 @@ module rxpcs (
   wire [79:0]  result_locator;
   wire [69:0]  result_evaluator;
   wire         result_fail;
+  wire [2:0]   result_length;
   top_synsum u_synsum (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
@@ -670,7 +671,8 @@ module rxpcs (
     .result_settled   (result_settled),
     .result_locator   (result_locator),
     .result_evaluator (result_evaluator),
-    .result_fail      (result_fail)
+    .result_fail      (result_fail),
+    .result_length    (result_length)
   );
 
   top_chien u_chien (
@@ -684,6 +686,7 @@ module rxpcs (
     .result_locator    (result_locator),
     .result_evaluator  (result_evaluator),
     .result_fail       (result_fail),
+    .result_length     (result_length),
     .beat_valid        (chien_beat_valid),
     .beat_index        (chien_beat_index),
     .mask_valid        (),

@@ -10,6 +10,7 @@ module top_chien (
   input  wire [79:0]  result_locator,
   input  wire [69:0]  result_evaluator,
   input  wire         result_fail,
+  input  wire [2:0]   result_length,
 
   input  wire         beat_valid,
   input  wire [4:0]   beat_index,
@@ -54,9 +55,9 @@ module top_chien (
   reg  [139:0] current;
   reg  [139:0] other;
   reg  [9:0]   lambda_zero;
-  reg  [2:0]   degree_next;
+  reg  [2:0]   length_next;
   reg          fail_next;
-  reg  [2:0]   degree;
+  reg  [2:0]   locator_length;
   reg          fail;
   reg          primed;
   reg  [4:0]   evaluate_beat;
@@ -79,17 +80,6 @@ module top_chien (
     .terms  (result_terms),
     .scaled (chunk4_start)
   );
-
-  reg [2:0] result_degree;
-  integer   j;
-
-  always @* begin
-    result_degree = 3'd0;
-    for (j = 1; j < 8; j = j + 1) begin
-      if (result_locator[10*j +: 10] != 10'd0)
-        result_degree = j[2:0];
-    end
-  end
 
   wire references_free = (evaluate_beat == 5'd20);
   wire prime = result_settled && !primed && references_free;
@@ -261,11 +251,11 @@ module top_chien (
   always @(posedge clk) begin
     if (prime) begin
       lambda_zero <= result_locator[9:0];
-      degree_next <= result_degree;
+      length_next <= result_length;
       fail_next <= result_fail;
     end
     if (load) begin
-      degree <= degree_next;
+      locator_length <= length_next;
       fail <= fail_next;
     end
   end
@@ -346,7 +336,6 @@ module top_chien (
   reg [69:0] stage1_denominator;
   reg [6:0]  stage1_unit_valid;
   reg [34:0] stage1_point;
-  reg        stage1_bad;
   reg [3:0]  stage1_count;
   reg        stage1_valid;
   wire       stage1_clock;
@@ -366,7 +355,6 @@ module top_chien (
     stage1_denominator <= unit_denominator;
     stage1_unit_valid <= unit_valid;
     stage1_point <= unit_point;
-    stage1_bad <= fail || (roots_total != {1'b0, degree});
     stage1_count <= roots_total;
   end
 
@@ -400,12 +388,15 @@ module top_chien (
     end
   endgenerate
 
+  // the root count is held against L, not the degree of Lambda, which can be below L with all its roots in range.
+  // the compare waits for this stage to stay off the count's adder path, and reads fail and L directly since a
+  // load never comes with a beat
   always @(posedge stage2_clock) begin
     stage2_beat <= stage1_beat;
     stage2_residue <= stage1_residue;
     stage2_unit_valid <= stage1_unit_valid;
     stage2_point <= stage1_point;
-    stage2_bad <= stage1_bad;
+    stage2_bad <= fail || (stage1_count != {1'b0, locator_length});
     stage2_count <= stage1_count;
   end
 

@@ -13,7 +13,8 @@ module top_kes (
   output wire         result_settled,
   output wire [79:0]  result_locator,
   output wire [69:0]  result_evaluator,
-  output wire         result_fail
+  output wire         result_fail,
+  output wire [2:0]   result_length
 );
 
   localparam integer PE_COUNT = 22;
@@ -125,5 +126,8 @@ module top_kes (
   assign result_evaluator = delta_bus[69:0];
   assign result_locator = delta_bus[149:70];
   assign result_fail = k[4];
+
+  // k ends at 14 - 2L, which is even, so L = 7 - k/2 while k is not negative
+  assign result_length = ~k[3:1];
 
 endmodule

@@ -181,7 +181,7 @@ class Case:
 
     def decode(self):
         for info in self.codewords.values():
-            info.outcome = receiver.decode_codeword(info.received, info.keys, info.width)
+            info.outcome = receiver.decode_codeword(info.received, info.keys, info.width, rule="length")
 
     def write(self, folder, base=None, last=None):
         self.decode()

@@ -17,6 +17,7 @@ module decoder_tb;
   wire [79:0]   result_locator;
   wire [69:0]   result_evaluator;
   wire          result_fail;
+  wire [2:0]    result_length;
   reg           decoder_clear;
   reg           chien_clear;
   reg           load;
@@ -55,7 +56,8 @@ module decoder_tb;
     .result_settled   (result_settled),
     .result_locator   (result_locator),
     .result_evaluator (result_evaluator),
-    .result_fail      (result_fail)
+    .result_fail      (result_fail),
+    .result_length    (result_length)
   );
 
   top_chien dut_chien (
@@ -69,6 +71,7 @@ module decoder_tb;
     .result_locator    (result_locator),
     .result_evaluator  (result_evaluator),
     .result_fail       (result_fail),
+    .result_length     (result_length),
     .beat_valid        (beat_valid),
     .beat_index        (beat_index),
     .mask_valid        (mask_valid),
@@ -78,7 +81,7 @@ module decoder_tb;
   );
 
   reg [175:0] events [0:4095];
-  reg [295:0] expect_word [0:255];
+  reg [298:0] expect_word [0:255];
   reg [263:0] expect_mask [0:5119];
   string name;
   integer event_count;
@@ -279,6 +282,11 @@ module decoder_tb;
       if (result_valid && load) begin
         if (result_locator !== expect_word[solved][219:140] || result_evaluator !== expect_word[solved][289:220] || result_fail !== expect_word[solved][290]) begin
           $display("key equation of codeword %0d differs", solved);
+          errors++;
+        end
+        // L is defined only when the key equation has not failed
+        if (!expect_word[solved][290] && result_length !== expect_word[solved][298:296]) begin
+          $display("locator length of codeword %0d: got %0d expected %0d", solved, result_length, expect_word[solved][298:296]);
           errors++;
         end
         solved++;

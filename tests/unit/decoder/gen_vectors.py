@@ -59,6 +59,63 @@ def inject_burst(rng, word, width):
     return received
 
 
+PARITY_ROWS = [[gf.alpha_pow(i * rs.degree(q)) for q in range(rs.K, rs.N)] for i in range(rs.PARITY)]
+
+
+def parity_word(target):
+    """Parity symbols alone whose syndromes are target, by elimination on the Vandermonde system."""
+    size = rs.PARITY
+    augmented = [row + [target[i]] for i, row in enumerate(PARITY_ROWS)]
+    for column in range(size):
+        pivot = next(r for r in range(column, size) if augmented[r][column])
+        augmented[column], augmented[pivot] = augmented[pivot], augmented[column]
+        scale = gf.inv(augmented[column][column])
+        augmented[column] = [gf.mul(scale, v) for v in augmented[column]]
+        for r in range(size):
+            if r != column and augmented[r][column]:
+                factor = augmented[r][column]
+                augmented[r] = [a ^ gf.mul(factor, b) for a, b in zip(augmented[r], augmented[column])]
+    return [augmented[i][size] for i in range(size)]
+
+
+def in_hole(received):
+    """The degree rule accepts the word and the length rule refuses it."""
+    return rs.ribm_decode(received, "degree").ok and not rs.ribm_decode(received, "length").ok
+
+
+def hole_word(rng, word, index):
+    """A word made from the codeword, whose locator has degree d below L with d roots in range.
+
+    d symbol errors give Lambda of degree d, and a syndrome changed at index m alone raises L
+    to d + m + 1 without changing Lambda, as long as d + m + 1 <= 7. The first word is the
+    plain case, S_1 = 1 and every other syndrome 0, which gives Lambda = 1 and L = 2.
+    """
+    for _ in range(100):
+        target = [0] * rs.PARITY
+        if index == 0:
+            target[1] = 1
+            received = list(word)
+        else:
+            errors = rng.randint(0, rs.T - 1)
+            target[rng.randint(0, rs.T - 1 - errors)] = rng.randrange(1, 1024)
+            received = inject_symbols(rng, word, errors)
+        for i, symbol in enumerate(parity_word(target)):
+            received[rs.K + i] ^= symbol
+        if index == 0:
+            assert rs.syndromes(received) == target
+        state = rs.ribm(rs.syndromes(received))
+        if in_hole(received) and rs.poly_degree(state.locator) < state.length:
+            return received
+    raise RuntimeError("no word found in the degree rule's hole")
+
+
+def inject_symbols(rng, word, count):
+    received = list(word)
+    for q in rng.sample(range(rs.N), count):
+        received[q] ^= rng.randrange(1, 1024)
+    return received
+
+
 def error_count(rng):
     draw = rng.random()
     if draw < 0.08:
@@ -71,7 +128,7 @@ def error_count(rng):
 def codeword_record(received, width):
     synd = rs.syndromes(received)
     state = rs.ribm(synd)
-    result = rs.ribm_decode(received, "degree")
+    result = rs.ribm_decode(received, "length")
     masks = framing.symbol_masks(result.errors, width) if result.errors else [0] * framing.BLOCKS
     chunks = [framing.chunk_syndromes(framing.chunk_symbols(received, p)) for p in range(8)]
     assert framing.combine_syndromes(chunks) == synd
@@ -81,6 +138,8 @@ def codeword_record(received, width):
         "locator": state.locator,
         "evaluator": state.omega,
         "fail": int(state.failed),
+        "length": 0 if state.failed else state.length,
+        "hole": int(in_hole(received)),
         "bad": int(not result.ok),
         "count": min(len(result.errors), 15),
         "masks": masks,
@@ -125,12 +184,14 @@ def schedule(rng, width, count, style):
     return events
 
 
-def write_run(directory, name, width, count, style, seed, clear=None):
+def write_run(directory, name, width, count, style, seed, clear=None, holes=False):
     rng = random.Random(seed)
     records = []
     for n in range(count):
         word = rs.encode([rng.randrange(1024) for _ in range(rs.K)])
-        if rng.random() < 0.3:
+        if holes and n % 2 == 0:
+            received = hole_word(rng, word, n // 2)
+        elif rng.random() < 0.3:
             received = inject_burst(rng, word, width)
         else:
             received = inject(rng, word, error_count(rng))
@@ -167,7 +228,8 @@ def write_run(directory, name, width, count, style, seed, clear=None):
             word |= r["fail"] << 290
             word |= r["bad"] << 291
             word |= r["count"] << 292
-            out.write("%074x\n" % word)
+            word |= r["length"] << 296
+            out.write("%075x\n" % word)
     with open(os.path.join(directory, name + ".masks.hex"), "w") as out:
         for r in records:
             for g in range(20):
@@ -188,7 +250,13 @@ RUNS = [
     ("x8_burst_clear", 8, 40, "aligned"),
     ("x8_spread_clear", 8, 40, "spread"),
     ("x8_backlog", 8, 80, "skewed"),
+    ("x8_hole", 8, 40, "skewed"),
+    ("x4_hole", 4, 24, "aligned"),
+    ("x1_hole", 1, 20, "aligned"),
 ]
+
+# every other codeword of these runs lies in the degree rule's hole
+HOLE_RUNS = ("x8_hole", "x4_hole", "x1_hole")
 
 # cycles from a delivery to the clear that cuts a run
 CLEAR_DELAY = {"x8_clear": 0, "x8_burst_clear": 3, "x8_spread_clear": 2}
@@ -201,10 +269,13 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.directory, exist_ok=True)
     for index, (name, width, count, style) in enumerate(RUNS):
-        records = write_run(args.directory, name, width, count, style, args.seed * 100 + index, CLEAR_DELAY.get(name))
+        records = write_run(args.directory, name, width, count, style, args.seed * 100 + index,
+                            CLEAR_DELAY.get(name), name in HOLE_RUNS)
         bad = sum(r["bad"] for r in records)
         full = sum(1 for r in records if r["beat_roots"] == 7)
-        print("%s: %d codewords, %d bad, %d with 7 roots in one beat" % (name, len(records), bad, full))
+        hole = sum(r["hole"] for r in records)
+        print("%s: %d codewords, %d bad, %d in the degree rule's hole, %d with 7 roots in one beat"
+              % (name, len(records), bad, hole, full))
 
 
 if __name__ == "__main__":
