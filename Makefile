@@ -146,3 +146,38 @@ signoff-own:
 	LANE_DATABASE=build/rxpcs_lane/final.odb TOP_DATABASE=build/rxpcs/final.odb tests/scan/run.sh || failed=1; \
 	TOP_NETLIST=build/rxpcs/synth.v LANE_NETLIST=build/rxpcs_lane/synth.v tests/fourstate/run.sh || failed=1; \
 	exit $$failed
+
+# clock trees, routes and the finished layout of each level
+FINISH := flow/stage_report.tcl
+
+# $(1) target prefix, $(2) level, $(3) layouts of the level below
+define finish_level
+
+$(1)-cts: build/$(2)/cts.odb
+$(1)-route: build/$(2)/routed.odb
+$(1)-final: build/$(2)/final.gds
+
+build/$(2)/cts.hash: flow/cts.tcl $$(FINISH) $$(COMMON) flow/config/$(2).tcl constraints/$(2).func.sdc constraints/$(2).sdc build/$(2)/placed.odb FORCE
+	@$$(stamp)
+build/$(2)/cts.odb: build/$(2)/cts.hash
+	@$$(call run,$(2),cts,$$(OPENROAD) flow/cts.tcl)
+	@cat build/$(2)/cts_slack.txt build/$(2)/cts_trees.txt
+
+build/$(2)/routed.hash: flow/route.tcl $$(FINISH) $$(COMMON) flow/config/$(2).tcl constraints/$(2).func.sdc constraints/$(2).sdc build/$(2)/cts.odb FORCE
+	@$$(stamp)
+build/$(2)/routed.odb: build/$(2)/routed.hash
+	@$$(call run,$(2),route,$$(OPENROAD) flow/route.tcl)
+	@cat build/$(2)/global_route_slack.txt build/$(2)/global_route_trees.txt
+	@grep -E "^Total +[0-9]" build/$(2)/route.log | tail -1
+	@grep "Number of violations" build/$(2)/route.log | tail -1
+
+build/$(2)/final.hash: flow/finish.tcl flow/stream.py $$(FINISH) $$(COMMON) flow/config/$(2).tcl constraints/$(2).func.sdc constraints/$(2).sdc $(3) build/$(2)/routed.odb FORCE
+	@$$(stamp)
+build/$(2)/final.odb build/$(2)/final.gds &: build/$(2)/final.hash
+	@$$(call run,$(2),finish,$$(OPENROAD) flow/finish.tcl)
+	@cat build/$(2)/final_slack.txt build/$(2)/final_trees.txt
+
+endef
+
+$(eval $(call finish_level,lane,rxpcs_lane,))
+$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds))

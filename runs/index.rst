@@ -96,6 +96,18 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - 65,436
      - 9,239.2
      - lane-place-3 and top-place-3
+   * - lane-route-1
+     - rxpcs_lane
+     - detailed route and GDS
+     - +51.5
+     - 0
+     - +725.1
+     - +7.9 at FF
+     - 0 (global route)
+     - 0
+     - 14,280 placed before the tree
+     - not read
+     - lane-route-1
 
 Function runs of the sign-off command:
 

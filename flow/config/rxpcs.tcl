@@ -89,3 +89,22 @@ set pdn_macro_grids {
 set place_options {-timing_driven}
 set place_density 0.60
 set setup_margin 0
+
+# clock trees: core_clk runs east along the top strip, so its wires are estimated on M6, the
+# horizontal layer of least resistance; the top's tree and the lanes' own core trees must stay
+# within 600 ps together
+set clock_wire_layer M6
+set clock_routing_layers {M4 M7}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_margin 10
+
+# routing: the partitions leave only M6 and M7 over them
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# finish: the srams' views have no layout, the lanes' come from their own finished layout
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set macro_gds {build/rxpcs_lane/final.gds}
+set gds_allow_empty {fakeregfile_64x64}

@@ -61,3 +61,21 @@ set pdn_macro_grids {}
 set place_options {-timing_driven -routability_driven}
 set place_density 0.70
 set setup_margin 0
+
+# clock trees: buffers of the flops' flavour, wires estimated on M5 at 19 mohm/um in place of the
+# platform's 51, so that rxclk stays within 350 ps and core_clk stays short for the top to balance to
+set clock_wire_layer M5
+set clock_routing_layers {M4 M5}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_margin 10
+
+# routing: M2 loses tracks to the rails and pin access, M3 and M5 to the straps
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.3}
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set macro_gds {}
+set gds_allow_empty {}
