@@ -13,8 +13,9 @@ or x1. A register ring on its own 100 MHz clock carries configuration and counte
 The picture is written by `make top-place` (flow/image.py) from run top-place-3.
 
 **Status: not signed off.** The RTL, the testbench and the flow through placement are complete
-at full size for both levels. Clock trees, routing, GDS and the whole sign-off run have not
-been done yet, so every layout and timing figure below is from placement with ideal clocks.
+at full size for both levels, and the lane partition is routed to GDS (run lane-route-1). The
+top has no clock tree or routing yet, and no whole sign-off run has been made, so the top's
+figures below are from placement with ideal clocks.
 What is open stands in `signoff/pending`.
 
 ## Targets and results
@@ -34,7 +35,9 @@ What is open stands in `signoff/pending`.
 | size | about 172,000 placed cells | 179,700 (8 x 14,280 + 65,436 with macros) at EB_DEPTH 8 | lane-place-3, top-place-3 |
 | top synthesized size | at most 60,000 logic cells | about 57,700 | top synthesis |
 | Gray pointer bus spread and delay | 150 ps, 1.0 ns | 19.0 ps and 101.1 ps at SS, placed databases with estimated parasitics | signoff/own/gray_spread.tcl |
-| clock skew and insertion, IR drop, DRC, LVS | as the specification | not measured: no clock tree or routing yet | none |
+| rxclk skew and insertion in a partition | 80 ps, 350 ps | 28.7 ps and 227.1 ps at SS (flow's own figures) | lane-route-1 |
+| lane routing | no violations | 0 global-route overflow, 0 detailed-route violations, 0 antenna violations | lane-route-1 |
+| core_clk skew and insertion across the hierarchy, IR drop, DRC, LVS, top routing | as the specification | not measured: the top has no clock tree or routing yet | none |
 
 The SRAM timing rests on the kit's typical-only fakeregfile model, so every path through it is an
 estimate.
