@@ -20,7 +20,8 @@ global_route -congestion_iterations 50 -congestion_report_file $out/route_conges
 # repair against the routes, then route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# extraction of the routed lane read slews up to 6% over the global-route estimate, so repair keeps 20% of margin
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

@@ -98,11 +98,11 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - lane-place-3 and top-place-3
    * - lane-route-1
      - rxpcs_lane
-     - detailed route and GDS
-     - +51.5
+     - detailed route and GDS, third pass
+     - +149.1
      - 0
-     - +725.1
-     - +7.9 at FF
+     - not read
+     - +7.7 at FF
      - 0 (global route)
      - 0
      - 14,280 placed before the tree

@@ -36,7 +36,7 @@ What is open stands in `signoff/pending`.
 | top synthesized size | at most 60,000 logic cells | about 57,700 | top synthesis |
 | Gray pointer bus spread and delay | 150 ps, 1.0 ns | 19.0 ps and 101.1 ps at SS, placed databases with estimated parasitics | signoff/own/gray_spread.tcl |
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 28.7 ps and 227.1 ps at SS (flow's own figures) | lane-route-1 |
-| lane routing | no violations | 0 global-route overflow, 0 detailed-route violations, 0 antenna violations | lane-route-1 |
+| lane routing | no violations | 0 global-route overflow, 0 detailed-route violations; signoff's layout and timing checks pass (setup +148 ps at SS, hold +7.7 ps at FF) | lane-route-1, third pass |
 | core_clk skew and insertion across the hierarchy, IR drop, DRC, LVS, top routing | as the specification | not measured: the top has no clock tree or routing yet | none |
 
 The SRAM timing rests on the kit's typical-only fakeregfile model, so every path through it is an
