@@ -1305,12 +1305,23 @@ less than 0.1 mV, and the M7 strap, loaded with 3.5 uA/um, drops 0.15 mV over ha
 density, so the SRAM row sets the drop. A partition's 4.7 mA enters from eight M7 straps through
 M6 straps every 10.8 um (64 crossings of each rail), about 2 mV.
 
+The cells between and above the partitions were left out of that estimate, and run top-signoff-3
+found the worst drop there: 21.0 mV VDD and 20.6 mV VSS at the syndrome sum's registers in the
+channel between lanes 2 and 3, 38 um below the leg, against at most 12.5 mV in the strip under
+the leg and 10.6 mV at ``u_sram5``. Below the leg the M3 pairs met no M6, so a channel's current
+ran along up to 100 um of M3 at 7.27 ohm/um before it reached M7. The south M6 pairs put every
+point of an M3 pair within 5.4 um of an M6 pair. For an evenly loaded strap the drop goes with the
+square of the length between feeds, so the M3 term falls to a few per cent of its former value,
+and the channel's cells are expected to drop about as much as the strip's, 12 to 13 mV (1.8%),
+with the SRAM row close behind.
+
 Top grid
 ~~~~~~~~
 
 ``flow/pdn.tcl`` builds the grid from the settings in ``flow/config/rxpcs.tcl``. The M7 straps
 carry the feed points, M3 takes current off the rails through single vias, and M6 joins M3 to M7
-over the leg only, so no core strap runs east to west over the partitions. The SRAMs and the
+over the leg and, below it, outside the partitions, so no core strap runs east to west over a
+partition. The SRAMs and the
 partitions get macro grids, found by their cell names. An offset is that of the first strap's
 centre from the core's lower left corner (for the leg's M6, from the leg's south edge), and each
 pair starts with VSS. Vias to M7 use a cut pitch of 0.34 x 0.08 um for the V6 spacing rule.
@@ -1343,6 +1354,11 @@ pair starts with VSS. Vias to M7 use a cut pitch of 0.34 x 0.08 um for the V6 sp
      - 0.544, 0.096, 5.4
      - 4.58
      - core, ending 0.54 um from the notch
+   * - core
+     - M6
+     - 0.16, 0.096, 10.8
+     - 5.13
+     - below the leg, outside the partitions
    * - partition
      - M6
      - 0.16, 0.096, 10.8
@@ -1358,6 +1374,12 @@ pair starts with VSS. Vias to M7 use a cut pitch of 0.34 x 0.08 um for the V6 sp
      - 0.416, 0.096, 2.7
      - 0.6
      - SRAM and 1.08 um halo
+
+Below the leg, M6 pairs of the partitions' pattern (first VSS centre 5.13 um above the core's
+south edge, every 10.8 um, ten pairs up to y = 103.2 um) run across the whole width. Over a
+partition pdngen leaves the partition's own pairs in their place, so the core pairs add M6 only in
+the channels between the partitions, west of lane 0 and in the strip under the leg, where they join
+the M3 pairs to M7.
 
 The core grid connects M1 to M2, M2 to M3, M3 to M6 and M6 to M7. The rails have no via stacks
 of their own to M7, because under a 0.544 um M7 strap such a stack's pads on M3 to M6 are as wide

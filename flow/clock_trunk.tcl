@@ -35,12 +35,13 @@ proc place {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# one buffer at (x, y) on net input; its output net takes the buffer's name
+# one buffer at (x, y) on net input; its output net takes the buffer's name with the suffix _net,
+# since Yosys and Verilator refuse a netlist where an instance and a net share a name
 proc add_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block $master $name]
   place $inst $x $y
   [input_of $inst] connect $input
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [output_of $inst] connect $net
   lappend ::trunk_buffers $inst
@@ -289,7 +290,7 @@ dict for {key iterms} $groups {
       }
     }
     [$stage findITerm [dict get $gate_clock_pin $gate_name]] connect $tap_net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [output_of $stage] connect $net
     dict set used_gates $gate_name 1

@@ -28,6 +28,15 @@ foreach {layer width spacing pitch first} $leg_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset [expr {$leg_bottom - $core_bottom + $first}] -number_of_straps $count
 }
+# horizontal straps from the core's south edge up to the leg, so that the cells between and above the
+# partitions reach the top straps within one strap pitch
+set south_straps [expr {[info exists pdn_south_straps] ? $pdn_south_straps : {}}]
+foreach {layer width spacing pitch offset} $south_straps {
+  set leg_bottom [lindex $leg 1]
+  set count [expr {int(($leg_bottom - $core_bottom - $offset - 2 * $width - $spacing) / $pitch) + 1}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset -number_of_straps $count
+}
 foreach pair $pdn_connects {
   add_pdn_connect -grid core -layers $pair {*}[pdn_cut_pitch $pair]
 }

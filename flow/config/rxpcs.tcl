@@ -93,6 +93,12 @@ set pdn_straps {
 set pdn_leg_straps {
   M6 0.288 0.096 5.4 1.35
 }
+# Below the leg the M3 pairs met no M6 (run top-signoff-3: 3.0% at cells in the channel between lanes 2
+# and 3, 38 um of M3 below the leg), so M6 pairs run across the whole width there, on the lanes' own M6
+# pairs (first pair 1.35 um above each lane's origin, every 10.8 um), which they only overlap over the lanes.
+set pdn_south_straps {
+  M6 0.16 0.096 10.8 5.13
+}
 set pdn_connects {{M1 M2} {M2 M3} {M3 M6} {M6 M7}}
 set pdn_macro_grids {
   lanes rxpcs_lane {0 0 0 0} {M6 0.16 0.096 10.8 1.35} {{M5 M6} {M6 M7}}
