@@ -128,8 +128,10 @@ set clock_wire_layer M6
 set clock_routing_layers {M4 M7}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 30
+# Leaf clusters of 30 um put up to 16 ps of M4/M5 wire behind a leaf buffer, and 13 register clock pins
+# of u_synsum reached 63.7 ps of slew at TT (run top-signoff-2, limit 60), so clusters are smaller.
+set clock_cluster_size 16
+set clock_cluster_diameter 20
 set clock_trunk core_clk
 set clock_trunk_spacing 110
 set clock_trunk_leg_rows 2
