@@ -233,8 +233,20 @@ proc set_max_transition {args} {
 if {$clocking eq "propagated"} {
   set ::clock_tree_built 1
 }
+# the top's port budgets count from the mean clock arrival at its own registers, as where the lanes
+# are macros, so the lanes' registers are hidden from that mean while the sdc is read
+if {$flat} {
+  rename sta::all_registers sta::every_register
+  proc sta::all_registers {args} {
+    lmap object [sta::every_register {*}$args] {
+      expr {[regexp {^([^/]+)/} [get_full_name $object] -> instance] && $instance in $::lanes ? [continue] : $object}
+    }
+  }
+}
 read_sdc constraints/$design.$mode.sdc
 if {$flat} {
+  rename sta::all_registers {}
+  rename sta::every_register sta::all_registers
   foreach lane $lanes {
     set lane_clocks {}
     foreach pin [get_pins -of_objects [get_nets $lane/rxclk]] {
