@@ -36,8 +36,19 @@ flatten
 # flops by row (u_chien.carry[1][0] would hold word 4, bit 0) and the rtl check pairs flops by name
 memory -nowiden
 
+# opt_merge and wreduce fold registers that always hold the same value into one, under one name, and
+# the rtl check then finds the other rtl registers without a partner. where the level asks for it,
+# each register bit stays a cell of its own until mapping, and only unread ones are removed.
+set keep_registers [expr {[info exists synth_keep_registers] && $synth_keep_registers}]
+if {$keep_registers} {
+  simplemap {t:$*dff*}
+  setattr -set keep 1 {t:$_*DFF*}
+}
 synth -top $top -run :fine
 synth -top $top -run fine: -noabc
+if {$keep_registers} {
+  setattr -unset keep {t:$_*DFF*}
+}
 opt_clean -purge
 
 # registers take the names of the signals that they hold

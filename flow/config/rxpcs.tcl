@@ -6,6 +6,9 @@ set synth_blackbox_parameters {EB_DEPTH}
 set synth_blackboxes {rxpcs_lane}
 set synth_delay_ps 1000
 set synth_load_ff 4
+# registers that hold copies of others (u_deskew.active, u_readout.sram_read_enable) stay apart,
+# since the rtl check pairs registers by name
+set synth_keep_registers 1
 
 # constraints
 set sdc_func constraints/rxpcs.func.sdc
