@@ -338,6 +338,8 @@ puts "$clock_trunk trunk: [llength $trunk_buffers] buffers, [dict size $tap_nets
 # get a balanced tree along the strip with its last buffer above each lane pin. The top's registers
 # hang on a buffer at their centre and get a leaf tree like the trunk's stages.
 set strip_nets {}
+set strip_lane_pins {}
+set strip_registers {}
 foreach clock_name $clock_strip_trees {
   set net [$block findNet [get_full_name [get_property [get_clocks $clock_name] sources]]]
   set macro_pins {}
@@ -365,6 +367,10 @@ foreach clock_name $clock_strip_trees {
   }
 
   dict set strip_nets $clock_name {}
+  dict set strip_lane_pins $clock_name [lmap iterm $macro_pins {
+    expr {[[[$iterm getInst] getMaster] getName] eq $lane_master ? $iterm : [continue]}
+  }]
+  dict set strip_registers $clock_name $register_pins
   if {[llength $register_pins]} {
     set registers [add_buffer ${clock_name}_registers $trunk_master {*}[centre $register_pins] $root]
     foreach iterm $register_pins {
@@ -418,13 +424,16 @@ proc lane_latency {pin} {
   error "no clock tree path for $lane_master/$pin"
 }
 
-proc arrival {iterm} {
+proc arrival {iterm {clock ""}} {
+  if {$clock eq ""} {
+    set clock $::clock_trunk
+  }
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times $::clock_trunk slow]} {
+  if {![dict exists $times $clock slow]} {
     return ""
   }
-  return [expr {[dict get $times $::clock_trunk slow] * 1e12}]
+  return [expr {[dict get $times $clock slow] * 1e12}]
 }
 
 proc mean_arrival {iterms} {
@@ -539,6 +548,32 @@ foreach pass {1 2} {
     $pass $target [tcl::mathfunc::min {*}[lmap branch $branches {lindex $branch 1}]] $at_taps \
     [expr {[llength [concat {*}[dict values $pads]]] - $before - $at_taps}] \
     [join [lmap {master delay} $pad_delay {format "%s %.1f" $master $delay}] ", "]]
+  estimate_parasitics -placement
+}
+
+# A strip clock reaches the top's registers from one buffer beside its root, about 200 ps at SS before
+# the lanes' registers behind the strip tree, and the hops of the register ring between the two then
+# need that much hold margin, which the lanes' timing views give only in part. Delay cells ahead of
+# that buffer bring the top's registers to the lanes' mean register arrival.
+sta::worst_slack_cmd max
+foreach clock_name [dict keys $strip_registers] {
+  set registers [dict get $strip_registers $clock_name]
+  set lane_pins [dict get $strip_lane_pins $clock_name]
+  if {![llength $registers] || ![llength $lane_pins]} {
+    continue
+  }
+  set lane_times [lmap iterm $lane_pins {
+    expr {[arrival $iterm $clock_name] + [lane_latency [[$iterm getMTerm] getName]]}
+  }]
+  set register_times [lmap iterm $registers {
+    expr {[set time [arrival $iterm $clock_name]] eq "" ? [continue] : $time}
+  }]
+  set lane_mean [expr {[tcl::mathop::+ {*}$lane_times] / [llength $lane_times]}]
+  set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+  set cells [pad_cells [expr {$lane_mean - $register_mean}]]
+  add_pads [$block findInst ${clock_name}_registers] $cells
+  puts [format "%s: top registers at %.1f ps, lanes' registers at %.1f ps, %d delay cells (%.1f ps)" \
+    $clock_name $register_mean $lane_mean [llength $cells] [pad_sum $cells]]
   estimate_parasitics -placement
 }
 detailed_placement
