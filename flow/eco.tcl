@@ -22,6 +22,11 @@ foreach port $scan_controls {
   unset_case_analysis [get_ports $port]
 }
 
+# The lanes' timing views carry no slew limit on their pins, so repair left long nets into them
+# unbuffered (1.2 ns at the scan input of lane 6 on the closure layout). They are held to the kit's
+# default limit.
+set_max_transition 320 [current_design]
+
 # the routing settings of the route stage
 if {[file exists flow/config/$level.route.tcl]} {
   source flow/config/$level.route.tcl
