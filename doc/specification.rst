@@ -929,8 +929,13 @@ Liberty view.
 
 ``ring_clk`` has a tree of the same kind. A root buffer at its west pin drives a buffer at the
 centre of the top's ring registers, which gets a leaf tree, and a branch to the middle of the lane
-row, where a binary tree along the strip ends in a buffer above each lane's ``ring_clk`` pin. It
-is not padded, because the ring's ports have 4.5 ns budgets.
+row, where a binary tree along the strip ends in a buffer above each lane's ``ring_clk`` pin.
+Delay cells ahead of the registers' buffer bring the top's ring registers to the mean arrival at
+the lanes' ring registers (pin arrival plus the lane's own insertion delay from its slow Liberty
+view). Without them the top's registers were clocked about 194 ps before the lanes' at SS, and the
+ring hops into lane 0 needed that much hold margin, which the lane's timing view gives only in
+part: flat timing of the closure layout read them 4 ps worse than the view at FF. The ring's ports
+have 4.5 ns budgets, so setup is not affected.
 
 Register groups that load only with a valid entry, such as the lane pipeline stages, the FIFO
 entries, the syndrome hold registers and slot sums, the SRAM input registers, the block-type
