@@ -607,6 +607,40 @@ are derated by 10% each way at every corner, so every timing path through an SRA
 FF, and the SRAM power are estimates. The lane partitions appear at the top as timing models
 written from the routed lane, and their power is that of their own run.
 
+The lane's timing views are read at the top in place of its netlist. On the closure layout of run
+top-route-3 the paths across a lane's edge were timed both ways, flat with both extracted
+netlists and at the top with the views, each on the sign-off command's parasitics. The views read
+hold at a lane input with one scalar per pin, and clock-to-output with its late value, so they
+are slightly optimistic. The flat figures are the ones to trust where the two differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - Flat minus view, worst (ps)
+     - Median (ps)
+   * - top register to lane input, ``ring_clk``
+     - hold at FF
+     - -4.3
+     - -4.0
+   * - lane output to top register, ``core_clk``
+     - hold at FF
+     - -9.5
+     - -2.6
+   * - ``pma_data`` to lane, ``rxclkN``
+     - hold at FF
+     - -21.1
+     - -19.0
+   * - lane output to top register, ``core_clk``
+     - setup at SS
+     - -20.4
+     - -5.2
+
+The ``pma_data`` inputs hold with 118 ps or more to spare. The flow repairs the top's hold with a
+10 ps margin, which covers the other two hold rows. The views also carry no slew limit on the
+lane's pins, so the top's eco stage holds every net to the kit's 320 ps.
+
 The figures of run top-signoff-1 describe the first layout, which failed sign-off. Its route was
 stopped with overflow, its ``core_clk`` tree missed its skew and insertion limits, and its VDD
 drop was over its share. The closure layout's global route ends without overflow, and its detailed
