@@ -2,6 +2,65 @@ source flow/common.tcl
 source flow/stage_report.tcl
 load_checkpoint routed
 
+# Legalization can take a clock gate copy away from both its driver and its registers: two gates of
+# tap 4_strip ended 50 um away in a lane channel, behind a delay cell, and their registers came 120 ps
+# late. Such a gate goes back beside its driver, with every other cell held in place, and its nets lose
+# their wires. Both sessions of this stage make the same move.
+set block [ord::get_db_block]
+set far_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [lindex [lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]}
+  }] 0]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [$load getLocation] 0}]] / [llength $loads]}]
+  set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [$load getLocation] 1}]] / [llength $loads]}]
+  set limit [expr {20 * [$block getDefUnits]}]
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $limit && abs($x - $load_x) + abs($y - $load_y) > $limit
+      && abs($driver_x - $load_x) + abs($driver_y - $load_y) < $limit} {
+    lappend far_gates [list $inst [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y]
+  }
+}
+if {[llength $far_gates]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach entry $far_gates {
+    lassign $entry inst x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach entry $far_gates {
+    set inst [lindex $entry 0]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [$inst getName] moved to [$inst getLocation] beside its clock driver"
+  }
+}
+
 # Extraction orders every wire in place and drops the router's patches, and the detailed router then
 # found about 1,800 untouched nets broken and crashed. The routed database is therefore extracted in a
 # session of its own, which this script starts on itself.
