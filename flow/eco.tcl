@@ -30,6 +30,20 @@ foreach inst [$block getInsts] {
   if {abs($x - $driver_x) + abs($y - $driver_y) > $limit && abs($x - $load_x) + abs($y - $load_y) > $limit
       && abs($driver_x - $load_x) + abs($driver_y - $load_y) < $limit} {
     lappend far_gates [list $inst [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y]
+  } elseif {abs($x - $load_x) + abs($y - $load_y) > $limit} {
+    lappend far_gates [list $inst $x $y]
+  }
+}
+
+# A gate whose leaf tree starts more than 20 um away drives that wire itself: an ICGx1 gave 150 ps of
+# slew there and 80 ps of delay. Such a gate takes the ICGx4 of its flavour.
+set db [ord::get_db]
+foreach entry $far_gates {
+  lassign $entry inst x y
+  set master [$inst getMaster]
+  lassign [$inst getLocation] now_x now_y
+  if {$x == $now_x && $y == $now_y} {
+    $inst swapMaster [$db findMaster [regsub {^ICGx1_} [$master getName] ICGx4_]]
   }
 }
 if {[llength $far_gates]} {
@@ -57,7 +71,7 @@ if {[llength $far_gates]} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "eco: [$inst getName] moved to [$inst getLocation] beside its clock driver"
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) at [$inst getLocation]"
   }
 }
 
