@@ -18,10 +18,18 @@ foreach inst [$block getInsts] {
   if {$clock_pin eq ""} {
     continue
   }
-  set driver [[[$clock_pin getNet] getFirstOutput] getInst]
-  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  set output [[$clock_pin getNet] getFirstOutput]
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL" || $gated eq "NULL"} {
+    continue
+  }
+  set driver [$output getInst]
+  set loads [lmap iterm [$gated getITerms] {
     expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
   }]
+  if {![llength $loads]} {
+    continue
+  }
   lassign [$inst getLocation] x y
   lassign [$driver getLocation] driver_x driver_y
   set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [$load getLocation] 0}]] / [llength $loads]}]
