@@ -227,3 +227,7 @@ Function runs of the sign-off command:
      - every check of ``rxpcs_lane``
      - SIGNOFF PASS, mutants 27 of 30 and 20 of 20 with the lane's port-level bench
      - lane-signoff-2
+   * - top-own-1
+     - the project's own checks on the closure layout of run top-route-3
+     - scan, four-state, floorplan and Vt share pass; latency 44 cycles; flat timing -28.1 ps setup and -26.3 ps hold; every timing session fails on the open trunk net
+     - top-own-1
