@@ -135,8 +135,8 @@ branch to its lane's ``core_clk`` pin and a tap for each tile of its column, eac
 copied to the taps of the tiles that hold its registers, and each SRAM has a branch of its own.
 Delay cells bring every branch to the mean register arrival of the latest group. A lane branch
 is brought to that arrival less the lane's own insertion delay, which is read from the lane's slow
-Liberty view. ``ring_clk`` has a tree of the same kind without delay cells, and each ``rxclkN``
-has its own tree inside lane N.
+Liberty view. ``ring_clk`` has a tree of the same kind, whose delay cells bring the top's ring registers to
+the lanes' ring register arrival, and each ``rxclkN`` has its own tree inside lane N.
 
 The arrivals below are measured from a clock pin to the register clock pins, in func mode. Those
 of run top-signoff-1 are taken on its final netlists linked flat with extracted parasitics,
