@@ -226,6 +226,16 @@ if {[file exists $out/route_drc.rpt]} {
   close $stream
 }
 puts "eco: [dict size $flagged] nets from the route's violations are routed again"
+
+# The router stopped with DRT-1231 (a pin without access point) on these pins in the third pass of the
+# eco stage of run top-route-4, on nets that nothing else had touched. Their nets are routed again.
+foreach name {{u_readout.data_3\[23\]$_DFF_P_/SE} {u_chien.root_omega\[192\]$_DFF_P_/SE}} {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "$name is not a connected pin"
+  }
+  dict set changed [[$iterm getNet] getName] 1
+}
 foreach name [dict keys $flagged] {
   dict set changed $name 1
 }
