@@ -1435,6 +1435,38 @@ The worst of all lies at the corner where the leg meets the notch, round a buffe
 clock pins of the deskew unit before the clock tree exists. On the finished layout a tree of
 buffers takes that load, so the corner must be judged on the routed database.
 
+The sign-off command measures the routed top with the workload's activity. Run top-signoff-3
+found the channels between the partitions fed only through M3, and the M6 pairs below the leg were
+added for run top-route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst drop (mV)
+     - top-signoff-3, VDD
+     - top-signoff-3, VSS
+     - top-route-4, VDD
+     - top-route-4, VSS
+   * - channels between the partitions
+     - 21.0
+     - 20.6
+     - 4.2
+     - 4.5
+   * - strip under the leg
+     - 12.5
+     - 12.0
+     - 6.4
+     - 6.0
+   * - leg and SRAM row
+     - 10.6
+     - 7.2
+     - 11.1
+     - 9.6
+
+The drop of run top-route-4 is 1.59% (VDD) and 1.37% (VSS) of 0.7 V, within the top's 2.5%, and
+lies at the SRAM row as the hand estimate expects. It was read on the top finished from the routed
+database before the eco stage, which adds about 460 cells.
+
 Routing cost
 ~~~~~~~~~~~~
 
