@@ -15,19 +15,15 @@ flow/layout_image.py). The routed lane partition of run lane-route-2 is in
 `doc/images/rxpcs_lane_routed.png` (`make lane-image`).
 
 **Status: not signed off.** The lane partition is signed off: its whole `signoff run` gives
-SIGNOFF PASS (run lane-signoff-2). The top's closure layout is routed and finished: its global
-route ends without overflow, its detailed route, bounded at ten passes, left 72 violations, and the
-eco stage routed their nets again to none (run top-route-3). Its whole sign-off run (run
-top-signoff-2) fails. It passes DRC, but finds one open trunk net and 13 clock pins over the slew
-limit at TT, and the command refused its netlist because the clock trunk named nets after their
-buffers. Those nets (532) also had no parasitics, so the slack that the flow and the command read
-there was optimistic. With them renamed at the finish stage, the command reads setup -28.1 ps at SS
-and hold -26.3 ps at FF (182 endpoints), and passes structure, equiv, power, gatesim and crossings
-(run top-signoff-3); the trunk has 566.6 ps of insertion at SS, and the static IR drop is 3.0%
-(VDD) and 2.9% (VSS) against 2.5%, at cells in a lane channel that the grid feeds only by M3. The RTL
-changed after its freeze at commit 3c5c01b for the syndrome beats and the snapshot request fix
-(specification, RTL freeze). The figures below come from the runs named beside them, and every
-miss stands in `signoff/pending`.
+SIGNOFF PASS (run lane-signoff-2). The top was built again in run top-route-4 with the causes that
+runs top-signoff-3 and top-own-1 found fixed: synthesis keeps registers that hold copies of others
+apart, so the command's rtl check proves every register of the finished top; the trunk's nets are
+named apart from their buffers; M6 pairs below the leg bring the static IR drop from 3.0% to 1.59%
+(VDD) and 1.37% (VSS) against 2.5%; the `ring_clk` registers of the top are clocked with the lanes'.
+Its global route ends without overflow and its detailed route with 2 violations after ten passes
+(72 in run top-route-3). The figures of the finished top and its whole sign-off run are in run
+top-route-4 and below; every miss stands in `signoff/pending`. The RTL changed after its freeze
+at commit 3c5c01b for the syndrome beats and the snapshot request fix (specification, RTL freeze).
 
 ## Targets and results
 
