@@ -10,7 +10,7 @@ or x1. A register ring on its own 100 MHz clock carries configuration and counte
 
 ![The routed top: the L with the eight lane partitions along the south edge, the SRAMs and decoder in the west leg, the notch empty](doc/images/rxpcs_routed.png)
 
-The picture is drawn from the finished GDS of run top-route-3 (`make top-image`,
+The picture is drawn from the finished GDS of run top-route-4 (`make top-image`,
 flow/layout_image.py). The routed lane partition of run lane-route-2 is in
 `doc/images/rxpcs_lane_routed.png` (`make lane-image`).
 
