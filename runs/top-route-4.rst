@@ -107,3 +107,40 @@ run top-route-3:
      - 2
 
 The route stage took 139 minutes at 12 threads.
+
+Eco stage
+---------
+
+Both sessions of the eco stage moved the gate copies of ``u_synsum.g_slot[4]`` and ``[5]`` back
+beside their delay cells at the tap and gave ``u_synsum.g_slot[0]``'s copy an ICGx4. The nets of
+the moved gates had no wires in the extraction, so the stage read setup -173.9 ps at SS
+(65 endpoints, the registers of those gates now clocked about 150 ps earlier than their data paths
+had been placed for) and hold -31.0 ps at FF (111 endpoints). Repair took setup to +0.3 ps by 106
+resizings and hold to +10.0 ps by 435 delay cells; 461 cells in all were added and 1,112 nets
+routed again.
+
+The first attempt stopped in the third detailed pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_readout.data_3\[23\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_chien.root_omega\[192\]$_DFF_P_/SE does not have access point
+
+Their nets, which no change had touched, are now routed again with the others (flow/eco.tcl),
+and the second attempt ran through: 6,823 / 2,463 / 2,299 / 93 / 29 / 14 / 14 / 2 / 2 / 2 / 2 / 1
+violations in twelve passes (112 minutes for the stage). The one left is an M2 spacing marker
+of net ``net13384`` against the notch's routing blockage at (269.99, 113.47) um, which has no
+shape in the GDS.
+
+Extracted at the end of the stage, the top reads:
+
+.. code-block:: text
+
+   core_clk     wns    -22.2 ps  tns      -25.3 ps  failing 4
+   min fast     wns     -6.7 ps  tns      -27.7 ps  failing 5
+   core_clk   slow  sinks  9369  insertion  610.8 ps  skew  191.4 ps  earliest  419.3 ps
+   ring_clk   fast  sinks   153  insertion  251.5 ps  skew   69.2 ps  earliest  182.3 ps
+
+The repair read the moved gates' nets without parasitics, so it could not see the setup left on
+the paths into their registers once they were routed. A second round of the eco stage on this
+database, with those nets extracted, is the next step; it was not run in this session.
