@@ -38,9 +38,10 @@ at commit 3c5c01b for the syndrome beats and the snapshot request fix (specifica
 | lane partition size | 58% utilization at scan stitching, 2:1 | 57.4%, 44.496 x 88.992 um (3,959.8 um², at most 3,960) | check_floorplan on lane-route-2, lane-signoff-2 |
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 28.7 ps and 230.4 ps at SS, 20.2 ps and 135.1 ps at FF | finish stage of lane-route-2, extracted |
 | Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the two buses; they lie inside each lane) | signoff/own/gray_spread.tcl on lane-route-2 |
-| top routability | no overflow, no router violations | 265 nets across x = 300 um (687 before), 12% of the free tracks; global route without overflow; 72 router violations after ten detailed passes (24,559 after the first), none after the eco stage; no antenna violation | top-place-4, top-route-3 |
-| core_clk trunk | 600 ps, 100 ps across the hierarchy | extracted with every net: 566.6 ps at the latest top register, lanes' pins 380.5 to 427.8 ps at SS (the lane adds 110 to 129 ps inside); not yet measured flat | top-route-3 (scratch finish with renamed nets) |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in run top-signoff-2 (closure layout): 15 checks pass, DRC without a marker; one open trunk net (`clock_trunk_www`), clock pin slew 63.7 ps at TT on 13 pins (at most 60); the netlist checks refused and 532 nets without parasitics, because trunk nets shared their buffers' names (renamed at the finish stage since). Its slack pass (+5.4 ps, +6.4 ps) rests on those gaps: with every net extracted the command reads setup -28.1 ps at SS and hold -26.3 ps at FF, and passes structure, equiv, power, gatesim and crossings | top-signoff-2, top-signoff-3 |
+| top routability | no overflow, no router violations | global route without overflow; detailed route 25,051 violations after the first pass, 2 after the tenth; eco stage 1 left (an M2 spacing marker against the notch's routing blockage, no shape in the GDS) | top-route-4 |
+| core_clk trunk | 600 ps, 100 ps across the hierarchy | extracted at the eco stage: 610.8 ps at the latest top register, lanes' pins 419.3 to 430.8 ps at SS (the lane adds 110 to 129 ps inside) | top-route-4 (eco stage) |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in run top-signoff-4: rtl, structure, equiv, bench, gatesim, crossings, parasitics, power, grid, placement, macros, lvs pass; setup -22.2 ps at SS (4 endpoints), hold -6.7 ps at FF (5); 64 slew and 17 capacitance pins over their limits; see the run record for the rest | top-signoff-4 |
+| top static IR drop | 2.5% per rail | 1.59% (VDD), 1.37% (VSS), worst at the SRAM row; 3.0% in run top-signoff-3 | top-route-4 (`--only ir` before the eco stage) |
 | top die | L within 432 x 174.96 um | die_area_um2 75,582.7 as the sign-off command counts it (at most 75,583) | top-signoff-1, unchanged outline |
 | size, placed before the clock trees, without taps or fill | about 172,000 (179,700 corrected plan) | 182,731 (8 x 14,597 + 65,955, +6.2%) and 16 macros; the lane's final netlist holds 14,176 cells without buffers and ties, and the top's final netlist is not yet built | lane-route-2, top-place-4, lane-signoff-2 (size check) |
 | top synthesized size | at most 1.5 x 116,000 cells | 68,639 cells with buffers | top-place-4 (synthesis) |
