@@ -30,14 +30,15 @@ at commit 3c5c01b for the syndrome beats and the snapshot request fix (specifica
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | payload at x8 | at least 2.95 blocks per core cycle | 2.9586 | lane-signoff-2 (bench workload) |
-| latency, last block at the pins to first corrected block out | at most 60 core cycles | 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL | lane-signoff-2 (bench latency runs) |
+| latency, last block at the pins to first corrected block out | at most 60 core cycles | 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL, the synthesized and the final netlists | top-signoff-4 (bench and gatesim), top-own-2 |
 | bench runs | 12, all passing, under 40 s | 12 pass | lane-signoff-2 |
 | coverage | 90% of lines and branches | 99.57% and 99.11% (lane), 99.07% and 98.68% (top) | lane-signoff-2; function checks of the top (`--only`) |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, 25 of 30 by the top's bench alone), 29 of 30 and 20 of 20 (top) | lane-signoff-2; function checks of the top |
 | lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +156.3 ps at SS, hold +7.8 ps at FF, port register skew 8.9 ps, 3.38 mW, IR drop 0.087% (VDD) and 0.082% (VSS) against 0.5%, DRC and LVS clean | lane-signoff-2 |
 | lane partition size | 58% utilization at scan stitching, 2:1 | 57.4%, 44.496 x 88.992 um (3,959.8 um², at most 3,960) | check_floorplan on lane-route-2, lane-signoff-2 |
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 28.7 ps and 230.4 ps at SS, 20.2 ps and 135.1 ps at FF | finish stage of lane-route-2, extracted |
-| Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the two buses; they lie inside each lane) | signoff/own/gray_spread.tcl on lane-route-2 |
+| Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the 16 buses, read flat across the hierarchy) | top-own-2 |
+| block power at SS from the workload | none (SRAMs at 3 mW each) | 102.06 mW: top cells 10.74, lanes 23.17, SRAMs 68.15 (44.15 from the typical-only model and 24 allowed), an estimate | top-own-2 |
 | top routability | no overflow, no router violations | global route without overflow; detailed route 25,051 violations after the first pass, 2 after the tenth; eco stage 1 left (an M2 spacing marker against the notch's routing blockage, no shape in the GDS) | top-route-4 |
 | core_clk trunk | 600 ps, 100 ps across the hierarchy | extracted at the eco stage: 610.8 ps at the latest top register, lanes' pins 419.3 to 430.8 ps at SS (the lane adds 110 to 129 ps inside) | top-route-4 (eco stage) |
 | top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in run top-signoff-4: rtl, structure, equiv, bench, gatesim, crossings, parasitics, power, grid, placement, macros, lvs pass; setup -22.2 ps at SS (4 endpoints), hold -6.7 ps at FF (5); 64 slew and 17 capacitance pins over their limits; see the run record for the rest | top-signoff-4 |
