@@ -193,6 +193,30 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - not read
      - top-signoff-3
+   * - top-route-4
+     - rxpcs
+     - eco stage, extracted (synthesis keeping copied registers, M6 pairs below the leg, ring_clk balanced)
+     - -22.2
+     - -25.3
+     - not read
+     - -6.7 at FF, 5 endpoints
+     - 0
+     - 2 after ten detailed passes, 1 after the eco stage
+     - not read
+     - not read
+     - top-route-4
+   * - top-signoff-4
+     - rxpcs
+     - whole sign-off run on the layout of run top-route-4
+     - -22.2 (sign-off)
+     - -25.3 (sign-off)
+     - not read
+     - -6.7 at FF, 5 endpoints (sign-off)
+     - 0
+     - DRC without a marker
+     - not read
+     - not read
+     - top-signoff-4
 
 Function runs of the sign-off command:
 
