@@ -255,3 +255,7 @@ Function runs of the sign-off command:
      - the project's own checks on the closure layout of run top-route-3
      - scan, four-state, floorplan and Vt share pass; latency 44 cycles; flat timing -28.1 ps setup and -26.3 ps hold; every timing session fails on the open trunk net
      - top-own-1
+   * - top-own-2
+     - the project's own checks on the layout of run top-route-4
+     - Gray buses, power, latency, ring_clk and rxclk flat timing pass; core_clk setup -22.2 ps, hold -6.7 ps, skew 107.5 ps and insertion 610.8 ps at SS
+     - top-own-2
