@@ -17,9 +17,10 @@ done
 yosys -q -p "read_liberty -ignore_miss_func $files; write_verilog -noattr $out/cells.v"
 
 for flavour in R L SL; do
+  for size in x1 x2 x3 x4 x5; do
   cat <<MODEL
 
-module ICGx1_ASAP7_75t_$flavour (GCLK, ENA, SE, CLK);
+module ICG${size}_ASAP7_75t_$flavour (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg enable;
@@ -33,4 +34,5 @@ module ICGx1_ASAP7_75t_$flavour (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable;
 endmodule
 MODEL
+  done
 done >> "$out/cells.v"
