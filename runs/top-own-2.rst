@@ -45,6 +45,11 @@ ran on its own, four at a time with two threads each.
      - 0
      - pass
 
+Scan shift through every chain of both levels (29 chains at the top), four-state after reset on
+the RTL and the netlists, the floorplan checks (lane as stitched, 57.4%; finished top, 9,498 flops
+on 29 chains) and the Vt share pass. The scan simulation first stopped on the ICGx4 that the eco
+stage gave one gate copy, which its cell models lacked; with every ICG size modelled it passes.
+
 The ``core_clk`` misses are those of the sign-off command's slack check (run top-signoff-4): the
 eco stage repaired with the nets of the gate copies that it moved unextracted. The skew and
 insertion at SS come from the same registers.
