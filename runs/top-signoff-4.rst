@@ -3,7 +3,11 @@ top-signoff-4
 =============
 
 The whole sign-off run of the top (``signoff run signoff/rxpcs.toml``) on the finished layout of
-run top-route-4, with the lane views of run lane-route-2.
+run top-route-4, with the lane views of run lane-route-2. It took 25 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rxpcs (not signed off): 24 passed; failed: lvs, record; open: routing, slack, clocks, electrical
 
 Results
 -------
@@ -33,6 +37,21 @@ Results
    * - lvs
      - pass in figure
      - fails only on its stale pending row, which is removed
+   * - routing
+     - open
+     - one M2 spacing marker at (269.994, 113.481) um between ``net13384`` and the notch's routing
+       blockage; the open trunk net of runs top-signoff-2 and -3 is gone
+   * - clocks
+     - open
+     - port register skew passes; clock pin slew 121.0 ps at TT on 11 of 9,498 pins (worst
+       ``u_synsum.sum_mask[54]``), against 60 ps
+   * - sdc, goals, levels
+     - pass
+     -
+   * - record
+     - fail
+     - runs/signoff.csv holds the figures of an earlier run and no ``power_mw``; the run was not
+       repeated with ``--record``
    * - slack
      - open
      - setup -22.2 ps at SS on 4 endpoints (``u_pipe7.out_blk_lock_lost`` to
@@ -55,3 +74,8 @@ The TIEHI net is one cell (Yosys ``hilomap -singleton``) that drives 12 port buf
 leg; repair does not buffer a tie net. The capacitance misses are on buffers that the eco stage's
 repair inserted for the 320 ps slew limit, sized for the estimate and then routed longer. Neither
 was read in run top-signoff-3, whose electrical check stopped at the open trunk net.
+
+The slow clock pins sit in the channel between lanes 5 and 6, where a leaf buffer of
+``clock_free_3_strip_1`` drives ten registers through 21 fF of wire (29 ps of wire delay, 98 ps of
+slew at the far pin at TT on the layout before the eco stage). The smaller leaf clusters of this
+run did not reach registers that placement put in the channels below the strip.
