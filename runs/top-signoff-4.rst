@@ -75,7 +75,7 @@ leg; repair does not buffer a tie net. The capacitance misses are on buffers tha
 repair inserted for the 320 ps slew limit, sized for the estimate and then routed longer. Neither
 was read in run top-signoff-3, whose electrical check stopped at the open trunk net.
 
-The slow clock pins sit in the channel between lanes 5 and 6, where a leaf buffer of
-``clock_free_3_strip_1`` drives ten registers through 21 fF of wire (29 ps of wire delay, 98 ps of
-slew at the far pin at TT on the layout before the eco stage). The smaller leaf clusters of this
-run did not reach registers that placement put in the channels below the strip.
+The slowest clock pin hangs on a leaf buffer of ``clock_free_3_strip_1`` that drives ten registers
+through 21 fF of wire (29 ps of wire delay and 98 ps of slew at the far pin at TT, read on the
+layout before the eco stage). The smaller leaf clusters of this run did not bound that wire; where
+those registers were placed was not read.
