@@ -188,10 +188,15 @@ inside the lane come from the finish stage of run lane-route-2, on extracted par
      - 337.8 to 435.1
      -
    * - top registers, mean
-     - closure layout
-     - not yet measured on the closure layout
-     - not yet measured on the closure layout
+     - run top-signoff-4
+     - 544.7 (latest 610.8, run top-own-2)
+     - 339.8
      -
+   * - registers of the ``ll_*`` outputs (269), mean and spread
+     - run top-signoff-4
+     - 544.7, within 19.4 of it
+     - 339.8, within 10.5 of it
+     - port register skew 50 ps
    * - top registers (8,686)
      - run top-signoff-1, superseded by the trunk
      - 437.8 to 707.1, mean 571.0
