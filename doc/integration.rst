@@ -187,11 +187,11 @@ inside the lane come from the finish stage of run lane-route-2, on extracted par
      - 508.3 to 642.6
      - 337.8 to 435.1
      -
-   * - top registers, mean
-     - run top-signoff-4
-     - 544.7 (latest 610.8, run top-own-2)
-     - 339.8
-     -
+   * - top registers, latest
+     - run top-own-2
+     - 610.8
+     - not read
+     - insertion 600 ps
    * - registers of the ``ll_*`` outputs (269), mean and spread
      - run top-signoff-4
      - 544.7, within 19.4 of it
