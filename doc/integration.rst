@@ -187,11 +187,11 @@ inside the lane come from the finish stage of run lane-route-2, on extracted par
      - 508.3 to 642.6
      - 337.8 to 435.1
      -
-   * - top registers, latest
+   * - every ``core_clk`` register of both levels (11,913), latest and skew
      - run top-own-2
-     - 610.8
-     - not read
-     - insertion 600 ps
+     - 610.8, skew 107.5
+     - 395.1, skew 82.6
+     - insertion 600 ps, skew 100 ps
    * - registers of the ``ll_*`` outputs (269), mean and spread
      - run top-signoff-4
      - 544.7, within 19.4 of it
