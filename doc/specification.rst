@@ -845,8 +845,8 @@ The figures are from the testbench on the RTL with syndrome beats. Each is 5 cyc
 figure of run mutants-2 (39, 38, 37 and 37), taken before the beats, which added 5 register stages
 to the syndromes of lanes 0 to 3 and 4 to those of lanes 4 to 7. The sign-off command's gate-level
 check runs the same bench on the synthesized and final netlists, and ``signoff/own/latency.sh``
-tables the figures of both. On the netlists of run top-signoff-1, before the beats, they equalled
-the RTL's. The closure design's final netlists have not been through that check yet.
+tables the figures of both. On the synthesized and final netlists of run top-signoff-4 they equal
+the RTL's (run top-own-2).
 
 
 Throughput
