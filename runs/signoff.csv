@@ -1,18 +1,19 @@
 name,figure,value
 rxpcs,bench_latency_cycles,44
 rxpcs,bench_payload_blocks_per_cycle,2.9586
-rxpcs,cell_area_um2,10519.4
+rxpcs,cell_area_um2,10575.1
 rxpcs,core_area_um2,74928.4
 rxpcs,die_area_um2,75582.7
 rxpcs,excepted_endpoints,474
 rxpcs,exceptions,16
-rxpcs,hold_slack_ns,0.006364
+rxpcs,hold_slack_ns,-0.006745
 rxpcs,max_delays_ns,1
 rxpcs,period_ns,1
-rxpcs,setup_slack_ns,0.005381
-rxpcs,synth_cells,68623
-rxpcs,timed_endpoints,41926
-rxpcs,wire_length_um,675629
+rxpcs,power_mw,107.586
+rxpcs,setup_slack_ns,-0.022167
+rxpcs,synth_cells,68250
+rxpcs,timed_endpoints,42006
+rxpcs,wire_length_um,697608
 rxpcs_lane,bench_latency_cycles,44
 rxpcs_lane,bench_payload_blocks_per_cycle,2.9586
 rxpcs_lane,cell_area_um2,2405.28

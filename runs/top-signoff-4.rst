@@ -49,9 +49,9 @@ Results
      - pass
      -
    * - record
-     - fail
-     - runs/signoff.csv holds the figures of an earlier run and no ``power_mw``; the run was not
-       repeated with ``--record``
+     - fail, then written
+     - runs/signoff.csv held the figures of an earlier run and no ``power_mw``; the repeat below
+       wrote them
    * - slack
      - open
      - setup -22.2 ps at SS on 4 endpoints (``u_pipe7.out_blk_lock_lost`` to
@@ -79,3 +79,7 @@ The slowest clock pin hangs on a leaf buffer of ``clock_free_3_strip_1`` that dr
 through 21 fF of wire (29 ps of wire delay and 98 ps of slew at the far pin at TT, read on the
 layout before the eco stage). The smaller leaf clusters of this run did not bound that wire; where
 those registers were placed was not read.
+
+The run was repeated with ``--record`` once lvs's stale pending row had gone. It wrote the figures
+to runs/signoff.csv and ended ``SIGNOFF OPEN rxpcs (not signed off): 25 passed; open: routing,
+slack, clocks, electrical``, with the same figures as above.

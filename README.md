@@ -43,7 +43,7 @@ at commit 3c5c01b for the syndrome beats and the snapshot request fix (specifica
 | block power at SS from the workload | none (SRAMs at 3 mW each) | 102.06 mW: top cells 10.74, lanes 23.17, SRAMs 68.15 (44.15 from the typical-only model and 24 allowed), an estimate | top-own-2 |
 | top routability | no overflow, no router violations | global route without overflow; detailed route 25,051 violations after the first pass, 2 after the tenth; eco stage 1 left (an M2 spacing marker against the notch's routing blockage, no shape in the GDS) | top-route-4 |
 | core_clk trunk | 600 ps, 100 ps across the hierarchy | extracted at the eco stage: 610.8 ps at the latest top register, lanes' pins 419.3 to 430.8 ps at SS (the lane adds 110 to 129 ps inside) | top-route-4 (eco stage) |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (rtl, structure, equiv, bench, gatesim, coverage, mutants, crossings, parasitics, power, ir, grid, placement, macros, drc, sdc among them; lvs only on its removed pending row); setup -22.2 ps at SS (4 endpoints), hold -6.7 ps at FF (5); clock pin slew 121.0 ps at TT on 11 pins; 64 slew and 17 capacitance pins; one M2 marker at the notch; record not rewritten | top-signoff-4 |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (rtl, structure, equiv, bench, gatesim, coverage, mutants, crossings, parasitics, power, ir, grid, placement, macros, drc, sdc among them; lvs only on its removed pending row); setup -22.2 ps at SS (4 endpoints), hold -6.7 ps at FF (5); clock pin slew 121.0 ps at TT on 11 pins; 64 slew and 17 capacitance pins; one M2 marker at the notch; repeated with `--record`: SIGNOFF OPEN, 25 passed | top-signoff-4 |
 | top static IR drop | 2.5% per rail | 1.59% (VDD), 1.37% (VSS), worst at the SRAM row; 3.0% in run top-signoff-3 | top-route-4 (`--only ir` before the eco stage) |
 | top die | L within 432 x 174.96 um | die_area_um2 75,582.7 as the sign-off command counts it (at most 75,583) | top-signoff-1, unchanged outline |
 | size, placed before the clock trees, without taps or fill | about 172,000 (179,700 corrected plan) | 182,731 (8 x 14,597 + 65,955, +6.2%) and 16 macros; the lane's final netlist holds 14,176 cells without buffers and ties, and the top's final netlist is not yet built | lane-route-2, top-place-4, lane-signoff-2 (size check) |
