@@ -326,8 +326,20 @@ build/rxpcs/final.png: build/rxpcs/final.gds flow/layout_image.py
 	$(KLAYOUT) -r flow/layout_image.py -rd gds=$< -rd image=$@ -rd width=1296 -rd notch="270 104.976 432 174.96" \
 	  -rd lefs=build/rxpcs_lane/views/rxpcs_lane.lef,$(SRAM_LEF)
 
-# The top finishes from its eco stage, which repairs the routed database with extracted parasitics
-# and routes again the nets that the bounded detailed route left with violations. The lane routes
-# clean and was signed off as routed, so it finishes from its routed database.
+# The top's eco stage repairs the routed database with extracted parasitics and routes again the
+# nets that the bounded detailed route left with violations. The lane routes clean and was signed
+# off as routed, so it finishes from its routed database.
 $(eval $(call finish_level,lane,rxpcs_lane,,routed))
-$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,eco))
+$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,closed))
+
+# The top's closing eco round repairs the eco stage's database with every net extracted (tie nets,
+# far leaf clock sinks, the electrical and timing repair) and routes again what it touched; the top
+# finishes from it.
+.PHONY: top-close
+top-close: build/rxpcs/closed.odb
+build/rxpcs/closed.hash: flow/eco_close.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/eco.odb FORCE
+	@$(stamp)
+build/rxpcs/closed.odb: build/rxpcs/closed.hash
+	@$(call run,rxpcs,close,$(OPENROAD_ROUTE) flow/eco_close.tcl,$(ROUTE_THREADS))
+	@cat build/rxpcs/close_after_slack.txt
+	@grep "Number of violations" build/rxpcs/close.log | tail -1

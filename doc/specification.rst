@@ -904,6 +904,13 @@ deeper than the others. The tree builder then builds a leaf tree below each gate
 buffer, and nothing above them. Each SRAM has a branch of its own from the tap of the tile that
 holds its clock pins, ending in a BUFx12 beside the pins that drives ``wclk`` and ``rclk``.
 
+Placement can leave a few registers of a leaf tree in a lane channel 40 to 75 um from their leaf
+buffer, where the wire alone gave 121 ps of slew at TT against the 60 ps limit (run
+top-signoff-4). On the routed top, with every net extracted, the closing eco round
+(``flow/eco_close.tcl``) gives each group of register clock pins over 50 ps at SS a buffer of the
+leaf's size at the group's centre, driven from the leaf buffer's own input, so the long wire moves
+to the stronger net above the leaf and the group stays one buffer below it.
+
 .. list-table::
    :header-rows: 1
 

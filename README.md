@@ -85,7 +85,8 @@ floorplan and scan targets. It prints `N passed, N failed` and takes about 20 mi
 | `make early` | `signoff run --early` on both levels |
 | `make check-floorplan` | the floorplan and scan check of the placed lane |
 | `make lane-image`, `make top-image` | a picture of the finished layout (flow/layout_image.py) |
-| `make top-eco` | repair of the routed top with extracted parasitics, and a new route of the nets that the detailed route left with violations; the top finishes from it |
+| `make top-eco` | repair of the routed top with extracted parasitics, and a new route of the nets that the detailed route left with violations |
+| `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, a sibling leaf buffer for far register clock pins, electrical, setup and hold repair with placement estimates on the changed nets, and a new route of what it touched; the top finishes from it |
 
 The kit's technology LEF defines no OVERLAP layer, so the top's LEF carries its L outline as
 obstructions with the notch cut out (`flow/outline_lef.py`, which fails if a pin lies in the notch).
