@@ -9,13 +9,12 @@ clock, the register ring and scan enter on the west edge. The chip carries four 
 The design is described in *okehampton-rxpcs specification* and the ports and registers in
 *okehampton-rxpcs interface*.
 
-The lane partition is signed off (run lane-signoff-2). The top is not. Its closure layout (runs
-top-place-4 and top-route-2) places the receiving registers of lanes 4 to 7 under their SRAMs and
-has a designed ``core_clk`` trunk and a new power grid. It has not yet been through a whole
-sign-off run. The last whole run of the top is top-signoff-1, on the first layout, which failed.
-Its figures are kept where they are the only measured ones, marked with that run. Where the
-closure design changed what they measure, they are also marked as superseded. Rows marked "not
-yet measured on the closure layout" are filled by the closure run.
+The lane partition is signed off (run lane-signoff-2). The top is not. Its closure layout places
+the receiving registers of lanes 4 to 7 under their SRAMs and has a designed ``core_clk`` trunk
+and a new power grid. It was built in run top-route-4, went through the whole sign-off command in
+run top-signoff-4 and through the project's own checks in run top-own-2. It passes DRC, LVS and
+the static IR drop check, and misses setup, hold, the clock pin slew limit and the electrical
+limits by small amounts (section Estimates and open figures).
 
 
 Outline
@@ -81,12 +80,12 @@ of the notch carry none.
      - link-layer outputs ``ll_*``
      - 525
      - M4 and M6
-     - y from 105.1 to 173.6
+     - y from 105.0 to 173.6
    * - west
      - ``core_clk``, ``rst_core_n``, ring (20), scan (60)
      - 82
-     - M4
-     - y from 90.4 to 174.2, ``core_clk`` at 151.5
+     - M4, and M6 for ``ring_in_*`` and ``scan_out[28:24]``
+     - y from 90.5 to 174.2, ``core_clk`` at 151.4
    * - north, east, notch
      - none
      - 0
@@ -95,8 +94,8 @@ of the notch carry none.
 
 A PMA pin is placed straight under the lane pin that it feeds, so the south pins move only when the
 lane partition is built again. Their places follow the lane's abstract of run lane-route-2. The
-west places were last read from the abstract of run top-route-1. The pin placer chooses them
-within their part of the edge, so their final places come from the closure run. Power pins are
+west places are those of the finished layout of run top-route-4. The pin placer chooses them
+within their part of the edge, so they can move when the top is placed again. Power pins are
 described in section Power.
 
 
@@ -139,10 +138,12 @@ Liberty view. ``ring_clk`` has a tree of the same kind, whose delay cells bring 
 the lanes' ring register arrival, and each ``rxclkN`` has its own tree inside lane N.
 
 The arrivals below are measured from a clock pin to the register clock pins, in func mode. Those
-of run top-signoff-1 are taken on its final netlists linked flat with extracted parasitics,
-midway between the early and the late delay. Those of the clock tree stage of run top-route-2
-rest on placement parasitics with the clock wires estimated on M6, so they are estimates. Those
-inside the lane come from the finish stage of run lane-route-2, on extracted parasitics.
+of run top-own-2 are taken on the final netlists of the top (run top-route-4) and of the lane
+linked flat, with the parasitics extracted in runs top-signoff-4 and lane-signoff-2. Those of run
+top-signoff-4 are the sign-off command's, with the lane as its timing view. Those of run
+top-route-4 are read on its finished layout with extracted parasitics, with the lanes' clock pins
+counted as sinks. Those inside the lane come from the finish stage of run lane-route-2, on
+extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -152,66 +153,46 @@ inside the lane come from the finish stage of run lane-route-2, on extracted par
      - Arrival at SS (ps)
      - Arrival at FF (ps)
      - Limit at SS
-   * - every sink
-     - closure layout
-     - not yet measured on the closure layout
-     - not yet measured on the closure layout
+   * - every register of both levels and the SRAM clock pins (11,913)
+     - run top-own-2
+     - latest 610.8, skew 107.5
+     - latest 395.1, skew 82.6
      - insertion 600 ps, skew 100 ps
-   * - every sink (10,886)
-     - run top-signoff-1, superseded by the trunk
-     - insertion 707.1, skew 269.3
-     - insertion 496.5, skew 230.9
-     - insertion 600 ps, skew 100 ps
-   * - top sinks, with the lanes' pins counted as sinks (9,350)
-     - run top-route-2, clock tree stage, estimate
-     - 405.7 to 571.1, skew 165.4
-     - 243.9 to 331.6, skew 87.7
+   * - top registers (9,353)
+     - run top-own-2
+     - 503.2 to 610.8
+     - 312.5 to 395.1
+     -
+   * - SRAM clock pins (16)
+     - run top-own-2
+     - 540.9 to 550.7
+     - 338.1 to 342.2
+     -
+   * - lane registers, from the block pin (8 x 318)
+     - run top-own-2
+     - 535.8 to 560.9
+     - 336.9 to 351.5
      -
    * - lanes' ``core_clk`` pins (8)
-     - run top-route-2, clock tree stage, estimate
-     - 405.7 to 416.5
-     - 243.9 to 248.8
+     - run top-route-4
+     - 419.3 to 430.8
+     - 266.8 to 273.9
      -
    * - registers inside a lane, from the lane's pin (318)
      - run lane-route-2
      - 142.4 to 155.9
      - 81.5 to 89.0
      -
-   * - SRAM clock pins (16)
-     - run top-route-2, clock tree stage, estimate
-     - 522.6 to 527.0
-     - 311.1 to 313.2
-     -
-   * - SRAM clock pins (16)
-     - run top-signoff-1, superseded by the trunk
-     - 508.3 to 642.6
-     - 337.8 to 435.1
-     -
-   * - every ``core_clk`` register of both levels (11,913), latest and skew
-     - run top-own-2
-     - 610.8, skew 107.5
-     - 395.1, skew 82.6
-     - insertion 600 ps, skew 100 ps
-   * - registers of the ``ll_*`` outputs (269), mean and spread
+   * - mean over the registers of the ``ll_*`` outputs (269), as the sign-off command takes it
      - run top-signoff-4
-     - 544.7, within 19.4 of it
-     - 339.8, within 10.5 of it
+     - 544.7
+     - 339.8
+     -
+   * - the same registers, from that mean
+     - run top-signoff-4
+     - within 19.4
+     - within 10.5
      - port register skew 50 ps
-   * - top registers (8,686)
-     - run top-signoff-1, superseded by the trunk
-     - 437.8 to 707.1, mean 571.0
-     - 265.6 to 496.5, mean 371.0
-     -
-   * - registers of the ``ll_*`` outputs (269)
-     - run top-signoff-1, superseded by the trunk
-     - 444.7 to 535.9
-     - 272.0 to 350.2
-     -
-   * - lane registers (8 x 273)
-     - run top-signoff-1, earlier lane, superseded
-     - 488.0 to 639.5
-     - 311.9 to 443.5
-     -
 
 .. list-table::
    :header-rows: 1
@@ -226,52 +207,51 @@ inside the lane come from the finish stage of run lane-route-2, on extracted par
      - 201.8 to 230.4, skew 28.7
      - 114.9 to 135.1, skew 20.2
      - insertion 350 ps, skew 80 ps
-   * - ``rxclkN``, block pin to the lane's pin
-     - run top-route-2, clock tree stage, estimate
-     - 25.4
-     - 12.8
+   * - ``rxclkN``, registers of lane N, from the block pin, flat (2,337)
+     - run top-own-2
+     - 203.6 to 232.3, skew 28.7
+     - 116.1 to 136.2, skew 20.2
      -
-   * - ``ring_clk``, top sinks, with the lanes' pins counted as sinks (153)
-     - run top-route-2, clock tree stage, estimate
-     - 161.9 to 282.3
-     - 98.2 to 176.1
+   * - ``ring_clk``, top registers, with the lanes' pins counted as sinks (153)
+     - run top-route-4
+     - 319.0 to 372.5
+     - 182.3 to 251.5
      -
    * - ``ring_clk``, lanes' pins (8)
-     - run top-route-2, clock tree stage, estimate
-     - 281.5 to 282.3
-     - 175.4 to 176.1
+     - run top-route-4
+     - 357.1 to 372.5
+     - 241.4 to 251.5
      -
    * - ``ring_clk``, registers inside a lane, from the lane's pin (104)
      - run lane-route-2
      - 74.1 to 80.1
      - 43.5 to 48.1
      -
-   * - ``ring_clk``, top registers (145)
-     - run top-signoff-1, superseded by the ring tree
-     - 278.1 to 293.0, mean 286.7
-     - 154.8 to 168.8, mean 163.2
+   * - ``ring_clk``, mean over the registers of the ring ports (85), as the sign-off command takes it
+     - run top-signoff-4
+     - 323.5
+     - 186.4
      -
-   * - ``ring_clk``, lane registers (8 x 104)
-     - run top-signoff-1, superseded by the ring tree
-     - 458.5 to 579.4
-     - 297.6 to 403.3
-     -
+   * - ``ring_clk``, the same registers, from that mean
+     - run top-signoff-4
+     - within 6.0
+     - within 4.7
+     - port register skew 500 ps
 
-In run top-signoff-1 the first layout had no trunk, and the registers behind clock gates arrived
-later than the rest, so its ``core_clk`` tree missed both limits. At the global route of run
-top-route-2, with the clock nets at minimum width, the trunk grew to 722.1 ps of insertion at SS.
-Its nets have had twice the spacing since, and twice the width on M6 and M7.
+At SS the ``core_clk`` tree misses both its limits, at the registers of ``u_synsum.g_slot`` and
+their neighbours (section Estimates and open figures). At FF both are met. The first layout, which
+had no trunk, reached 707.1 ps of insertion and 269.3 ps of skew at SS (run top-signoff-1).
 
 The output budget of the link-layer ports counts from the mean arrival of ``core_clk`` at the
 top's registers, and the constraints refer it to the register that arrives nearest that mean. The
 link layer's tree must therefore bring ``core_clk`` to its capturing registers at that mean
-arrival, measured from the block's ``core_clk`` pin, at each corner. In run top-signoff-1 the mean
-was 571.0 ps at SS and 371.0 ps at FF. The closure run gives the figure to balance to.
+arrival, measured from the block's ``core_clk`` pin, at each corner. The means at SS and FF are
+given in the table above, and the mean at TT is 415.0 ps (run top-signoff-4).
 
 The ring budgets count in the same way from the mean arrival of ``ring_clk`` at the top's
-registers. ``ring_out_*`` is launched by the ring node of lane 7, whose registers arrived at
-577 ps at SS in run top-signoff-1. The PMA input budget counts from ``rxclkN`` at the block pin,
-so the PMA's clock needs no balancing with the lane's tree.
+registers. ``ring_out_*`` is launched by the ring node of lane 7, and the ring ports keep more
+than 4.2 ns of setup slack at SS in the flat timing of run top-own-2. The PMA input budget counts
+from ``rxclkN`` at the block pin, so the PMA's clock needs no balancing with the lane's tree.
 
 
 Resets
@@ -362,36 +342,44 @@ capture at speed is not signed off.
      - Chain
      - Clock
      - Flip-flops
+     - ``scan_out`` inverted
    * - 3l, for lane l from 0 to 7
      - lane l, rx side
      - rxclk of lane l
      - 2,337
+     - yes
    * - 3l + 1
      - lane l, core side
      - ``core_clk``
      - 318
+     - no
    * - 3l + 2
      - lane l, ring node
      - ``ring_clk``
      - 104
+     - no
    * - 24, 25, 26
      - top
      - ``core_clk``
-     - 2,334 each
+     - 2,339 each
+     - yes
    * - 27
      - top
      - ``core_clk``
-     - 2,332
+     - 2,336
+     - no
    * - 28
      - top
      - ``ring_clk``
      - 145
+     - yes
 
-The chains are those stitched in run lane-route-2 for the lane and in run top-place-4 for the top.
-The shift simulation passes a pattern through every chain of the final netlists of run
-top-signoff-1, whose lane core chains held 273 flip-flops and whose top ``core_clk`` chains held
-2,172 and 2,170. It has not yet been run on the netlists of the closure design. The longest chain
-takes 2,337 shift cycles, 23.4 us at 100 MHz.
+The chains are those stitched in run lane-route-2 for the lane and in run top-route-4 for the top.
+Each chain's length and polarity are traced from the final database of its level. In run
+top-own-2 the shift simulation passed a random pattern through every chain of the final netlists
+of run top-route-4 with the lane's, and every chain's output matched its input delayed by the
+length and with the polarity in the table. A ``scan_out`` marked inverted gives the complement of
+the bit shifted in. The longest chain takes 2,339 shift cycles, 23.4 us at 100 MHz.
 
 
 Power
@@ -403,10 +391,10 @@ x = 5.76 + 5.4k um. East of the leg the straps end 0.54 um short of the notch. T
 shape on M8 or M9.
 
 Below M7 the grid of the closure layout is as designed in *okehampton-rxpcs specification*,
-section Power plan. M3 pairs halfway between the M7 pairs take current off the cell rails, and M6
-pairs over the leg join them to M7, so no core strap runs east to west over the partitions. Each
-lane connects to the top's grid at its own M5 power pins through M6 pairs every 10.8 um, and each
-SRAM has M5 and M6 straps of its own down to its M4 power pins.
+section Power plan. M3 pairs halfway between the M7 pairs take current off the cell rails. M6 pairs
+over the leg, and below it outside the partitions, join them to M7, so no core strap runs east to
+west over the partitions. Each lane connects to the top's grid at its own M5 power pins through M6
+pairs every 10.8 um, and each SRAM has M5 and M6 straps of its own down to its M4 power pins.
 
 The sign-off analysis takes the chip to feed the block from horizontal M8 straps of each rail
 every 21.6 um, VDD at y = 10.8 + 21.6k um and VSS at y = 21.6k um, with a via at every crossing
@@ -417,25 +405,33 @@ Another strap pitch changes the IR drop and needs a new analysis.
    :header-rows: 1
 
    * - Part
-     - Power (mW)
-     - Current on each rail (mA)
-   * - top standard cells
-     - 10.8
-     - 15.5
-   * - lane partitions, 3.309 mW each (run lane-signoff-1)
-     - 26.5
-     - 37.8
-   * - SRAMs, 8.5 mW each
-     - 68.3
+     - Power at TT (mW), run top-signoff-4
+     - Current at 0.70 V (mA)
+     - Power at SS (mW), run top-own-2
+   * - top standard cells (74,227)
+     - 12.23
+     - 17.5
+     - 10.74
+   * - lane partitions
+     - 27.05 (3.381 each, run lane-signoff-2)
+     - 38.6
+     - 23.17 (2.89 each)
+   * - SRAMs, estimate
+     - 68.31 (44.31 from the Liberty model and 3 each)
      - 97.6
-   * - block
-     - 105.6
-     - 150.8
+     - 68.15 (44.15 from the Liberty model and 3 each)
+   * - block, estimate
+     - 107.59
+     - 153.7
+     - 102.06
 
-The power is that of the testbench's workload run at x8 line rate, at TT and 0.70 V, on the first
-layout in run top-signoff-1. The activity comes from a simulation without cell delays, so glitch
-power is left out. The lane of run lane-signoff-2 draws 3.381 mW on the same workload. The block's
-power has not yet been measured on the closure layout.
+The power is that of the testbench's workload run at x8 line rate on the finished layout of run
+top-route-4. The sign-off command computes it at TT and 0.70 V with the lanes as timing views and
+charges each lane the power of its own run. The project's own check computes it at SS with the
+lanes' netlists linked flat, each with its own activity. The activity comes from a simulation
+without cell delays, so glitch power is left out. The currents are the TT power divided by
+0.70 V. The SRAM model has a typical corner only, so the SRAM rows and the block's totals are
+estimates.
 
 The requirements take 3 mW per SRAM. The sign-off command charges each SRAM its own Liberty power
 at the workload's activity (about 5.5 mW) plus the locked 3 mW, about 8.5 mW in all. The SRAM row
@@ -444,7 +440,7 @@ three times what the requirements take.
 
 The static IR drop is limited to 3% per rail, shared between the levels because their drops add.
 A lane is analysed from its own M5 power pins and the top from the chip's feed points, both at
-0.70 V, and the drops are given in percent of that supply.
+0.70 V with the TT power above, and the drops are given in percent of that supply.
 
 .. list-table::
    :header-rows: 1
@@ -455,19 +451,17 @@ A lane is analysed from its own M5 power pins and the top from the chip's feed p
    * - lane partition
      - 0.5%
      - VDD 0.087% and VSS 0.082% at its own pins, run lane-signoff-2
-   * - top, first layout
+   * - top
      - 2.5%
-     - VDD 3.70% (25.9 mV) at ``u_sram5`` and VSS not computed, run top-signoff-1, superseded by the
-       new grid
-   * - top, closure layout
-     - 2.5%
-     - not yet measured on the closure layout
+     - VDD 1.58% (11.1 mV) and VSS 1.37% (9.6 mV), worst in the SRAM row beside ``u_sram3``, run
+       top-signoff-4
    * - block
      - 3%
-     -
+     - at most VDD 1.67% and VSS 1.45%, the sum of the two levels
 
-An analysis of the new grid on the placed top before its clock tree, made with OpenROAD rather
-than the sign-off command, is given in *okehampton-rxpcs specification*, section Measured drop.
+The drops of the grid before the eco stage of run top-route-4, and on the placed top before its
+clock tree, are given in *okehampton-rxpcs specification*, section Measured drop. The first
+layout's grid dropped 3.70% on VDD (run top-signoff-1).
 
 
 Register ring
@@ -598,10 +592,10 @@ run lane-route-2, in um from its lower left corner.
      - straps over the whole height, a pair every 5.4 um
 
 The lane's views come from the final database of run lane-route-2, which run lane-signoff-2 signed
-off. The top's views come from its own final database, so those of the closure layout follow its
-route and finish. The constraints written from run top-route-1 refer the link-layer budget to a
-register that arrives at 517.1 ps at SS, 54 ps before the mean that run top-signoff-1 used, and are
-replaced by those of the closure layout.
+off. The top's views come from its own final database. They have not yet been written from the
+finished layout of run top-route-4. On that layout every port register of the ``ll_*`` outputs
+arrives within 19.4 ps of the mean at SS (section Clocks), so the reference register of the
+link-layer budget lies at most that far from the mean.
 
 
 Estimates and open figures
@@ -610,7 +604,7 @@ Estimates and open figures
 The SRAMs are the kit's ``fakeregfile_64x64``, whose model has a typical corner only. Their cells
 are derated by 10% each way at every corner, so every timing path through an SRAM, at SS and at
 FF, and the SRAM power are estimates. The lane partitions appear at the top as timing models
-written from the routed lane, and their power is that of their own run.
+written from the routed lane, and the sign-off command charges them the power of their own run.
 
 The lane's timing views are read at the top in place of its netlist. On the closure layout of run
 top-route-3 the paths across a lane's edge were timed both ways, flat with both extracted
@@ -646,10 +640,48 @@ The ``pma_data`` inputs hold with 118 ps or more to spare. The flow repairs the 
 10 ps margin, which covers the other two hold rows. The views also carry no slew limit on the
 lane's pins, so the top's eco stage holds every net to the kit's 320 ps.
 
-The figures of run top-signoff-1 describe the first layout, which failed sign-off. Its route was
-stopped with overflow, its ``core_clk`` tree missed its skew and insertion limits, and its VDD
-drop was over its share. The closure layout's global route ends without overflow, and its detailed
-route had not finished in run top-route-2. The rows marked "not yet measured on the closure
-layout", the mean ``core_clk`` arrival to which the link layer balances, the block's power and the
-top's IR drop, the west pin places and the top's hand-off views take their values from the
-closure run.
+The top's closure layout is not signed off. Its whole sign-off run (run top-signoff-4, repeated
+once to record its figures) ends with 25 checks passing, DRC, LVS, IR drop, equivalence and the RTL
+check among them, and with the checks of routing, slack, clocks and electrical limits open. The
+misses are listed below, each also with its figure in the project's pending list. The setup, hold
+and ``core_clk`` tree misses lie at the registers of ``u_synsum.g_slot`` and their neighbours,
+whose clock gate copies the eco stage of run top-route-4 moved. That stage repaired timing with the
+nets of the moved copies not yet extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Run
+   * - setup, func, SS
+     - -22.2 ps on 4 endpoints (worst ``u_pipe7.out_blk_lock_lost`` to ``u_deskew.lanes_ready``)
+     - 0
+     - top-signoff-4, and the same flat in top-own-2
+   * - hold, func, FF
+     - -6.7 ps on 5 endpoints (worst ``u_synsum.g_slot[4].sum[22]`` to the scan input of
+       ``u_synsum.g_slot[0].sum[22]``)
+     - 0
+     - top-signoff-4, and the same flat in top-own-2
+   * - ``core_clk`` across the hierarchy, SS
+     - 10.8 ps over the insertion limit and 7.5 ps over the skew limit (section Clocks)
+     - 600 ps, 100 ps
+     - top-own-2
+   * - clock pin slew, TT
+     - 121.0 ps on 11 of 9,498 register clock pins (worst ``u_synsum.sum_mask[54]``)
+     - 60 ps
+     - top-signoff-4
+   * - slew, SS
+     - 64 pins over the limit, the worst 7.5 ns at the 12 buffers on a single TIEHI net
+     - the cells' Liberty limits
+     - top-signoff-4
+   * - capacitance
+     - 17 drivers over the limit (``wire20561/Y``, 54.1 fF against 23.04 fF)
+     - the cells' Liberty limits
+     - top-signoff-4
+   * - routing
+     - one M2 spacing marker of ``net13384`` against the notch's routing blockage at
+       (269.99, 113.48) um, with no shape in the GDS
+     - no marker
+     - top-route-4, top-signoff-4
