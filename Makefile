@@ -330,11 +330,12 @@ build/rxpcs/final.png: build/rxpcs/final.gds flow/layout_image.py
 # nets that the bounded detailed route left with violations. The lane routes clean and was signed
 # off as routed, so it finishes from its routed database.
 $(eval $(call finish_level,lane,rxpcs_lane,,routed))
-$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,closed))
+$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,eco))
 
 # The top's closing eco round repairs the eco stage's database with every net extracted (tie nets,
-# far leaf clock sinks, the electrical and timing repair) and routes again what it touched; the top
-# finishes from it.
+# far leaf clock sinks, the electrical and timing repair) and routes again what it touched. Its
+# first full run (run top-close-1) left a few nets routed far longer than before, so the top still
+# finishes from the eco stage.
 .PHONY: top-close
 top-close: build/rxpcs/closed.odb
 build/rxpcs/closed.hash: flow/eco_close.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/eco.odb FORCE

@@ -906,10 +906,11 @@ holds its clock pins, ending in a BUFx12 beside the pins that drives ``wclk`` an
 
 Placement can leave a few registers of a leaf tree in a lane channel 40 to 75 um from their leaf
 buffer, where the wire alone gave 121 ps of slew at TT against the 60 ps limit (run
-top-signoff-4). On the routed top, with every net extracted, the closing eco round
-(``flow/eco_close.tcl``) gives each group of register clock pins over 50 ps at SS a buffer of the
-leaf's size at the group's centre, driven from the leaf buffer's own input, so the long wire moves
-to the stronger net above the leaf and the group stays one buffer below it.
+top-signoff-4). The closing eco round (``flow/eco_close.tcl``) gives each group of register clock
+pins over 50 ps at SS a buffer of the leaf's size at the group's centre, driven from the leaf
+buffer's own input, so that the long wire moves to the stronger net above the leaf. In its first
+run (run top-close-1) the new routes of some of those upper nets came out far longer than their
+distance, and the finished top does not yet use the round.
 
 .. list-table::
    :header-rows: 1

@@ -217,6 +217,18 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - not read
      - top-signoff-4
+   * - top-close-1
+     - rxpcs
+     - closing eco round on the eco stage of run top-route-4, extracted (not finished)
+     - -842.2
+     - -415,476.3
+     - not read
+     - -222.1 at FF, 16 endpoints
+     - 0
+     - 2 after twelve detailed passes
+     - not read
+     - not read
+     - top-close-1
 
 Function runs of the sign-off command:
 

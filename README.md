@@ -24,7 +24,10 @@ Its global route ends without overflow and its detailed route with 2 violations 
 (72 in run top-route-3). Its whole sign-off run (run top-signoff-4) fails: 24 checks pass, DRC,
 IR, LVS, rtl and equiv among them, while setup (-22.2 ps at SS, 4 endpoints), hold (-6.7 ps at FF,
 5 endpoints), 11 clock pins over the TT slew limit, 64 slew and 17 capacitance pins, and one M2
-spacing marker at the notch stay open. Every miss stands in `signoff/pending`. The RTL changed after its freeze
+spacing marker at the notch stay open. A closing eco round on that layout (run top-close-1)
+split the tie nets, moved far register clock pins to new leaf buffers and repaired with every net
+extracted, but its new route of two nets came out far longer than before (setup -842.2 ps), so the
+top still finishes from the eco stage. Every miss stands in `signoff/pending`. The RTL changed after its freeze
 at commit 3c5c01b for the syndrome beats and the snapshot request fix (specification, RTL freeze).
 
 ## Targets and results
@@ -85,8 +88,8 @@ floorplan and scan targets. It prints `N passed, N failed` and takes about 20 mi
 | `make early` | `signoff run --early` on both levels |
 | `make check-floorplan` | the floorplan and scan check of the placed lane |
 | `make lane-image`, `make top-image` | a picture of the finished layout (flow/layout_image.py) |
-| `make top-eco` | repair of the routed top with extracted parasitics, and a new route of the nets that the detailed route left with violations |
-| `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, a sibling leaf buffer for far register clock pins, electrical, setup and hold repair with placement estimates on the changed nets, and a new route of what it touched; the top finishes from it |
+| `make top-eco` | repair of the routed top with extracted parasitics, and a new route of the nets that the detailed route left with violations; the top finishes from it |
+| `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, a sibling leaf buffer for far register clock pins, electrical, setup and hold repair with placement estimates on the changed nets, and a new route of what it touched (run top-close-1 left setup far worse, so the top still finishes from `top-eco`) |
 
 The kit's technology LEF defines no OVERLAP layer, so the top's LEF carries its L outline as
 obstructions with the notch cut out (`flow/outline_lef.py`, which fails if a pin lies in the notch).
