@@ -317,6 +317,113 @@ foreach name [dict keys $changed] {
 }
 puts "close: $split tie cells and $leaf_count leaf buffers added, [expr {[llength [$block getInsts]] - $cells_before}] cells in all, [dict size $changed] nets routed again, $touched of them had wires"
 global_route -end_incremental -congestion_report_file $out/close_congestion.rpt
+
+# Guides of the nets routed again. Run top-close-1 routed net11724 (pins within 86 x 28 um) down to
+# y = 0.5 um and up to y = 172 um, round the die's edge, and a parent clock net the same way: its
+# extraction read 90.3 fF in place of 37.6. The incremental global route counts the guides of every
+# other net as used tracks and so finds the strip between the lanes and the srams full, where the
+# detailed route of the eco stage had found room; its guides then lead the net to the die's edge. A
+# net whose guides reach more than 20 um beyond its pins' box (the sum of the growth on all four
+# sides) gets, in their place, one guide over that box grown by four gcells on each routing layer (on
+# M4 and above for a clock net, with M1 to M3 only round its pins), so that the detailed router
+# searches the box itself. The stage stops if any guide still reaches out that far.
+proc guide_growth {net} {
+  global dbu
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  set guides [lmap guide [$net getGuides] {$guide getBox}]
+  if {[llength $boxes] < 2} {
+    return {}
+  }
+  set pins [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+  if {[llength $guides] == 0} {
+    return [list 1e9 $pins {}]
+  }
+  set reach [list [tcl::mathfunc::min {*}[lmap box $guides {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $guides {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $guides {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $guides {$box yMax}]]]
+  lassign $pins px1 py1 px2 py2
+  lassign $reach gx1 gy1 gx2 gy2
+  set growth [expr {(max(0, $px1 - $gx1) + max(0, $gx2 - $px2) + max(0, $py1 - $gy1) + max(0, $gy2 - $py2)) / double($dbu)}]
+  return [list $growth $pins $reach]
+}
+proc um_box {box} {
+  global dbu
+  lmap value $box {format %.3f [expr {$value / double($dbu)}]}
+}
+# a box snapped outwards to whole gcells, grown by $cells of them, within the die
+set gcell_x [[$block getGCellGrid] getGridX]
+set gcell_y [[$block getGCellGrid] getGridY]
+set die [$block getDieArea]
+proc gcell_box {box cells} {
+  global gcell_x gcell_y die
+  lassign $box x1 y1 x2 y2
+  set result {}
+  foreach {low high grid last} [list $x1 $x2 $gcell_x [$die xMax] $y1 $y2 $gcell_y [$die yMax]] {
+    set from 0
+    set to [llength $grid]
+    for {set index 0} {$index < [llength $grid]} {incr index} {
+      if {[lindex $grid $index] <= $low} {
+        set from $index
+      }
+      if {[lindex $grid $index] >= $high && $to == [llength $grid]} {
+        set to $index
+      }
+    }
+    set from [expr {max(0, $from - $cells)}]
+    set to [expr {$to + $cells}]
+    lappend result [lindex $grid $from] [expr {$to >= [llength $grid] ? $last : [lindex $grid $to]}]
+  }
+  lassign $result x1 x2 y1 y2
+  return [list $x1 $y1 $x2 $y2]
+}
+set tech [ord::get_db_tech]
+set guide_layers [lmap name {M1 M2 M3 M4 M5 M6 M7} {$tech findLayer $name}]
+set detours {}
+set boxed 0
+foreach name [lsort [dict keys $changed]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set measure [guide_growth $net]
+  if {$measure eq "" || [lindex $measure 0] <= 20.0} {
+    continue
+  }
+  lassign $measure growth pins reach
+  set box [gcell_box $pins 4]
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  $net clearGuides
+  foreach layer $guide_layers {
+    if {$clock && [$layer getRoutingLevel] < 4} {
+      foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        lassign [gcell_box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] 1] x1 y1 x2 y2
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+      }
+    } else {
+      lassign $box x1 y1 x2 y2
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+  }
+  set after [lindex [guide_growth $net] 0]
+  lappend detours [list $growth $after $name "pins [um_box $pins] guides [expr {$reach eq {} ? {none} : [um_box $reach]}]"]
+  incr boxed
+}
+set stream [open $out/close_guides.rpt w]
+puts $stream "nets routed again whose global-route guides reached more than 20 um beyond their pins' box: [llength $detours]"
+puts $stream "growth (um) of the global route's guides, then of the box guides that replace them"
+foreach detour [lsort -real -decreasing -index 0 $detours] {
+  puts $stream [format "%10.1f %6.1f  %s  %s" {*}$detour]
+}
+close $stream
+puts "close: $boxed of [dict size $changed] nets routed again had guides over 20 um beyond their pins and are given their pins' box (close_guides.rpt)"
+set still [lmap detour $detours {expr {[lindex $detour 1] > 20.0 ? [lindex $detour 2] : [continue]}}]
+if {[llength $still]} {
+  error "[llength $still] nets keep guides over 20 um beyond their pins: [lrange $still 0 9]"
+}
+if {[info exists ::env(CLOSE_GUIDES_ONLY)]} {
+  exit
+}
 detailed_route -output_drc $out/close_drc.rpt -verbose 1 {*}$eco_detail_options
 check_antennas -report_file $out/close_antenna.rpt
 
