@@ -910,7 +910,9 @@ top-signoff-4). The closing eco round (``flow/eco_close.tcl``) gives each group 
 pins over 50 ps at SS a buffer of the leaf's size at the group's centre, driven from the leaf
 buffer's own input, so that the long wire moves to the stronger net above the leaf. In its first
 run (run top-close-1) the new routes of some of those upper nets came out far longer than their
-distance, and the finished top does not yet use the round.
+distance, following guides of the incremental global route that led round the die's edge; with
+such guides replaced by the nets' own boxes (run top-close-2) the detailed route stalled at 52
+violations in the strip between the lanes and the SRAMs. The finished top does not use the round.
 
 .. list-table::
    :header-rows: 1

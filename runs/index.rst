@@ -229,6 +229,30 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - not read
      - top-close-1
+   * - handoff-1
+     - both
+     - ``make handoff`` on the finished layouts of runs top-route-4 and lane-route-2 (21 files and SHA256SUMS; every SDC read against its netlist without a warning)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - handoff-1
+   * - top-close-2
+     - rxpcs
+     - closing eco round as top-close-1 with the detouring guides replaced by the nets' boxes (stopped in its twelfth detailed pass)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read (no congestion report written)
+     - 52 after eleven detailed passes
+     - not read
+     - not read
+     - top-close-2
 
 Function runs of the sign-off command:
 

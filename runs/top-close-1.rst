@@ -119,8 +119,22 @@ all to 90.3 fF and 22.4 kohm, and its branch to ``place11721`` now adds 945 ps a
 695 setup misses share. ``clknet_0_u_synsum.g_slot__1__.u_gate.u_icg_4_strip_1_net``, the net
 above one of the new leaf buffers, went from 4.3 to 53.1 fF, and the registers below that buffer
 are clocked about 290 ps late at FF, which gives the hold misses. The other parent nets of the new
-leaf buffers grew by 5 to 15 fF, as their longer reach accounts for. Why the router took such long
-paths for the two nets was not found in this session: their wires were not read layer by layer.
+leaf buffers grew by 5 to 15 fF, as their longer reach accounts for.
+
+Read layer by layer afterwards (the wires of both nets in the stage's database and in the eco
+stage's), the two nets run round the die's edge: ``net11724``, whose pins lie within x = 186 to
+272 um and y = 95 to 123 um, has 142 um of M2 and 294 um of M3 in place of 5 and 28, with M2 runs
+at y = 0.46 and 3.97 um and M4 runs at y = 170 and 172 um; the parent clock net has M4 runs at
+y = 3.9 and 173 um. The detailed router followed its guides: the incremental global route, run on
+the stage's hand changes and repair alone (no detailed route), gave 81 of the 3,834 nets guides
+reaching 20 um or more beyond their pins' box, 207 um for the parent clock net and 168 um for
+``net11724``, most of them nets along the strip between the lanes and the SRAMs, which the
+incremental global route, counting every other net's guides as used tracks, takes to be full.
+Without the neighbours' nets, 28 of 403 nets detoured in the same way; with every layer's
+capacity adjustment at zero, 77 of 3,834. The first global route of run top-route-4 already gave
+564 nets guides over 20 um beyond their pins (global route database, read the same way). Run
+top-close-2 acts on this.
+
 The stage is kept as ``make top-close`` and the top still finishes from the eco stage, so the
 finished layout and its sign-off figures remain those of runs top-route-4 and top-signoff-4. The
 finish stage and the sign-off command were not run on this layout.

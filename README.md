@@ -26,8 +26,10 @@ IR, LVS, rtl and equiv among them, while setup (-22.2 ps at SS, 4 endpoints), ho
 5 endpoints), 11 clock pins over the TT slew limit, 64 slew and 17 capacitance pins, and one M2
 spacing marker at the notch stay open. A closing eco round on that layout (run top-close-1)
 split the tie nets, moved far register clock pins to new leaf buffers and repaired with every net
-extracted, but its new route of two nets came out far longer than before (setup -842.2 ps), so the
-top still finishes from the eco stage. Every miss stands in `signoff/pending`. The RTL changed after its freeze
+extracted, but its new route of two nets came out far longer than before (setup -842.2 ps): the
+incremental global route had led them round the die's edge. With such guides replaced by each
+net's own box (run top-close-2) the detailed route stalled at 52 violations in the strip between
+the lanes and the SRAMs and was stopped, so the top still finishes from the eco stage. Every miss stands in `signoff/pending`. The RTL changed after its freeze
 at commit 3c5c01b for the syndrome beats and the snapshot request fix (specification, RTL freeze).
 
 ## Targets and results
@@ -56,6 +58,15 @@ The SRAM timing rests on the kit's typical-only fakeregfile model, so every path
 estimate. The top's final-netlist count, the flat timing, the clock tree across the hierarchy on
 extracted parasitics, the top's IR drop and the scan and four-state runs on the top's final netlist
 wait for its routed layout.
+
+## Hand-off and release
+
+`make handoff` was run on the finished layouts of runs top-route-4 and lane-route-2 (run
+handoff-1): 21 files and SHA256SUMS, with each mode's SDC read against its netlist without a
+warning. It was run from the working build folder, not from a clean checkout. Release 1.0 is not
+stated: the top is not signed off, and the release run (`make signoff` from a clean checkout with
+`build/` empty, which takes about eight hours with the top's route and eco stages) has not been
+run.
 
 ## Tools
 
@@ -89,7 +100,7 @@ floorplan and scan targets. It prints `N passed, N failed` and takes about 20 mi
 | `make check-floorplan` | the floorplan and scan check of the placed lane |
 | `make lane-image`, `make top-image` | a picture of the finished layout (flow/layout_image.py) |
 | `make top-eco` | repair of the routed top with extracted parasitics, and a new route of the nets that the detailed route left with violations; the top finishes from it |
-| `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, a sibling leaf buffer for far register clock pins, electrical, setup and hold repair with placement estimates on the changed nets, and a new route of what it touched (run top-close-1 left setup far worse, so the top still finishes from `top-eco`) |
+| `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, a sibling leaf buffer for far register clock pins, electrical, setup and hold repair with placement estimates on the changed nets, and a new route of what it touched (runs top-close-1 and top-close-2 did not give a usable layout, so the top still finishes from `top-eco`) |
 
 The kit's technology LEF defines no OVERLAP layer, so the top's LEF carries its L outline as
 obstructions with the notch cut out (`flow/outline_lef.py`, which fails if a pin lies in the notch).
