@@ -90,6 +90,12 @@ were not read. The violations fell by 20% a pass from the fourth to the tenth pa
 find their tracks in the strip, which the global route had counted full: the remaining
 violations would have to be read before a further run, and that was not done.
 
+The same reading of the eco stage's database (the layout that the top finishes from) shows the
+detours in the misses of run top-signoff-4: 14 of the 17 drivers over their capacitance limit
+(``wire20540`` to ``wire20563``, HB1xp67) drive nets whose guides reach 22 to 80 um beyond their
+pins' box, and the setup path to ``u_deskew.lanes_ready`` passes ``net11989`` (``place11989``,
+BUFx2, 35.1 fF, 154 ps into the next gate at SS), whose guides reach 30 um beyond its pins.
+
 Result
 ------
 
