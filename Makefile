@@ -336,8 +336,8 @@ $(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,eco))
 # far leaf clock sinks, the electrical and timing repair) and routes again what it touched. Its
 # first full run (run top-close-1) left a few nets routed round the die's edge by the incremental
 # global route's guides; its second (run top-close-2), with such guides replaced by the nets' own
-# boxes, stalled in its detailed route at 52 violations in the strip between the lanes and the
-# srams. The top therefore still finishes from the eco stage.
+# boxes, stalled in its detailed route at 52 violations. The top therefore still finishes from the
+# eco stage.
 .PHONY: top-close
 top-close: build/rxpcs/closed.odb
 build/rxpcs/closed.hash: flow/eco_close.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/eco.odb FORCE

@@ -912,7 +912,7 @@ buffer's own input, so that the long wire moves to the stronger net above the le
 run (run top-close-1) the new routes of some of those upper nets came out far longer than their
 distance, following guides of the incremental global route that led round the die's edge; with
 such guides replaced by the nets' own boxes (run top-close-2) the detailed route stalled at 52
-violations in the strip between the lanes and the SRAMs. The finished top does not use the round.
+violations. The finished top does not use the round.
 
 .. list-table::
    :header-rows: 1

@@ -86,9 +86,14 @@ minutes in all; in run top-close-1 the twelfth took under one), with five of the
 busy, and the run was stopped there, 245 minutes after it began. It saved no database and wrote
 no violation report, so where the 52 lay and what the extracted timing of this layout would be
 were not read. The violations fell by 20% a pass from the fourth to the tenth pass against 50 to
-70% in run top-close-1, so the replaced guides let the wires go straight but leave the router to
-find their tracks in the strip, which the global route had counted full: the remaining
-violations would have to be read before a further run, and that was not done.
+70% in run top-close-1.
+
+The strip's horizontal tracks were then measured in the eco stage's database (the wires of every
+net, x = 120 to 320 um, y = 93 to 97.5 um, in 20 um bins): M2 19 to 30% of its 116 tracks (and
+10.8% under the rails), M4 47 to 65% of 94, M6 63 to 83% of 71. The strip is therefore not full
+on average, and the global route's view of it (its layer adjustments, and every other net's
+guides counted as used in the incremental step) is tighter than the wires that stand there.
+Why the detailed route stalled was not found.
 
 The same reading of the eco stage's database (the layout that the top finishes from) shows the
 detours in the misses of run top-signoff-4: 14 of the 17 drivers over their capacitance limit
@@ -104,12 +109,10 @@ figures remain those of runs top-route-4 and top-signoff-4. What this run shows:
 
 - The detours of run top-close-1 came from the incremental global route, not from the detailed
   router: with the guides replaced, the wire length fell by 6,700 um against run top-close-1.
-- The strip between the lanes and the SRAMs has too few free tracks for the eco round's 81 long
-  nets there once every other net's wires stand: with their guides replaced they converged to
-  52 violations in eleven passes and then stalled. The fixes for the top's remaining misses
-  (setup -22.2 ps, hold -6.7 ps, the tie net and wire buffers over their electrical limits, 11
-  far clock pins) each change nets in or across that strip, so an eco round on the routed
-  database has not closed them in the three rounds made (the eco stage of run top-route-4, runs
-  top-close-1 and top-close-2). A next attempt would either route the strip's changed nets
-  with the guides and wires of their neighbours in the strip released, or start from placement
-  with more room in the strip.
+- The fixes for the top's remaining misses (setup -22.2 ps, hold -6.7 ps, the tie net and wire
+  buffers over their electrical limits, 11 far clock pins) each change nets in or across the
+  strip between the lanes and the SRAMs; an eco round on the routed database has not closed them
+  in the three rounds made (the eco stage of run top-route-4, runs top-close-1 and top-close-2).
+  A next attempt needs the violations of a run like this one read first (a bounded run that
+  writes its report), and then either guides made from the global route's own path with the
+  detours cut, or more room in the strip from placement.

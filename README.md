@@ -28,8 +28,8 @@ spacing marker at the notch stay open. A closing eco round on that layout (run t
 split the tie nets, moved far register clock pins to new leaf buffers and repaired with every net
 extracted, but its new route of two nets came out far longer than before (setup -842.2 ps): the
 incremental global route had led them round the die's edge. With such guides replaced by each
-net's own box (run top-close-2) the detailed route stalled at 52 violations in the strip between
-the lanes and the SRAMs and was stopped, so the top still finishes from the eco stage. Every miss stands in `signoff/pending`. The RTL changed after its freeze
+net's own box (run top-close-2) the detailed route stalled at 52 violations and was stopped, so
+the top still finishes from the eco stage. Every miss stands in `signoff/pending`. The RTL changed after its freeze
 at commit 3c5c01b for the syndrome beats and the snapshot request fix (specification, RTL freeze).
 
 ## Targets and results
