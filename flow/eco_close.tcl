@@ -320,13 +320,14 @@ global_route -end_incremental -congestion_report_file $out/close_congestion.rpt
 
 # Guides of the nets routed again. Run top-close-1 routed net11724 (pins within 86 x 28 um) down to
 # y = 0.5 um and up to y = 172 um, round the die's edge, and a parent clock net the same way: its
-# extraction read 90.3 fF in place of 37.6. The incremental global route counts the guides of every
-# other net as used tracks and so finds the strip between the lanes and the srams full, where the
-# detailed route of the eco stage had found room; its guides then lead the net to the die's edge. A
-# net whose guides reach more than 20 um beyond its pins' box (the sum of the growth on all four
-# sides) gets, in their place, one guide over that box grown by four gcells on each routing layer (on
-# M4 and above for a clock net, with M1 to M3 only round its pins), so that the detailed router
-# searches the box itself. The stage stops if any guide still reaches out that far.
+# extraction read 90.3 fF in place of 37.6. The incremental global route finds the strip between
+# the lanes and the srams full, where the detailed route of the eco stage had found room (M4 47 to
+# 65% and M6 63 to 83% of the tracks used, run top-close-2); its guides then lead the net to the
+# die's edge. A net whose guides reach more than 20 um beyond its pins' box (the sum of the growth
+# on all four sides) gets, in their place, one guide over that box grown by four gcells on each
+# routing layer (on M4 and above for a clock net, with M1 to M3 only round its pins), so that the
+# detailed router searches the box itself. Run top-close-2 stalled in its last detailed pass with
+# such guides (52 violations, cause not found). The stage stops if any guide still reaches out that far.
 proc guide_growth {net} {
   global dbu
   set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]

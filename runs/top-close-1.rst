@@ -129,7 +129,7 @@ y = 3.9 and 173 um. The detailed router followed its guides: the incremental glo
 the stage's hand changes and repair alone (no detailed route), gave 81 of the 3,834 nets guides
 reaching 20 um or more beyond their pins' box, 207 um for the parent clock net and 168 um for
 ``net11724``, most of them nets along the strip between the lanes and the SRAMs, which the
-incremental global route, counting every other net's guides as used tracks, takes to be full.
+incremental global route takes to be full.
 Without the neighbours' nets, 28 of 403 nets detoured in the same way; with every layer's
 capacity adjustment at zero, 77 of 3,834. The first global route of run top-route-4 already gave
 564 nets guides over 20 um beyond their pins (global route database, read the same way). Run

@@ -38,8 +38,8 @@ over the four sides):
      - 266.7 um
 
 Most of these nets run along the strip between the lanes and the SRAMs (y = 93 to 97 um). The
-incremental global route counts every other net's guides as used tracks and finds that strip
-full, where the detailed route of the eco stage had found room. The global route database of run
+incremental global route finds that strip full, where the detailed route of the eco stage had
+found room (how it counts the tracks that other nets' wires hold was not read in its source). The global route database of run
 top-route-4, read the same way, already gave 564 nets guides over 20 um beyond their pins, and
 the eco stage's database 584; neither of the two settings probed removes the detours.
 
@@ -48,7 +48,15 @@ Change: after the incremental global route, a net routed again whose guides reac
 (2.28 um) on M1 to M7 (a clock net: on M4 to M7, with M1 to M3 only round its pins). The stage
 stops if any net keeps guides over 20 um beyond its pins; ``close_guides.rpt`` lists each such
 net with its growth before and after. The check, in a first form that only reported, found the 81
-nets of the first probe; with the replacement over two gcells, a probe of the same steps read
+nets of the first probe. On a bad input (the same steps with the replacement guides left
+unwritten) the stage stopped before its detailed route, as it should:
+
+.. code-block:: text
+
+   close: 81 of 3834 nets routed again had guides over 20 um beyond their pins and are given their pins' box (close_guides.rpt)
+   Error: probeE.tcl, 422 81 nets keep guides over 20 um beyond their pins: _32192_ _43855_ _43862_ _46550_ _47413_ _47499_ _47565_ _47652_ _49992_ _52084_
+
+With the replacement over two gcells, a probe of the same steps read
 every one of them at 5.3 to 6.4 um. The run grows the boxes by four gcells, to leave the router
 more room in the strip (9.4 to 11.0 um after the replacement), and ``close_guides.rpt`` begins:
 
