@@ -336,13 +336,25 @@ $(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,eco))
 # far leaf clock sinks, the electrical and timing repair) and routes again what it touched. Its
 # first full run (run top-close-1) left a few nets routed round the die's edge by the incremental
 # global route's guides; its second (run top-close-2), with such guides replaced by the nets' own
-# boxes, stalled in its detailed route at 52 violations. The top therefore still finishes from the
-# eco stage.
+# boxes, stalled in its detailed route at 52 violations. Since run top-close-3 it routes only the
+# nets that it touched, every other wire held (flow/held_route.tcl), in 35 minutes, and left 13
+# shorts. The top therefore still finishes from the eco stage.
 .PHONY: top-close
 top-close: build/rxpcs/closed.odb
-build/rxpcs/closed.hash: flow/eco_close.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/eco.odb FORCE
+build/rxpcs/closed.hash: flow/eco_close.tcl flow/held_route.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/eco.odb FORCE
 	@$(stamp)
 build/rxpcs/closed.odb: build/rxpcs/closed.hash
 	@$(call run,rxpcs,close,$(OPENROAD_ROUTE) flow/eco_close.tcl,$(ROUTE_THREADS))
 	@cat build/rxpcs/close_after_slack.txt
 	@grep "Number of violations" build/rxpcs/close.log | tail -1
+
+# The last eco stage on the closing round's database: its router violations and the timing that
+# its extraction shows, repaired and routed with every other net held.
+.PHONY: top-retouch
+top-retouch: build/rxpcs/retouched.odb
+build/rxpcs/retouched.hash: flow/eco_retouch.tcl flow/held_route.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/closed.odb FORCE
+	@$(stamp)
+build/rxpcs/retouched.odb: build/rxpcs/retouched.hash
+	@$(call run,rxpcs,retouch,$(OPENROAD_ROUTE) flow/eco_retouch.tcl,$(ROUTE_THREADS))
+	@cat build/rxpcs/retouch_after_slack.txt
+	@grep "Number of violations" build/rxpcs/retouch.log | tail -1

@@ -8,6 +8,7 @@
 # changes only what those findings name, then routes again the nets it touched.
 source flow/common.tcl
 source flow/stage_report.tcl
+source flow/held_route.tcl
 load_checkpoint eco
 
 # the database is extracted in a session of its own, as in the eco stage
@@ -61,7 +62,6 @@ foreach net [$block getNets] {
   }
 }
 set cells_before [llength [$block getInsts]]
-global_route -start_incremental
 
 # Tie cells: synthesis maps every constant to one cell, and its net ran across the core to 12
 # buffers and to the write masks of all eight SRAMs. Each further cell (or macro) that a tie net
@@ -120,10 +120,17 @@ foreach inst [$block getInsts] {
 
 # Leaf clock nets: a register clock pin whose slew at SS exceeds 50 ps lies far from its leaf buffer
 # (the eleven pins over 60 ps at TT in run top-signoff-4 sat 50 to 75 um away, where SS and TT slew
-# differ by 2 ps, being the wire's). Such pins get a buffer of the leaf's own size at their centroid,
-# driven from the leaf buffer's input net, so that the long wire moves to the stronger net above it
-# and the arrival stays that of a leaf.
-set far_sinks {}
+# differ by 2 ps, being the wire's). The leaf buffer of such a pin moves to the centre of its sinks'
+# bounding box, which shortens the longest wire from it, and no cell is added. The first routing of
+# this round fed a new buffer at the far sinks from the leaf's input net instead: it left 201
+# violations, 190 of them on those input nets, which carry the trees' double-spacing rule and had
+# to leave the cluster of leaf buffers in the strip between the lanes and the srams for the new
+# buffers 30 to 50 um away; a moved leaf extends its input net by one branch-free run. With the
+# leaves moved (a second routing), 104 of the 118 violations left still lay on those input nets,
+# between their drivers in the strip and the moved leaves: the input net of a moved leaf therefore
+# drops the double-spacing rule and is routed with the default one. It is the only net that changes
+# length in that tree, a run of 20 to 55 um from a BUFx12 to one BUFx12.
+set far_leaves {}
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= 50.0} {
@@ -138,36 +145,36 @@ foreach pin [get_pins -hierarchical */CLK] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  dict lappend far_sinks [$net getName] $iterm
+  dict incr far_leaves [$net getName]
 }
-set leaf_count 0
-dict for {net_name iterms} $far_sinks {
+set leaf_moves 0
+dict for {net_name far} $far_leaves {
   set net [$block findNet $net_name]
   set leaf [[$net getFirstOutput] getInst]
   set input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0]
-  set output [$net getFirstOutput]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
   dict set hand_changed $net_name 1
   dict set hand_changed [[$input getNet] getName] 1
-  set name clock_close_$leaf_count
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set buffer_net [odb::dbNet_create $block ${name}_net]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
-  [$buffer findITerm [[$output getMTerm] getName]] connect $buffer_net
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-    $iterm disconnect
-    $iterm connect $buffer_net
+  set from [location_um $leaf]
+  $leaf setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $leaf setPlacementStatus PLACED
+  set rule [[$input getNet] getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    [$input getNet] setNonDefaultRule NULL
   }
-  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-  puts "close: $net_name ([$leaf getName] at [location_um $leaf]) gives [llength $iterms] sinks to $name at [location_um $buffer]"
-  incr leaf_count
+  puts "close: $net_name ($far of [llength $xs] sinks far): [$leaf getName] moves from $from to [location_um $leaf][expr {$rule ne "NULL" ? "; [[$input getNet] getName] drops [$rule getName]" : ""}]"
+  incr leaf_moves
 }
+set leaf_count 0
 
 # The repair estimates every net that it changes from placement. The eco stage's repair made no
 # estimate first and so timed the nets it changed with no wire at all (EST-0027 in its log), which
@@ -196,7 +203,8 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 10
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -231,66 +239,6 @@ foreach net [$block getNets] {
   }
 }
 
-# The router computes pin access again only for the pins of the nets that it routes. A first run of
-# this stage stopped in its second pass with DRT-1231 (no access point) on the scan enable of a flop
-# that nothing here had touched, as the eco stage did on two others. The nets of every cell within
-# 1 um and one row of an added, resized or moved cell are therefore routed again too.
-set new_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    set box [$inst getBBox]
-    lappend new_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu * 27 / 100}] \
-      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu * 27 / 100}]]
-  }
-}
-set bin [expr {20 * $dbu}]
-set bins {}
-foreach box $new_boxes {
-  lassign $box x1 y1 x2 y2
-  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-      dict lappend bins $bx,$by $box
-    }
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set candidates {}
-  foreach bx [lsort -unique [list [expr {[$box xMin] / $bin}] [expr {[$box xMax] / $bin}]]] {
-    foreach by [lsort -unique [list [expr {[$box yMin] / $bin}] [expr {[$box yMax] / $bin}]]] {
-      if {[dict exists $bins $bx,$by]} {
-        lappend candidates {*}[dict get $bins $bx,$by]
-      }
-    }
-  }
-  foreach near $candidates {
-    lassign $near x1 y1 x2 y2
-    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set changed [$net getName] 1
-        }
-      }
-      incr neighbours
-      break
-    }
-  }
-}
-puts "close: nets of $neighbours cells beside [llength $new_boxes] added, resized or moved ones are routed again"
-foreach name {{u_assemble3.syn_tag\[13\]$_DFF_P_/SE}} {
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "$name is not a connected pin"
-  }
-  dict set changed [[$iterm getNet] getName] 1
-}
-
 # nets named in the eco stage's remaining violations are routed again
 set flagged 0
 set stream [open $out/eco_drc.rpt]
@@ -307,23 +255,53 @@ foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {
 close $stream
 puts "close: $flagged nets from the eco stage's violations are routed again"
 
+# Every other routed net is held where it is (flow/held_route.tcl), so that the router neither
+# moves the nets of cells beside the changed ones nor needs their pins. The nets routed again lose
+# their wires and guides, and the global route, which sees none of the held wires, gives them guides
+# along their own Steiner trees.
 set touched 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+    $net clearGuides
   }
 }
-puts "close: $split tie cells and $leaf_count leaf buffers added, [expr {[llength [$block getInsts]] - $cells_before}] cells in all, [dict size $changed] nets routed again, $touched of them had wires"
-global_route -end_incremental -congestion_report_file $out/close_congestion.rpt
+puts "close: $split tie cells and $leaf_count leaf buffers added, $leaf_moves leaf buffers moved, [expr {[llength [$block getInsts]] - $cells_before}] cells in all, [dict size $changed] nets routed again, $touched of them had wires"
+set held [held_route_hold $block $changed]
+held_route_clear_pin_access $block
 
+# The notch's routing blockage: the eco stage left an M2 wire of net13384 that touches its west edge
+# (spacing marker at 269.994, 113.481 um in run top-signoff-4), and a first routing of that net with
+# every other net held put one at 269.987, 107.406 um. For this route only, each routing layer's
+# blockage is widened by one track pitch beyond the edges that face the core.
+set margins {}
+set die [$block getDieArea]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7
+      || [$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} {
+    continue
+  }
+  set pitch [$layer getPitch]
+  set west [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [$box yMin] [$box xMin] [$box yMax]]
+  set south [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] [$box xMax] [$box yMin]]
+  lappend margins $west $south
+}
+puts "close: [llength $margins] routing blockage margins for this route"
+
+global_route -congestion_report_file $out/close_congestion.rpt
 # Guides of the nets routed again. Run top-close-1 routed net11724 (pins within 86 x 28 um) down to
 # y = 0.5 um and up to y = 172 um, round the die's edge, and a parent clock net the same way: its
-# extraction read 90.3 fF in place of 37.6. The incremental global route finds the strip between
-# the lanes and the srams full, where the detailed route of the eco stage had found room (M4 47 to
-# 65% and M6 63 to 83% of the tracks used, run top-close-2); its guides then lead the net to the
-# die's edge. A net whose guides reach more than 20 um beyond its pins' box (the sum of the growth
+# extraction read 90.3 fF in place of 37.6. The incremental global route of that run found the strip
+# between the lanes and the srams full, where the detailed route of the eco stage had found room (M4
+# 47 to 65% and M6 63 to 83% of the tracks used, run top-close-2); its guides then led the net to the
+# die's edge. The global route here sees no held wire, so its guides should stay near the pins; the
+# check stays. A net whose guides reach more than 20 um beyond its pins' box (the sum of the growth
 # on all four sides) gets, in their place, one guide over that box grown by four gcells on each
 # routing layer (on M4 and above for a clock net, with M1 to M3 only round its pins), so that the
 # detailed router searches the box itself. Run top-close-2 stalled in its last detailed pass with
@@ -426,6 +404,56 @@ if {[info exists ::env(CLOSE_GUIDES_ONLY)]} {
   exit
 }
 detailed_route -output_drc $out/close_drc.rpt -verbose 1 {*}$eco_detail_options
+held_route_release $held
+
+# A few violations left: the small nets that they name (8 pins at most) are routed once more from
+# their pins, every other net held as before. Their wires are kept aside: if the router stops, they
+# get them back and the stage goes on with the first routing. A first run of this second routing
+# also took the nets of the cells under each violation, among them a scan enable net of 63 pins,
+# and the router stopped on its guides (DRT-0218).
+set stream [open $out/close_drc.rpt]
+set markers [regexp -all {violation type:} [read $stream]]
+close $stream
+puts "close: $markers violations after the first routing"
+if {$markers > 0 && $markers <= 50} {
+  file copy -force $out/close_drc.rpt $out/close_drc_first.rpt
+  set again [held_route_marker_nets $block $out/close_drc_first.rpt -1 8]
+  set kept {}
+  foreach name [dict keys $again] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      set wire [$net getWire]
+      $wire detach
+      lappend kept [list $net $wire]
+    }
+    $net clearGuides
+  }
+  set held [held_route_hold $block $again]
+  held_route_clear_pin_access $block
+  if {[catch {
+    global_route
+    detailed_route -output_drc $out/close_drc.rpt -verbose 1 {*}$eco_detail_options
+  } message]} {
+    puts "close: the second routing stopped ($message); its nets get their first wires back"
+    file copy -force $out/close_drc_first.rpt $out/close_drc.rpt
+    held_route_release $held
+    foreach pair $kept {
+      lassign $pair net wire
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $wire attach $net
+    }
+  } else {
+    held_route_release $held
+    foreach pair $kept {
+      odb::dbWire_destroy [lindex $pair 1]
+    }
+  }
+}
+foreach margin $margins {
+  odb::dbObstruction_destroy $margin
+}
 check_antennas -report_file $out/close_antenna.rpt
 
 set open {}

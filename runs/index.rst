@@ -253,6 +253,18 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - not read
      - top-close-2
+   * - top-close-3
+     - rxpcs
+     - closing eco round with every untouched net held; far leaf buffers moved, their input nets on the default rule
+     - -27.0 (extracted)
+     - -63.6
+     - +783.8 (rxclk0)
+     - -2.6 ps at FF (3 endpoints)
+     - not read (no congestion report written)
+     - 13 after twelve detailed passes
+     - 154 added
+     - not read
+     - top-close-3
 
 Function runs of the sign-off command:
 
