@@ -912,7 +912,13 @@ buffer's own input, so that the long wire moves to the stronger net above the le
 run (run top-close-1) the new routes of some of those upper nets came out far longer than their
 distance, following guides of the incremental global route that led round the die's edge; with
 such guides replaced by the nets' own boxes (run top-close-2) the detailed route stalled at 52
-violations. The finished top does not use the round.
+violations. Routing only the nets that the round touched, every other wire held in place (run
+top-close-3), those upper nets, which carry the trees' double-spacing rule, still held 190 of the
+201 violations left, where they had to leave the cluster of leaf buffers in the strip between the
+lanes and the SRAMs. The round now moves the leaf buffer itself to the centre of its sinks'
+bounding box, and the leaf's input net, the one net of that tree that then changes length (a run
+of 20 to 55 um from one BUFx12 to another), takes the default rule; that routing left 13 M2
+shorts, three of them on leaf nets and none on an input net of the tree. The finished top does not use the round.
 
 .. list-table::
    :header-rows: 1

@@ -7,6 +7,12 @@
 # session, does not route the nets it is given as the first call does. Here the global route runs
 # once, for the nets that the timing repair changed and those named in the closing round's
 # violations together.
+#
+# Not yet in use: both runs of this stage (run top-close-3's record) stopped in the setup repair on
+# a segmentation fault in grt::GlobalRouter::addDirtyNet, called when a pin swap disconnected a
+# pin, whether the global router was set up before the repair or, as below, after it. The closing
+# round's repair on the eco stage's database, whose nets all have guides, did not stop so; most nets
+# of the closing round's database have none (the held nets' guides are cleared for its routing).
 source flow/common.tcl
 source flow/stage_report.tcl
 source flow/held_route.tcl
@@ -171,9 +177,8 @@ foreach name [dict keys $changed] {
 puts "retouch: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again, $touched of them had wires"
 set held [held_route_hold $block $changed]
 held_route_clear_pin_access $block
-# The global router is set up only now: set up before the repair, it tracked the nets that the
-# repair changed and crashed on one (grt::GlobalRouter::addDirtyNet, a first run of this stage),
-# most nets of this database having no guides since the closing round's routing.
+# The global router is set up only now (set up before the repair, the first run stopped as
+# described above; so did the second, with this order).
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -104,7 +104,32 @@ the eco stage's database:
      - 610.8 ps
      - 613.5 ps
 
-Not used: the routing leaves 13 shorts. The top still finishes from the eco stage. The next stage
-(``flow/eco_retouch.tcl``, ``make top-retouch``) starts from this database: it routes the nets
-named in these violations and those that its repair changes in one global route, and routes again
-from their pins the nets on failing setup paths that run over 20 um beyond their pins.
+Not used: the routing leaves 13 shorts. The top still finishes from the eco stage.
+
+``net11989`` read wire by wire in this database: its pins span 101.7 x 2.6 um and its wire 130.2 um
+(within 1.7 um of the pins' box), so its 30.7 fF is that of the net's own length, not of a detour;
+the guides of 30 um beyond its pins in the eco stage were the global route's, not the wire's.
+
+Retouch stage
+-------------
+
+A further stage (``flow/eco_retouch.tcl``, ``make top-retouch``) starts from this database: it
+repairs with every net extracted and routes, in one global route, the nets that its repair changes
+and the small nets named in the 13 violations, every other net held. Both of its runs stopped in
+the setup repair, on its first move that disconnected a pin (a pin swap), with a segmentation fault
+in ``grt::GlobalRouter::addDirtyNet``, whether the global router was set up before the repair or
+after it:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 20 endpoints with setup violations.
+   0* | ... | -27.034 | -81.7 | -63.6 | 20 | u_deskew.lanes_ready$_SDFF_PN0_/D
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# odb::dbITerm::disconnect()
+    4# rsz::SwapPinsMove::swapPins(...)
+
+The closing round's repair on the eco stage's database, whose nets all have guides, connected and
+disconnected pins without such a stop; most nets of this database have no guides, since the
+held nets' guides are cleared for the routing. Why the global router's net tracking fails here was
+not found. The stage is not in use.

@@ -28,8 +28,14 @@ spacing marker at the notch stay open. A closing eco round on that layout (run t
 split the tie nets, moved far register clock pins to new leaf buffers and repaired with every net
 extracted, but its new route of two nets came out far longer than before (setup -842.2 ps): the
 incremental global route had led them round the die's edge. With such guides replaced by each
-net's own box (run top-close-2) the detailed route stalled at 52 violations and was stopped, so
-the top still finishes from the eco stage. Every miss stands in `signoff/pending`. The RTL changed after its freeze
+net's own box (run top-close-2) the detailed route stalled at 52 violations and was stopped. The
+closing round now routes only the nets that it touched, with every other wire held in place as
+special wiring for the routing (`flow/held_route.tcl`), and moves far leaf clock buffers to the
+centre of their sinks: it takes 35 minutes in place of 2.5 to 4 hours, but run top-close-3 left
+13 M2 shorts, setup -27.0 ps and hold -2.6 ps at its own extraction, and the stage written to
+finish it (`make top-retouch`) stopped twice in its repair on a segmentation fault in the global
+router's net tracking. So the top still finishes from the eco stage. Every miss stands in
+`signoff/pending`. The RTL changed after its freeze
 at commit 3c5c01b for the syndrome beats and the snapshot request fix (specification, RTL freeze).
 
 ## Targets and results
