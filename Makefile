@@ -349,8 +349,9 @@ build/rxpcs/closed.odb: build/rxpcs/closed.hash
 	@grep "Number of violations" build/rxpcs/close.log | tail -1
 
 # The last eco stage on the closing round's database: its router violations and the timing that
-# its extraction shows, repaired and routed with every other net held. Not yet in use: both of its
-# runs stopped in the setup repair (segmentation fault in the global router's net tracking).
+# its extraction shows, repaired and routed with every other net held. Not in use: its first two
+# runs stopped in the setup repair (segmentation fault in the global router's net tracking), and
+# its third stalled in its fourth detailed pass at 75 violations and was stopped.
 .PHONY: top-retouch
 top-retouch: build/rxpcs/retouched.odb
 build/rxpcs/retouched.hash: flow/eco_retouch.tcl flow/held_route.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/closed.odb FORCE

@@ -8,11 +8,15 @@
 # once, for the nets that the timing repair changed and those named in the closing round's
 # violations together.
 #
-# Not yet in use: both runs of this stage (run top-close-3's record) stopped in the setup repair on
-# a segmentation fault in grt::GlobalRouter::addDirtyNet, called when a pin swap disconnected a
-# pin, whether the global router was set up before the repair or, as below, after it. The closing
-# round's repair on the eco stage's database, whose nets all have guides, did not stop so; most nets
-# of the closing round's database have none (the held nets' guides are cleared for its routing).
+# Its first two runs (run top-close-3's record) stopped in the setup repair on a segmentation fault
+# in grt::GlobalRouter::addDirtyNet, called when a pin swap disconnected a pin, whether the global
+# router was set up before the repair or after it. The closing round's repair on the eco stage's
+# database, whose nets all have guides, did not stop so; most nets of the closing round's database
+# have none (the held nets' guides are cleared for its routing). So a global route of every net
+# now comes first, and the nets routed again get guides over their pins' box in place of a second
+# global route. The third run got through its repair (setup +10.1 ps and hold +10.0 ps estimated,
+# 23 cells resized, 33 hold cells) and routed 153 nets down to 75 violations in three passes; its
+# fourth pass then ran on one thread for over 15 minutes at 20% and the run was stopped. Not in use.
 source flow/common.tcl
 source flow/stage_report.tcl
 source flow/held_route.tcl
@@ -43,6 +47,11 @@ foreach corner $corners {
   read_spef -corner $corner $out/retouch_before.spef
 }
 report_stage retouch_before
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
 
 proc connections {net} {
   lsort [concat [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
@@ -143,6 +152,37 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# guides over a net's pins' box grown by cells gcells, on M1 to M7, within the die
+proc retouch_box_guides {block names cells} {
+  set grid [$block getGCellGrid]
+  set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set die [$block getDieArea]
+  set layers [lmap layer [[ord::get_db_tech] getLayers] {
+    expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7 ? $layer : [continue]}
+  }]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    if {[llength $boxes] < 2} {
+      continue
+    }
+    set x1 [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $cells * $step)}]
+    set y1 [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $cells * $step)}]
+    set x2 [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $cells * $step)}]
+    set y2 [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $cells * $step)}]
+    $net clearGuides
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+    incr count
+  }
+  puts "retouch: guides over the pins' box for $count nets"
+}
+
 # nets to route: those of added, resized or moved cells, those whose pins changed, the detoured
 # ones, and the small nets (8 pins at most) named in the closing round's violations
 set changed $detoured
@@ -177,12 +217,7 @@ foreach name [dict keys $changed] {
 puts "retouch: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again, $touched of them had wires"
 set held [held_route_hold $block $changed]
 held_route_clear_pin_access $block
-# The global router is set up only now (set up before the repair, the first run stopped as
-# described above; so did the second, with this order).
-set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+retouch_box_guides $block [dict keys $changed] 2
 
 # the notch's blockage widened by one pitch for this route, as in the closing round
 set margins {}
@@ -198,7 +233,6 @@ foreach obstruction [$block getObstructions] {
   lappend margins [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [$box yMin] [$box xMin] [$box yMax]]
   lappend margins [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] [$box xMax] [$box yMin]]
 }
-global_route -congestion_report_file $out/retouch_congestion.rpt
 detailed_route -output_drc $out/retouch_drc.rpt -verbose 1 {*}$eco_detail_options
 foreach margin $margins {
   odb::dbObstruction_destroy $margin

@@ -131,5 +131,17 @@ after it:
 
 The closing round's repair on the eco stage's database, whose nets all have guides, connected and
 disconnected pins without such a stop; most nets of this database have no guides, since the
-held nets' guides are cleared for the routing. Why the global router's net tracking fails here was
-not found. The stage is not in use.
+held nets' guides are cleared for the routing. A third run therefore began with a global route of
+every net, and gave the nets it routes again guides over their pins' box grown by two gcells in
+place of a second global route. It got through its repair (estimated setup +10.1 ps and hold
++10.0 ps, with margins of 10 ps; 23 cells resized, 19 of them to a faster Vt, three pin swaps, 33
+hold cells; no net on a failing path ran over 20 um beyond its pins) and routed 153 nets:
+
+.. code-block:: text
+
+   retouch: 33 cells added, 153 nets routed again, 23 of them had wires
+   787 / 121 / 75 violations (M2 shorts 29, eolKeepOut 21, ...)
+
+Its fourth pass then ran on one thread at 20% for over 15 minutes, as the last pass of run
+top-close-2 had, and the run was stopped; no database, no extraction. The stage is not in use.
+Why the router stalls there was not found; the region of that pass was not read.

@@ -34,7 +34,8 @@ special wiring for the routing (`flow/held_route.tcl`), and moves far leaf clock
 centre of their sinks: it takes 35 minutes in place of 2.5 to 4 hours, but run top-close-3 left
 13 M2 shorts, setup -27.0 ps and hold -2.6 ps at its own extraction, and the stage written to
 finish it (`make top-retouch`) stopped twice in its repair on a segmentation fault in the global
-router's net tracking. So the top still finishes from the eco stage. Every miss stands in
+router's net tracking and, with that worked round, stalled in its fourth detailed pass at 75
+violations. So the top still finishes from the eco stage. Every miss stands in
 `signoff/pending`. The RTL changed after its freeze
 at commit 3c5c01b for the syndrome beats and the snapshot request fix (specification, RTL freeze).
 
