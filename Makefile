@@ -330,7 +330,7 @@ build/rxpcs/final.png: build/rxpcs/final.gds flow/layout_image.py
 # nets that the bounded detailed route left with violations. The lane routes clean and was signed
 # off as routed, so it finishes from its routed database.
 $(eval $(call finish_level,lane,rxpcs_lane,,routed))
-$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,eco))
+$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,retouched))
 
 # The top's closing eco round repairs the eco stage's database with every net extracted (tie nets,
 # far leaf clock sinks, the electrical and timing repair) and routes again what it touched. Its
@@ -354,7 +354,7 @@ build/rxpcs/closed.odb: build/rxpcs/closed.hash
 # its third stalled in its fourth detailed pass at 75 violations and was stopped.
 .PHONY: top-retouch
 top-retouch: build/rxpcs/retouched.odb
-build/rxpcs/retouched.hash: flow/eco_retouch.tcl flow/held_route.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/closed.odb FORCE
+build/rxpcs/retouched.hash: flow/eco_retouch.tcl flow/eco_retouch_route.tcl flow/held_route.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/closed.odb FORCE
 	@$(stamp)
 build/rxpcs/retouched.odb: build/rxpcs/retouched.hash
 	@$(call run,rxpcs,retouch,$(OPENROAD_ROUTE) flow/eco_retouch.tcl,$(ROUTE_THREADS))

@@ -189,9 +189,85 @@ proc held_route_marker_nets {block report radius {max_pins 0}} {
   return $names
 }
 
-# Guides over a routed net's own wire, for a net freed around a violation: the global route makes
-# none for a net that has a wire. Each segment and via gets a guide on its layers, grown by one
-# gcell and kept within the die.
+# The routed nets with a wire shape over the given boxes (dbu, grown by grow) on the given routing
+# levels: rectangles on those levels and vias whose bottom layer is one of them. A new, moved or
+# resized cell needs its pins reached from M1 through V1 to M2; a held wire above them is a fixed
+# shape to the router. In run top-close-3, 11 of the 13 shorts left lay within 0.3 um of such a
+# cell, each between a net routed again and a held one. Nets of more than max_pins pins are not
+# taken and are listed. Clock nets are not taken: the first run that used this (retouch stage, run
+# top-close-4) freed 17 clock nets so, and 20 of its 56 violations were spacings of one of them,
+# routed again with its double-spacing rule through the strip between the lanes and the srams.
+proc held_route_footprint_nets {block boxes grow levels max_pins} {
+  set bucket 5000
+  set table {}
+  set index 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set grown [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+    lassign $grown x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+      for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+        dict lappend table $bx,$by $grown
+      }
+    }
+  }
+  set names {}
+  set large {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL"
+        || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    foreach shape [held_route_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - via x y
+        set level [[$via getBottomLayer] getRoutingLevel]
+        set x1 $x
+        set y1 $y
+        set x2 $x
+        set y2 $y
+      } else {
+        lassign $shape - layer x1 y1 x2 y2
+        set level [$layer getRoutingLevel]
+      }
+      if {$level ni $levels} {
+        continue
+      }
+      for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket && !$hit} {incr bx} {
+        for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket && !$hit} {incr by} {
+          if {![dict exists $table $bx,$by]} {
+            continue
+          }
+          foreach near [dict get $table $bx,$by] {
+            lassign $near nx1 ny1 nx2 ny2
+            if {$x2 >= $nx1 && $x1 <= $nx2 && $y2 >= $ny1 && $y1 <= $ny2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $max_pins} {
+        lappend large [$net getName]
+      } else {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  puts "held_route: [dict size $names] nets have wires over [llength $boxes] boxes; [llength $large] more of over $max_pins pins are held: $large"
+  return $names
+}
+
+# Guides over a routed net's own wire, for a net freed around a violation (the retouch stage's
+# cleanup rounds): the router then searches near where the net ran, which the held wires leave
+# free, in place of a global route that sees none of them. Each segment and via gets a guide on
+# its layers, grown by one gcell and kept within the die.
 proc held_route_wire_guides {block names} {
   set grid [$block getGCellGrid]
   set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
