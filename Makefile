@@ -326,9 +326,9 @@ build/rxpcs/final.png: build/rxpcs/final.gds flow/layout_image.py
 	$(KLAYOUT) -r flow/layout_image.py -rd gds=$< -rd image=$@ -rd width=1296 -rd notch="270 104.976 432 174.96" \
 	  -rd lefs=build/rxpcs_lane/views/rxpcs_lane.lef,$(SRAM_LEF)
 
-# The top's eco stage repairs the routed database with extracted parasitics and routes again the
-# nets that the bounded detailed route left with violations. The lane routes clean and was signed
-# off as routed, so it finishes from its routed database.
+# The top finishes from its last eco stage, the retouch stage (below), which follows the eco stage
+# and the closing round (run top-close-4). The lane routes clean and was signed off as routed, so it
+# finishes from its routed database.
 $(eval $(call finish_level,lane,rxpcs_lane,,routed))
 $(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,retouched))
 
@@ -338,7 +338,7 @@ $(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,retouched))
 # global route's guides; its second (run top-close-2), with such guides replaced by the nets' own
 # boxes, stalled in its detailed route at 52 violations. Since run top-close-3 it routes only the
 # nets that it touched, every other wire held (flow/held_route.tcl), in 35 minutes, and left 13
-# shorts. The top therefore still finishes from the eco stage.
+# shorts, which the retouch stage takes up.
 .PHONY: top-close
 top-close: build/rxpcs/closed.odb
 build/rxpcs/closed.hash: flow/eco_close.tcl flow/held_route.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/eco.odb FORCE
@@ -349,9 +349,9 @@ build/rxpcs/closed.odb: build/rxpcs/closed.hash
 	@grep "Number of violations" build/rxpcs/close.log | tail -1
 
 # The last eco stage on the closing round's database: its router violations and the timing that
-# its extraction shows, repaired and routed with every other net held. Not in use: its first two
-# runs stopped in the setup repair (segmentation fault in the global router's net tracking), and
-# its third stalled in its fourth detailed pass at 75 violations and was stopped.
+# its extraction shows, repaired and routed with every other net held, each step in an OpenROAD
+# session of its own (flow/eco_retouch.tcl, flow/eco_retouch_route.tcl). Its fifth run (run
+# top-close-4) left one short and met setup and hold at its extraction; the top finishes from it.
 .PHONY: top-retouch
 top-retouch: build/rxpcs/retouched.odb
 build/rxpcs/retouched.hash: flow/eco_retouch.tcl flow/eco_retouch_route.tcl flow/held_route.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/closed.odb FORCE

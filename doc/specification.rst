@@ -918,7 +918,31 @@ top-close-3), those upper nets, which carry the trees' double-spacing rule, stil
 lanes and the SRAMs. The round now moves the leaf buffer itself to the centre of its sinks'
 bounding box, and the leaf's input net, the one net of that tree that then changes length (a run
 of 20 to 55 um from one BUFx12 to another), takes the default rule; that routing left 13 M2
-shorts, three of them on leaf nets and none on an input net of the tree. The finished top does not use the round.
+shorts, three of them on leaf nets and none on an input net of the tree. The finished top is built
+on that round: the retouch stage (``flow/eco_retouch.tcl``, run top-close-4) repairs its layout
+with every net extracted and routes what it changed with every other wire held.
+
+The retouch stage also delays the clock of two registers that the trees clock early against the
+registers that launch into them, each through one delay cell between its leaf net and its clock
+pin, the smallest of HB1xp67 to HB4xp67 that gives the register +20 ps of setup slack on the
+closing round's extraction. Each has room on its other sides, read in the extraction of the
+stage's third run, before the delay cells (run top-close-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Delay cell
+     - Setup into it before, after (SS)
+     - Setup from it, hold into it and from it (SS, FF, FF), third run
+   * - ``u_deskew.lanes_ready``
+     - HB3xp67 (``clock_skew_0``)
+     - -27.0 ps, +24.6 ps (third run: launch at 615 ps, capture at 512 ps)
+     - +491.4, +60.0, +13.7 ps
+   * - ``u_chien.root[13]``
+     - HB2xp67 (``clock_skew_1``)
+     - -13.3 ps, +24.2 ps (third run: launch at 595 ps, capture at 525 ps)
+     - +146.9, +11.1, +14.0 ps
 
 .. list-table::
    :header-rows: 1

@@ -265,6 +265,31 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - 154 added
      - not read
      - top-close-3
+   * - top-close-4
+     - rxpcs
+     - retouch stage on the closing round's layout, five runs; the fifth (notch corner kept out of
+       the repair, useful skew at two registers, Vt swaps in place keep their wires) is finished
+     - +8.0 (extracted)
+     - 0
+     - +783.8 (rxclk0)
+     - +10.0 ps at FF
+     - not read (no overflow line in the log)
+     - 6 after twelve detailed passes, 1 after a cleanup round
+     - 36 added
+     - not read
+     - top-close-4
+   * - top-signoff-5
+     - rxpcs
+     - whole sign-off run on the layout of run top-close-4
+     - +8.0 (sign-off)
+     - 0
+     - not read
+     - +10.0 ps at FF (sign-off)
+     - not read
+     - routing 1 M2 short; lvs 1 short; drc 2 markers of rule M6.W.3 on the trunk net
+     - not read
+     - 10,598 (sign-off)
+     - top-signoff-5
 
 Function runs of the sign-off command:
 

@@ -5,7 +5,7 @@ top-close-4
 The retouch stage (``make top-retouch``, ``flow/eco_retouch.tcl`` with
 ``flow/eco_retouch_route.tcl``) on the closing round's database of run top-close-3: a repair with
 every net extracted, then a route of the nets that it changed with every other net held where it
-is (``flow/held_route.tcl``). Four runs, each on the same database, 12 threads
+is (``flow/held_route.tcl``). Five runs, each on the same database, 12 threads
 (``ROUTE_THREADS``). The lane views are those of run lane-route-2.
 
 Two sessions in place of one
@@ -75,7 +75,22 @@ Runs
      - 1861 / 406 / 254 / 75 / 53 / 47 / 47 / 23 / 23 / 8 / 7 / 7 / 7
      - 7 shorts (below). Cleanup round 1 freed 91 nets (the 11 named and 80 within 0.2 um): 1269 /
        392 / 311 / 247 / 140 / 110 / 104 / 90, so the stage kept the first routing. Extracted:
-       setup +7.8 ps at SS, hold +9.8 ps at FF, every clock group met. The top finishes from it.
+       setup +7.8 ps at SS, hold +9.8 ps at FF, every clock group met. Its finished layout went
+       through most of a whole sign-off run (below), stopped once run 5 was better.
+   * - 5
+     - a cell given another Vt in place keeps its nets' wires (same size and pin shapes, compared
+       master by master); cleanup round 1 takes the named nets alone, later rounds those within
+       0.2 um on M1 to M4 as well
+     - as run 4: 19 resized, 16 of them to another Vt in place, 3 pin swaps, 34 hold buffers
+     - 251 (158 over the 39 cells added, moved or resized)
+     - 1287 / 273 / 195 / 76 / 66 / 58 / 55 / 55 / 17 / 17 / 16 / 16 / 6
+     - 6 shorts. Cleanup round 1 routed the 9 nets that they name within guides over their own
+       wires: 176 / 38 / 19 / 3 / 3 / 3 / 3 / 1 / 1; round 2 (18 nets): 224 / 106 / 83 / 39 / 8 / 6 /
+       6 / 1 / 1 / 1 / 1 / 1, no better, so the stage kept round 1. One M2 short is left, 0.001 um
+       wide, between ``net13172`` and a pin shape of ``u_pipe7.out_blk_data[24]`` at (265.747,
+       103.860) um, at the notch's inner corner (``net13172`` is named in the closing round's
+       shorts). Extracted: setup +8.0 ps at SS, hold +10.0 ps at FF, every clock group met; stage
+       time 2,448 s (run 4: 2,642 s). The top finishes from it.
 
 Useful skew
 -----------
@@ -132,3 +147,15 @@ u_deskew net of 8 pins from 218 to 231 um whose cells and connections did not ch
 closing round's violations do not name, so it was routed again, by elimination, as a net with a
 wire over the new place of ``_7164_``. The shorts lie at their far pins, 12 um from the changed
 cell, where no cell changed.
+
+Result
+------
+
+The top finishes from run 5 (``make top-final``, 407 s). Its whole sign-off run is run
+top-signoff-5: setup +8.0 ps at SS and hold +10.0 ps at FF in both modes, clock pin slew 49.5 ps
+at TT, one short (routing and lvs), two markers of rule M6.W.3 on a piece of the core_clk trunk,
+and 12 slew pins at SS.
+
+Not done: the last short was not fixed by a further scripted step, and none of the five runs was
+repeated, so the stage's result from a fresh build folder rests on the router repeating at 12
+threads, which was not checked here.

@@ -10,34 +10,24 @@ or x1. A register ring on its own 100 MHz clock carries configuration and counte
 
 ![The routed top: the L with the eight lane partitions along the south edge, the SRAMs and decoder in the west leg, the notch empty](doc/images/rxpcs_routed.png)
 
-The picture is drawn from the finished GDS of run top-route-4 (`make top-image`,
+The picture is drawn from the finished GDS of run top-close-4 (`make top-image`,
 flow/layout_image.py). The routed lane partition of run lane-route-2 is in
 `doc/images/rxpcs_lane_routed.png` (`make lane-image`).
 
 **Status: not signed off.** The lane partition is signed off: its whole `signoff run` gives
-SIGNOFF PASS (run lane-signoff-2). The top was built again in run top-route-4 with the causes that
-runs top-signoff-3 and top-own-1 found fixed: synthesis keeps registers that hold copies of others
-apart, so the command's rtl check proves every register of the finished top; the trunk's nets are
-named apart from their buffers; M6 pairs below the leg bring the static IR drop from 3.0% to 1.59%
-(VDD) and 1.37% (VSS) against 2.5%; the `ring_clk` registers of the top are clocked with the lanes'.
-Its global route ends without overflow and its detailed route with 2 violations after ten passes
-(72 in run top-route-3). Its whole sign-off run (run top-signoff-4) fails: 24 checks pass, DRC,
-IR, LVS, rtl and equiv among them, while setup (-22.2 ps at SS, 4 endpoints), hold (-6.7 ps at FF,
-5 endpoints), 11 clock pins over the TT slew limit, 64 slew and 17 capacitance pins, and one M2
-spacing marker at the notch stay open. A closing eco round on that layout (run top-close-1)
-split the tie nets, moved far register clock pins to new leaf buffers and repaired with every net
-extracted, but its new route of two nets came out far longer than before (setup -842.2 ps): the
-incremental global route had led them round the die's edge. With such guides replaced by each
-net's own box (run top-close-2) the detailed route stalled at 52 violations and was stopped. The
-closing round now routes only the nets that it touched, with every other wire held in place as
-special wiring for the routing (`flow/held_route.tcl`), and moves far leaf clock buffers to the
-centre of their sinks: it takes 35 minutes in place of 2.5 to 4 hours, but run top-close-3 left
-13 M2 shorts, setup -27.0 ps and hold -2.6 ps at its own extraction, and the stage written to
-finish it (`make top-retouch`) stopped twice in its repair on a segmentation fault in the global
-router's net tracking and, with that worked round, stalled in its fourth detailed pass at 75
-violations. So the top still finishes from the eco stage. Every miss stands in
-`signoff/pending`. The RTL changed after its freeze
-at commit 3c5c01b for the syndrome beats and the snapshot request fix (specification, RTL freeze).
+SIGNOFF PASS (run lane-signoff-2). The top finishes from its retouch stage (`make top-retouch`,
+run top-close-4), which repairs the closing eco round's layout with every net extracted and routes
+only what it changed, every other wire held in place (`flow/held_route.tcl`). It keeps the cells
+at the notch's inner corner out of the repair, delays the clock of two registers that the trees
+clock early (one delay cell each, specification, clocking), and keeps the wires of cells that it
+only gives another Vt. Its whole sign-off run (run top-signoff-5) meets timing in both modes at
+SS, TT and FF (setup +8.0 ps, hold +10.0 ps; -22.2 ps and -6.7 ps in run top-signoff-4) and the
+clock checks (clock pin slew 49.5 ps at TT against 60), with IR, rtl, equiv, bench, gatesim and
+mutants passing. Still open: one M2 short at the notch's inner corner (`net13172`, which lvs reads
+as a short too), two markers of the M6 width rule M6.W.3 on a piece of the core_clk trunk at its
+double width, and 12 pins over the slew limit at SS (worst 366 ps against 320). Every miss stands
+in `signoff/pending`. The RTL changed after its freeze at commit 3c5c01b for the syndrome beats and
+the snapshot request fix (specification, RTL freeze).
 
 ## Targets and results
 
@@ -53,10 +43,10 @@ at commit 3c5c01b for the syndrome beats and the snapshot request fix (specifica
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 28.7 ps and 230.4 ps at SS, 20.2 ps and 135.1 ps at FF | finish stage of lane-route-2, extracted |
 | Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the 16 buses, read flat across the hierarchy) | top-own-2 |
 | block power at SS from the workload | none (SRAMs at 3 mW each) | 102.06 mW: top cells 10.74, lanes 23.17, SRAMs 68.15 (44.15 from the typical-only model and 24 allowed), an estimate | top-own-2 |
-| top routability | no overflow, no router violations | global route without overflow; detailed route 25,051 violations after the first pass, 2 after the tenth; eco stage 1 left (an M2 spacing marker against the notch's routing blockage, no shape in the GDS) | top-route-4 |
+| top routability | no overflow, no router violations | route of run top-route-4: global route without overflow, detailed route 2 violations after ten passes; the retouch stage routes the 251 nets that it changed with every other wire held: 6 shorts after twelve passes, 1 after its cleanup round (an M2 short at the notch's inner corner, `net13172`), which the sign-off command reads too | top-close-4, top-signoff-5 |
 | core_clk trunk | 600 ps, 100 ps across the hierarchy | extracted at the eco stage: 610.8 ps at the latest top register, lanes' pins 419.3 to 430.8 ps at SS (the lane adds 110 to 129 ps inside) | top-route-4 (eco stage) |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (rtl, structure, equiv, bench, gatesim, coverage, mutants, crossings, parasitics, power, ir, grid, placement, macros, drc, sdc among them; lvs only on its removed pending row); setup -22.2 ps at SS (4 endpoints), hold -6.7 ps at FF (5); clock pin slew 121.0 ps at TT on 11 pins; 64 slew and 17 capacitance pins; one M2 marker at the notch; repeated with `--record`: SIGNOFF OPEN, 25 passed | top-signoff-4 |
-| top static IR drop | 2.5% per rail | 1.59% (VDD), 1.37% (VSS), worst at the SRAM row; 3.0% in run top-signoff-3 | top-route-4 (`--only ir` before the eco stage) |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (rtl, structure, equiv, bench, gatesim, coverage, mutants, crossings, parasitics, power, ir, grid, placement, macros, sdc among them); slack and clocks pass but for their stale pending rows (removed): setup +8.0 ps at SS, hold +10.0 ps at FF, both modes; clock pin slew 49.5 ps at TT; port register skew 21.6 ps; open: routing (1 M2 short), electrical (12 slew pins at SS, worst 366.2 ps against 320; capacitance passes); failed on items now pending: lvs (the same short), drc (M6.W.3 twice on the core_clk trunk's double-width M6) | top-signoff-5 |
+| top static IR drop | 2.5% per rail | 1.58% (VDD), 1.37% (VSS), worst at `u_sram3`; 3.0% in run top-signoff-3 | top-signoff-5 |
 | top die | L within 432 x 174.96 um | die_area_um2 75,582.7 as the sign-off command counts it (at most 75,583) | top-signoff-1, unchanged outline |
 | size, placed before the clock trees, without taps or fill | about 172,000 (179,700 corrected plan) | 182,731 (8 x 14,597 + 65,955, +6.2%) and 16 macros; the lane's final netlist holds 14,176 cells without buffers and ties, and the top's final netlist is not yet built | lane-route-2, top-place-4, lane-signoff-2 (size check) |
 | top synthesized size | at most 1.5 x 116,000 cells | 68,639 cells with buffers | top-place-4 (synthesis) |
@@ -107,7 +97,8 @@ floorplan and scan targets. It prints `N passed, N failed` and takes about 20 mi
 | `make check-floorplan` | the floorplan and scan check of the placed lane |
 | `make lane-image`, `make top-image` | a picture of the finished layout (flow/layout_image.py) |
 | `make top-eco` | repair of the routed top with extracted parasitics, and a new route of the nets that the detailed route left with violations; the top finishes from it |
-| `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, a sibling leaf buffer for far register clock pins, electrical, setup and hold repair with placement estimates on the changed nets, and a new route of what it touched (runs top-close-1 and top-close-2 did not give a usable layout, so the top still finishes from `top-eco`) |
+| `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, far leaf clock buffers moved to their sinks' centre, electrical, setup and hold repair with placement estimates on the changed nets, and a route of what it touched with every other wire held |
+| `make top-retouch` | the retouch stage on the closing round's database: repair with every net extracted (the notch's inner corner kept out, a delay cell at two early-clocked registers), a route of what it changed with every other wire held, cleanup rounds, each in an OpenROAD session of its own; the top finishes from it |
 
 The kit's technology LEF defines no OVERLAP layer, so the top's LEF carries its L outline as
 obstructions with the notch cut out (`flow/outline_lef.py`, which fails if a pin lies in the notch).
