@@ -290,6 +290,30 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - 10,598 (sign-off)
      - top-signoff-5
+   * - top-own-3
+     - both
+     - the project's own checks on the layout of run top-close-4
+     - +8.0 (flat, SS)
+     - 0
+     - +747.7 (flat)
+     - +8.0 ps at FF (flat)
+     - not read
+     - not read
+     - 74,417 top cells (power report)
+     - not read
+     - top-own-3
+   * - handoff-2
+     - both
+     - ``make handoff`` on the finished layouts of runs top-close-4 and lane-route-2 (21 files and SHA256SUMS; every SDC read against its netlist without a warning)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - handoff-2
 
 Function runs of the sign-off command:
 

@@ -34,36 +34,37 @@ the snapshot request fix (specification, RTL freeze).
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | payload at x8 | at least 2.95 blocks per core cycle | 2.9586 | lane-signoff-2 (bench workload) |
-| latency, last block at the pins to first corrected block out | at most 60 core cycles | 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL, the synthesized and the final netlists | top-signoff-4 (bench and gatesim), top-own-2 |
+| latency, last block at the pins to first corrected block out | at most 60 core cycles | 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL, the synthesized and the final netlists | top-signoff-5 (bench and gatesim), top-own-3 |
+| flat timing across the hierarchy, both modes, SS and FF | no negative slack | core_clk setup +8.0 ps at SS, hold +8.0 ps at FF; ring_clk hold +9.2 ps; every rxclk met | top-own-3 |
 | bench runs | 12, all passing, under 40 s | 12 pass | lane-signoff-2 |
 | coverage | 90% of lines and branches | 99.57% and 99.11% (lane), 99.07% and 98.68% (top) | lane-signoff-2; function checks of the top (`--only`) |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, 25 of 30 by the top's bench alone), 29 of 30 and 20 of 20 (top) | lane-signoff-2; function checks of the top |
 | lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +156.3 ps at SS, hold +7.8 ps at FF, port register skew 8.9 ps, 3.38 mW, IR drop 0.087% (VDD) and 0.082% (VSS) against 0.5%, DRC and LVS clean | lane-signoff-2 |
 | lane partition size | 58% utilization at scan stitching, 2:1 | 57.4%, 44.496 x 88.992 um (3,959.8 um², at most 3,960) | check_floorplan on lane-route-2, lane-signoff-2 |
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 28.7 ps and 230.4 ps at SS, 20.2 ps and 135.1 ps at FF | finish stage of lane-route-2, extracted |
-| Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the 16 buses, read flat across the hierarchy) | top-own-2 |
-| block power at SS from the workload | none (SRAMs at 3 mW each) | 102.06 mW: top cells 10.74, lanes 23.17, SRAMs 68.15 (44.15 from the typical-only model and 24 allowed), an estimate | top-own-2 |
+| Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the 16 buses, read flat across the hierarchy) | top-own-3 |
+| block power at SS from the workload | none (SRAMs at 3 mW each) | 102.07 mW: top cells 10.75, lanes 23.17, SRAMs 68.15 (with 3 mW each allowed), an estimate | top-own-3 |
 | top routability | no overflow, no router violations | route of run top-route-4: global route without overflow, detailed route 2 violations after ten passes; the retouch stage routes the 251 nets that it changed with every other wire held: 6 shorts after twelve passes, 1 after its cleanup round (an M2 short at the notch's inner corner, `net13172`), which the sign-off command reads too | top-close-4, top-signoff-5 |
-| core_clk trunk | 600 ps, 100 ps across the hierarchy | extracted at the eco stage: 610.8 ps at the latest top register, lanes' pins 419.3 to 430.8 ps at SS (the lane adds 110 to 129 ps inside) | top-route-4 (eco stage) |
+| core_clk tree across the hierarchy | 600 ps, 100 ps at SS and FF | 613.3 ps insertion and 105.4 ps skew at SS in func (top registers 507.9 to 613.3 ps, lanes' registers 538.3 to 566.2 ps); within both at FF and in shift | top-own-3 |
 | top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (rtl, structure, equiv, bench, gatesim, coverage, mutants, crossings, parasitics, power, ir, grid, placement, macros, sdc among them); slack and clocks pass but for their stale pending rows (removed): setup +8.0 ps at SS, hold +10.0 ps at FF, both modes; clock pin slew 49.5 ps at TT; port register skew 21.6 ps; open: routing (1 M2 short), electrical (12 slew pins at SS, worst 366.2 ps against 320; capacitance passes); failed on items now pending: lvs (the same short), drc (M6.W.3 twice on the core_clk trunk's double-width M6) | top-signoff-5 |
 | top static IR drop | 2.5% per rail | 1.58% (VDD), 1.37% (VSS), worst at `u_sram3`; 3.0% in run top-signoff-3 | top-signoff-5 |
 | top die | L within 432 x 174.96 um | die_area_um2 75,582.7 as the sign-off command counts it (at most 75,583) | top-signoff-1, unchanged outline |
-| size, placed before the clock trees, without taps or fill | about 172,000 (179,700 corrected plan) | 182,731 (8 x 14,597 + 65,955, +6.2%) and 16 macros; the lane's final netlist holds 14,176 cells without buffers and ties, and the top's final netlist is not yet built | lane-route-2, top-place-4, lane-signoff-2 (size check) |
+| size, placed before the clock trees, without taps or fill | about 172,000 (179,700 corrected plan) | 182,731 (8 x 14,597 + 65,955, +6.2%) and 16 macros; the lane's final netlist holds 14,176 cells without buffers and ties; the top's final-netlist count was not read | lane-route-2, top-place-4, lane-signoff-2 (size check) |
 | top synthesized size | at most 1.5 x 116,000 cells | 68,639 cells with buffers | top-place-4 (synthesis) |
 
 The SRAM timing rests on the kit's typical-only fakeregfile model, so every path through it is an
-estimate. The top's final-netlist count, the flat timing, the clock tree across the hierarchy on
-extracted parasitics, the top's IR drop and the scan and four-state runs on the top's final netlist
-wait for its routed layout.
+estimate. The own checks of run top-own-3 (scan shift through all 29 chains, four-state after
+reset, floorplan, Vt share, latency, Gray buses, power, clock tree and flat timing) ran on the
+finished layout of run top-close-4.
 
 ## Hand-off and release
 
-`make handoff` was run on the finished layouts of runs top-route-4 and lane-route-2 (run
-handoff-1): 21 files and SHA256SUMS, with each mode's SDC read against its netlist without a
+`make handoff` was run on the finished layouts of runs top-close-4 and lane-route-2 (run
+handoff-2): 21 files and SHA256SUMS, with each mode's SDC read against its netlist without a
 warning. It was run from the working build folder, not from a clean checkout. Release 1.0 is not
 stated: the top is not signed off, and the release run (`make signoff` from a clean checkout with
-`build/` empty, which takes about eight hours with the top's route and eco stages) has not been
-run.
+`build/` empty, which takes about nine hours with the top's route, eco, closing and retouch
+stages, longer than one working session on this machine) has not been run.
 
 ## Tools
 
