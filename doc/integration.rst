@@ -11,10 +11,13 @@ The design is described in *okehampton-rxpcs specification* and the ports and re
 
 The lane partition is signed off (run lane-signoff-2). The top is not. Its closure layout places
 the receiving registers of lanes 4 to 7 under their SRAMs and has a designed ``core_clk`` trunk
-and a new power grid. It was built in run top-route-4, went through the whole sign-off command in
-run top-signoff-4 and through the project's own checks in run top-own-2. It passes DRC, LVS and
-the static IR drop check, and misses setup, hold, the clock pin slew limit and the electrical
-limits by small amounts (section Estimates and open figures).
+and a new power grid. It was routed in run top-route-4 and finished by the eco rounds of runs
+top-close-3 and top-close-4, went through the whole sign-off command in run top-signoff-5 and
+through the project's own checks in run top-own-3. It meets setup and hold in both modes at every
+corner, the clock checks and the static IR drop check, and misses by small amounts: one M2 short
+at the notch's inner corner (which LVS reads as a short), two markers of an M6 width rule on the
+``core_clk`` trunk, 12 slew pins and the ``core_clk`` tree's insertion and skew limits at SS
+(section Estimates and open figures).
 
 
 Outline
@@ -138,11 +141,11 @@ Liberty view. ``ring_clk`` has a tree of the same kind, whose delay cells bring 
 the lanes' ring register arrival, and each ``rxclkN`` has its own tree inside lane N.
 
 The arrivals below are measured from a clock pin to the register clock pins, in func mode. Those
-of run top-own-2 are taken on the final netlists of the top (run top-route-4) and of the lane
-linked flat, with the parasitics extracted in runs top-signoff-4 and lane-signoff-2. Those of run
-top-signoff-4 are the sign-off command's, with the lane as its timing view. Those of run
-top-route-4 are read on its finished layout with extracted parasitics, with the lanes' clock pins
-counted as sinks. Those inside the lane come from the finish stage of run lane-route-2, on
+of run top-own-3 are taken on the final netlists of the top (run top-close-4) and of the lane
+linked flat, with the parasitics extracted in runs top-signoff-5 and lane-signoff-2. Those of run
+top-signoff-5 are the sign-off command's, with the lane as its timing view. Those of run
+top-close-4 are read by its finish stage on the finished layout with extracted parasitics, with
+the lanes' clock pins counted as sinks. Those inside the lane come from the finish stage of run lane-route-2, on
 extracted parasitics.
 
 .. list-table::
@@ -154,29 +157,29 @@ extracted parasitics.
      - Arrival at FF (ps)
      - Limit at SS
    * - every register of both levels and the SRAM clock pins (11,913)
-     - run top-own-2
-     - latest 610.8, skew 107.5
-     - latest 395.1, skew 82.6
+     - run top-own-3
+     - latest 613.3, skew 105.4
+     - latest 393.0, skew 77.2
      - insertion 600 ps, skew 100 ps
    * - top registers (9,353)
-     - run top-own-2
-     - 503.2 to 610.8
-     - 312.5 to 395.1
+     - run top-own-3
+     - 507.9 to 613.3
+     - 315.8 to 393.0
      -
    * - SRAM clock pins (16)
-     - run top-own-2
-     - 540.9 to 550.7
-     - 338.1 to 342.2
+     - run top-own-3
+     - 545.6 to 555.4
+     - 341.4 to 345.5
      -
    * - lane registers, from the block pin (8 x 318)
-     - run top-own-2
-     - 535.8 to 560.9
-     - 336.9 to 351.5
+     - run top-own-3
+     - 538.3 to 566.2
+     - 338.9 to 355.1
      -
    * - lanes' ``core_clk`` pins (8)
-     - run top-route-4
-     - 419.3 to 430.8
-     - 266.8 to 273.9
+     - run top-close-4
+     - 421.9 to 436.0
+     - 268.8 to 277.5
      -
    * - registers inside a lane, from the lane's pin (318)
      - run lane-route-2
@@ -184,14 +187,14 @@ extracted parasitics.
      - 81.5 to 89.0
      -
    * - mean over the registers of the ``ll_*`` outputs (269), as the sign-off command takes it
-     - run top-signoff-4
-     - 544.7
-     - 339.8
+     - run top-signoff-5
+     - 549.8
+     - 343.2
      -
    * - the same registers, from that mean
-     - run top-signoff-4
-     - within 19.4
-     - within 10.5
+     - run top-signoff-5
+     - within 21.6
+     - within 11.6
      - port register skew 50 ps
 
 .. list-table::
@@ -208,19 +211,19 @@ extracted parasitics.
      - 114.9 to 135.1, skew 20.2
      - insertion 350 ps, skew 80 ps
    * - ``rxclkN``, registers of lane N, from the block pin, flat (2,337)
-     - run top-own-2
+     - run top-own-3
      - 203.6 to 232.3, skew 28.7
      - 116.1 to 136.2, skew 20.2
      -
    * - ``ring_clk``, top registers, with the lanes' pins counted as sinks (153)
-     - run top-route-4
-     - 319.0 to 372.5
-     - 182.3 to 251.5
+     - run top-close-4
+     - 319.5 to 370.0
+     - 182.6 to 249.6
      -
    * - ``ring_clk``, lanes' pins (8)
-     - run top-route-4
-     - 357.1 to 372.5
-     - 241.4 to 251.5
+     - run top-close-4
+     - 356.8 to 370.0
+     - 241.0 to 249.6
      -
    * - ``ring_clk``, registers inside a lane, from the lane's pin (104)
      - run lane-route-2
@@ -228,29 +231,31 @@ extracted parasitics.
      - 43.5 to 48.1
      -
    * - ``ring_clk``, mean over the registers of the ring ports (85), as the sign-off command takes it
-     - run top-signoff-4
-     - 323.5
-     - 186.4
+     - run top-signoff-5
+     - 324.1
+     - 186.7
      -
    * - ``ring_clk``, the same registers, from that mean
-     - run top-signoff-4
-     - within 6.0
-     - within 4.7
+     - run top-signoff-5
+     - within 5.9
+     - within 4.6
      - port register skew 500 ps
 
-At SS the ``core_clk`` tree misses both its limits, at the registers of ``u_synsum.g_slot`` and
-their neighbours (section Estimates and open figures). At FF both are met. The first layout, which
+At SS the ``core_clk`` tree misses both its limits, by 13.3 ps of insertion and 5.4 ps of skew
+(section Estimates and open figures). At FF both are met. Two registers, ``u_deskew.lanes_ready``
+and ``u_chien.root[13]``, take their clock through one delay cell each for setup (specification,
+clocking). The first layout, which
 had no trunk, reached 707.1 ps of insertion and 269.3 ps of skew at SS (run top-signoff-1).
 
 The output budget of the link-layer ports counts from the mean arrival of ``core_clk`` at the
 top's registers, and the constraints refer it to the register that arrives nearest that mean. The
 link layer's tree must therefore bring ``core_clk`` to its capturing registers at that mean
 arrival, measured from the block's ``core_clk`` pin, at each corner. The means at SS and FF are
-given in the table above, and the mean at TT is 415.0 ps (run top-signoff-4).
+given in the table above, and the mean at TT is 419.0 ps (run top-signoff-5).
 
 The ring budgets count in the same way from the mean arrival of ``ring_clk`` at the top's
 registers. ``ring_out_*`` is launched by the ring node of lane 7, and the ring ports keep more
-than 4.2 ns of setup slack at SS in the flat timing of run top-own-2. The PMA input budget counts
+than 4.2 ns of setup slack at SS in the flat timing of run top-own-3. The PMA input budget counts
 from ``rxclkN`` at the block pin, so the PMA's clock needs no balancing with the lane's tree.
 
 
@@ -376,8 +381,8 @@ capture at speed is not signed off.
 
 The chains are those stitched in run lane-route-2 for the lane and in run top-route-4 for the top.
 Each chain's length and polarity are traced from the final database of its level. In run
-top-own-2 the shift simulation passed a random pattern through every chain of the final netlists
-of run top-route-4 with the lane's, and every chain's output matched its input delayed by the
+top-own-3 the shift simulation passed a random pattern through every chain of the final netlists
+of run top-close-4 with the lane's, and every chain's output matched its input delayed by the
 length and with the polarity in the table. A ``scan_out`` marked inverted gives the complement of
 the bit shifted in. The longest chain takes 2,339 shift cycles, 23.4 us at 100 MHz.
 
@@ -408,7 +413,7 @@ Another strap pitch changes the IR drop and needs a new analysis.
      - Power at TT (mW), run top-signoff-4
      - Current at 0.70 V (mA)
      - Power at SS (mW), run top-own-2
-   * - top standard cells (74,227)
+   * - top standard cells (74,227 in run top-own-2)
      - 12.23
      - 17.5
      - 10.74
@@ -426,7 +431,8 @@ Another strap pitch changes the IR drop and needs a new analysis.
      - 102.06
 
 The power is that of the testbench's workload run at x8 line rate on the finished layout of run
-top-route-4. The sign-off command computes it at TT and 0.70 V with the lanes as timing views and
+top-route-4. On the layout of run top-close-4 the block's total is 107.59 mW at TT (run
+top-signoff-5) and 102.07 mW at SS, 10.75 mW of it in 74,417 top cells (run top-own-3). The sign-off command computes it at TT and 0.70 V with the lanes as timing views and
 charges each lane the power of its own run. The project's own check computes it at SS with the
 lanes' netlists linked flat, each with its own activity. The activity comes from a simulation
 without cell delays, so glitch power is left out. The currents are the TT power divided by
@@ -453,8 +459,8 @@ A lane is analysed from its own M5 power pins and the top from the chip's feed p
      - VDD 0.087% and VSS 0.082% at its own pins, run lane-signoff-2
    * - top
      - 2.5%
-     - VDD 1.58% (11.1 mV) and VSS 1.37% (9.6 mV), worst in the SRAM row beside ``u_sram3``, run
-       top-signoff-4
+     - VDD 1.58% (11.1 mV) and VSS 1.37% (9.6 mV), worst in the SRAM row beside ``u_sram3``, runs
+       top-signoff-4 and top-signoff-5
    * - block
      - 3%
      - at most VDD 1.67% and VSS 1.45%, the sum of the two levels
@@ -592,10 +598,10 @@ run lane-route-2, in um from its lower left corner.
      - straps over the whole height, a pair every 5.4 um
 
 The lane's views come from the final database of run lane-route-2, which run lane-signoff-2 signed
-off. The top's views come from its own final database. They have not yet been written from the
-finished layout of run top-route-4. On that layout every port register of the ``ll_*`` outputs
-arrives within 19.4 ps of the mean at SS (section Clocks), so the reference register of the
-link-layer budget lies at most that far from the mean.
+off. The top's views come from its own final database, that of run top-close-4 in the hand-off of
+run handoff-2. On that layout every port register of the ``ll_*`` outputs arrives within 21.6 ps
+of the mean at SS (section Clocks), so the reference register of the link-layer budget lies at
+most that far from the mean.
 
 
 Estimates and open figures
@@ -640,13 +646,10 @@ The ``pma_data`` inputs hold with 118 ps or more to spare. The flow repairs the 
 10 ps margin, which covers the other two hold rows. The views also carry no slew limit on the
 lane's pins, so the top's eco stage holds every net to the kit's 320 ps.
 
-The top's closure layout is not signed off. Its whole sign-off run (run top-signoff-4, repeated
-once to record its figures) ends with 25 checks passing, DRC, LVS, IR drop, equivalence and the RTL
-check among them, and with the checks of routing, slack, clocks and electrical limits open. The
-misses are listed below, each also with its figure in the project's pending list. The setup, hold
-and ``core_clk`` tree misses lie at the registers of ``u_synsum.g_slot`` and their neighbours,
-whose clock gate copies the eco stage of run top-route-4 moved. That stage repaired timing with the
-nets of the moved copies not yet extracted.
+The top's closure layout is not signed off. Its whole sign-off run (run top-signoff-5) ends with
+23 checks passing, IR drop, equivalence, the RTL check, the benches and the mutants among them;
+slack and clocks pass. The misses are listed below, each also with its figure in the project's
+pending list.
 
 .. list-table::
    :header-rows: 1
@@ -655,33 +658,21 @@ nets of the moved copies not yet extracted.
      - Figure
      - Limit
      - Run
-   * - setup, func, SS
-     - -22.2 ps on 4 endpoints (worst ``u_pipe7.out_blk_lock_lost`` to ``u_deskew.lanes_ready``)
-     - 0
-     - top-signoff-4, and the same flat in top-own-2
-   * - hold, func, FF
-     - -6.7 ps on 5 endpoints (worst ``u_synsum.g_slot[4].sum[22]`` to the scan input of
-       ``u_synsum.g_slot[0].sum[22]``)
-     - 0
-     - top-signoff-4, and the same flat in top-own-2
-   * - ``core_clk`` across the hierarchy, SS
-     - 10.8 ps over the insertion limit and 7.5 ps over the skew limit (section Clocks)
-     - 600 ps, 100 ps
-     - top-own-2
-   * - clock pin slew, TT
-     - 121.0 ps on 11 of 9,498 register clock pins (worst ``u_synsum.sum_mask[54]``)
-     - 60 ps
-     - top-signoff-4
+   * - routing and LVS
+     - one M2 short, 0.001 um wide, between ``net13172`` and a shape inside
+       ``u_pipe7.out_blk_data[24]`` at (265.75, 103.87) um, at the notch's inner corner
+     - none
+     - top-close-4, top-signoff-5
+   * - DRC
+     - rule M6.W.3 twice, at both ends of a 0.544 um piece of the ``core_clk`` trunk on M6 at its
+       double width, (210.94 to 211.48, 96.98) um, on the 159 windows that the deck ran
+     - none
+     - top-signoff-5
    * - slew, SS
-     - 64 pins over the limit, the worst 7.5 ns at the 12 buffers on a single TIEHI net
-     - the cells' Liberty limits
-     - top-signoff-4
-   * - capacitance
-     - 17 drivers over the limit (``wire20561/Y``, 54.1 fF against 23.04 fF)
-     - the cells' Liberty limits
-     - top-signoff-4
-   * - routing
-     - one M2 spacing marker of ``net13384`` against the notch's routing blockage at
-       (269.99, 113.48) um, with no shape in the GDS
-     - no marker
-     - top-route-4, top-signoff-4
+     - 12 pins over, the worst ``u_synsum._46751_/A`` at 366.2 ps (7 at TT and FF)
+     - 320 ps
+     - top-signoff-5
+   * - ``core_clk`` across the hierarchy, SS
+     - 613.3 ps insertion and 105.4 ps skew (section Clocks)
+     - 600 ps, 100 ps
+     - top-own-3

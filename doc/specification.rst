@@ -845,8 +845,8 @@ The figures are from the testbench on the RTL with syndrome beats. Each is 5 cyc
 figure of run mutants-2 (39, 38, 37 and 37), taken before the beats, which added 5 register stages
 to the syndromes of lanes 0 to 3 and 4 to those of lanes 4 to 7. The sign-off command's gate-level
 check runs the same bench on the synthesized and final netlists, and ``signoff/own/latency.sh``
-tables the figures of both. On the synthesized and final netlists of run top-signoff-4 they equal
-the RTL's (run top-own-2).
+tables the figures of both. On the synthesized and final netlists of runs top-signoff-4 and
+top-signoff-5 they equal the RTL's (runs top-own-2 and top-own-3).
 
 
 Throughput

@@ -87,7 +87,7 @@ Runs
      - 6 shorts. Cleanup round 1 routed the 9 nets that they name within guides over their own
        wires: 176 / 38 / 19 / 3 / 3 / 3 / 3 / 1 / 1; round 2 (18 nets): 224 / 106 / 83 / 39 / 8 / 6 /
        6 / 1 / 1 / 1 / 1 / 1, no better, so the stage kept round 1. One M2 short is left, 0.001 um
-       wide, between ``net13172`` and a pin shape of ``u_pipe7.out_blk_data[24]`` at (265.747,
+       wide, between ``net13172`` and a shape inside ``u_pipe7.out_blk_data[24]`` at (265.747,
        103.860) um, at the notch's inner corner (``net13172`` is named in the closing round's
        shorts). Extracted: setup +8.0 ps at SS, hold +10.0 ps at FF, every clock group met; stage
        time 2,448 s (run 4: 2,642 s). The top finishes from it.
