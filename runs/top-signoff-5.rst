@@ -66,7 +66,9 @@ Results
      - rule M6.W.3 twice, at (211.48, 96.98) and (210.94, 96.98) um, on 159 of the die's 792
        windows: both ends of a 0.544 um piece of the core_clk trunk net
        ``clock_trunk_west_3_net`` on M6 at its non-default width of twice the minimum (read in the
-       finished database); run top-signoff-4 had no marker in its windows
+       finished database); run top-signoff-4 had no marker in its windows. A second run of the
+       check alone with another draw of windows (``--only drc --seed 2``, own ``--out``) read the
+       same two markers and no other (SIGNOFF PARTIAL, drc open under its new pending row)
 
 What stays open
 ---------------
