@@ -64,7 +64,7 @@ Runs
      - 1885 / 415 / 249 / 75 / 61 / 61 / 22 / 22 / 9 / 8 / 7 / 7 / 5
      - 5 M2 shorts: 4 at (217, 121) to (219, 122) um, 1 at the corner (``_47654_``, named in the
        closing round's violations). Cleanup round 1 freed 77 nets: 1253 / 483 / 350 / 199 / 86 / 76,
-       stopped by hand; the stage kept the first routing. Extracted: setup -21.1 ps at SS (2
+       stopped after its sixth pass, before its 20-minute limit; the stage took the stop as the round's end and kept the first routing. Extracted: setup -21.1 ps at SS (2
        endpoints), hold +9.8 ps at FF.
    * - 4
      - useful skew at two registers (below); cleanup rounds route their nets within guides over
