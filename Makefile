@@ -326,11 +326,11 @@ build/rxpcs/final.png: build/rxpcs/final.gds flow/layout_image.py
 	$(KLAYOUT) -r flow/layout_image.py -rd gds=$< -rd image=$@ -rd width=1296 -rd notch="270 104.976 432 174.96" \
 	  -rd lefs=build/rxpcs_lane/views/rxpcs_lane.lef,$(SRAM_LEF)
 
-# The top finishes from its last eco stage, the retouch stage (below), which follows the eco stage
-# and the closing round (run top-close-4). The lane routes clean and was signed off as routed, so it
+# The top finishes from its last eco stage, the mend stage (below), which follows the eco stage, the
+# closing round and the retouch stage (run top-close-5). The lane routes clean and was signed off as routed, so it
 # finishes from its routed database.
 $(eval $(call finish_level,lane,rxpcs_lane,,routed))
-$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,retouched))
+$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,mended))
 
 # The top's closing eco round repairs the eco stage's database with every net extracted (tie nets,
 # far leaf clock sinks, the electrical and timing repair) and routes again what it touched. Its
@@ -360,3 +360,16 @@ build/rxpcs/retouched.odb: build/rxpcs/retouched.hash
 	@$(call run,rxpcs,retouch,$(OPENROAD_ROUTE) flow/eco_retouch.tcl,$(ROUTE_THREADS))
 	@cat build/rxpcs/retouch_after_slack.txt
 	@grep "Number of violations" build/rxpcs/retouch.log | tail -1
+
+# The mend stage on the retouch stage's database: faster Vt in place on the clock branches above the
+# insertion limit and on two flops' slew, a buffer midway on five long nets, the router's last short
+# routed again with a blockage over the cell's obstruction, and the trunk's M6 piece under rule
+# M6.W.3's length extended (flow/eco_mend.tcl); every other net held.
+.PHONY: top-mend
+top-mend: build/rxpcs/mended.odb
+build/rxpcs/mended.hash: flow/eco_mend.tcl flow/held_route.tcl $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/retouched.odb FORCE
+	@$(stamp)
+build/rxpcs/mended.odb: build/rxpcs/mended.hash
+	@$(call run,rxpcs,mend,$(OPENROAD_ROUTE) flow/eco_mend.tcl,$(ROUTE_THREADS))
+	@cat build/rxpcs/mend_after_slack.txt
+	@grep "Number of violations" build/rxpcs/mend.log | tail -1

@@ -1,0 +1,534 @@
+# Mend stage: the last eco stage, on the retouch stage's database. It takes up what the whole
+# sign-off run top-signoff-5 and the project's own checks top-own-3 left on the layout of run
+# top-close-4, each at its cause, and holds every other wire where it is (flow/held_route.tcl):
+#
+# 1. core_clk across the hierarchy at SS (own clock_tree.tcl): 613.3 ps of insertion and 105.4 ps of
+#    skew against 600 and 100. The 16 registers above 600 ps are the 14 behind the leaf buffer
+#    clkbuf_1_0__f of u_synsum.g_slot[0]'s clock gate (601.4 to 613.3 ps) and the two that the
+#    retouch stage gave useful skew (u_deskew.lanes_ready 608.6 ps, u_chien.root[13] 609.2 ps); the
+#    earliest, u_synsum.g_hold[1], arrive at 507.9 ps. The cells on those branches get a faster Vt
+#    in place (below), and so does the delay cell ahead of u_synsum.g_hold[7]'s clock gate, whose
+#    registers came next (598.7 ps). A session on the sign-off netlist and parasitics of run
+#    top-signoff-5 with the cells replaced so (OpenSTA replace_cell, not part of the flow) read
+#    595.1 ps and 87.3 ps at SS, 377.7 and 62.0 ps at FF (func mode), setup into lanes_ready +14.0 ps
+#    and into root[13] +22.1 ps, and worst setup (+7.96 ps at SS) and hold (+7.80 ps at FF) as
+#    before; without the g_hold[7] cell, the same in shift mode.
+# 2. Slew at SS (sign-off's electrical check): 12 pins over 320 ps on seven nets. Two are driven by
+#    an SDFHx1 flop's QN over 24 fF of wire and pass with the flop at SL (the same session). Net
+#    net11782 (a BUFx8 with 12 loads over 43 fF, 258 to 186 um across) keeps 360 ps at its west
+#    loads with its driver at SL, and four nets from lane outputs (u_lane5, u_lane6 to u_pipe5 and
+#    u_pipe6, u_lane3 to u_deskew) run 200 um and more, 321 to 334 ps: each gets a buffer midway
+#    between its driver and the loads named, the west half of net11782 so.
+# 3. The router's one short left (routing and lvs checks): net13172's via on M2 meets an M2
+#    obstruction inside u_pipe7.out_blk_data[24] at (265.747, 103.860) um, the same in the retouch
+#    stage's two cleanup rounds. The nets named in the retouch stage's last router report are routed
+#    again with an M2 blockage over that obstruction of the cell, grown by one pitch, for that
+#    route only.
+# 4. Rule M6.W.3 (drc check): a 0.544 um piece of the trunk net clock_trunk_west_3 on M6 at its
+#    non-default width of twice the minimum; the rule forbids an even multiple of the minimum width
+#    on a piece shorter than 0.641 um (0.481 um on M4 and M5). Such pieces of the nets with a
+#    non-default rule get an extension on their own track to the rule's length, on the side where
+#    no other shape on the layer lies within twice the layer's spacing, as special wiring of the
+#    net (a stripe: its ends are where the box ends), written after the routing (the held nets'
+#    special wiring is deleted then).
+#
+# Sessions, as in the retouch stage: this one edits, places and names the nets to route again
+# (mend_placed.odb, mend_nets.txt); MEND_ROUTE=placed routes them, its global route the first of its
+# session; MEND_ROUTE=<n> runs cleanup rounds; MEND_REPORT adds the extensions, checks antennas,
+# extracts and reports, and writes mended.odb.
+source flow/common.tcl
+source flow/stage_report.tcl
+source flow/held_route.tcl
+
+# cells given another Vt in place: instance, master, reason
+set mend_swaps {
+  u_synsum.g_slot__0__.u_gate.u_icg_4_strip_1_pad176 HB1xp67_ASAP7_75t_SL "clock of u_synsum.g_slot[0]"
+  u_synsum.g_slot__0__.u_gate.u_icg_4_strip_1 ICGx4_ASAP7_75t_SL "clock of u_synsum.g_slot[0]"
+  clkbuf_0_u_synsum.g_slot__0__.u_gate.u_icg_4_strip_1_net BUFx12_ASAP7_75t_SL "clock of u_synsum.g_slot[0]"
+  clkbuf_1_0__f_u_synsum.g_slot__0__.u_gate.u_icg_4_strip_1_net BUFx12_ASAP7_75t_SL "clock of u_synsum.g_slot[0]"
+  clock_skew_0 HB3xp67_ASAP7_75t_L "useful skew at u_deskew.lanes_ready, 9 ps less"
+  clock_skew_1 HB2xp67_ASAP7_75t_SL "useful skew at u_chien.root[13], 14 ps less"
+  u_synsum.g_hold__7__.u_gate.u_icg_4_leg0_1_pad175 HB1xp67_ASAP7_75t_SL "clock of u_synsum.g_hold[7]"
+  place11782 BUFx8_ASAP7_75t_SL "slew on net11782"
+  u_synsum.g_hold[5].syndromes[69]$_DFF_P_ SDFHx1_ASAP7_75t_SL "slew on its QN net"
+  u_synsum.g_hold[7].syndromes[25]$_DFF_P_ SDFHx1_ASAP7_75t_SL "slew on its QN net"
+}
+
+# buffers midway: net, loads to put behind the buffer ({} for every load), buffer
+set mend_buffers {
+  net11782 {place11781/A u_synsum._46836_/A u_synsum._46773_/A u_synsum._46751_/A u_synsum._46746_/A} BUFx4_ASAP7_75t_L
+  lane_blk_data[326] {} BUFx4_ASAP7_75t_L
+  lane_blk_data[323] {} BUFx4_ASAP7_75t_L
+  lane_blk_data[421] {} BUFx4_ASAP7_75t_L
+  blk_data[193] {} BUFx4_ASAP7_75t_L
+}
+
+proc odb_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc mend_timing {spef} {
+  global scan_controls clock_wire_layer corners
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach port $scan_controls {
+    unset_case_analysis [get_ports $port]
+  }
+  set_max_transition 320 [current_design]
+  wire_parasitics
+  set_wire_rc -clock -layer $clock_wire_layer
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc mend_layers {} {
+  global routing_layers clock_routing_layers route_adjustments
+  set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+proc connections {net} {
+  lsort [concat [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+    [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+proc mend_violations {report} {
+  set stream [open $report]
+  set count [regexp -all {violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# the kit's L, R and SL cells of one function have the same size and pin shapes; compared here,
+# master by master, as in the retouch stage, so that a cell given another Vt keeps its wires
+proc same_pins {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]
+      || [llength [$a getMTerms]] != [llength [$b getMTerms]]} {
+    return 0
+  }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    foreach side [list $mterm $other] {
+      set shapes($side) [lsort [concat {*}[lmap mpin [$side getMPins] {
+        lmap box [$mpin getGeometry] {list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}
+      }]]]
+    }
+    if {$shapes($mterm) ne $shapes($other)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Rule W.3 of M4 to M7: pieces shorter than the length given whose width across the layer's
+# direction is an even multiple of the layer's minimum width. Each such piece of a net with a
+# non-default rule is extended on its own track to the length plus two grid steps, on its low side
+# when nothing else on the layer lies there within twice the layer's spacing, else on its high side;
+# a piece that neither side can take stops the stage. Returns the number of extensions.
+proc mend_width_extensions {block} {
+  set dbu [$block getDefUnits]
+  set grid [expr {max(1, round(0.001 * $dbu))}]
+  set limits {M4 0.481 M5 0.481 M6 0.641 M7 0.641}
+  set pieces {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [held_route_shapes [$net getWire]] {
+      if {[lindex $shape 0] ne "rect"} {
+        continue
+      }
+      lassign $shape - layer x1 y1 x2 y2
+      set name [$layer getName]
+      if {![dict exists $limits $name]} {
+        continue
+      }
+      set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+      set width [expr {$horizontal ? $y2 - $y1 : $x2 - $x1}]
+      set length [expr {$horizontal ? $x2 - $x1 : $y2 - $y1}]
+      set minimum [$layer getWidth]
+      set limit [expr {round([dict get $limits $name] * $dbu)}]
+      if {$width > $minimum && $width % $minimum == 0 && ($width / $minimum) % 2 == 0 && $length < $limit} {
+        lappend pieces [list $net $layer $horizontal $x1 $y1 $x2 $y2 [expr {$limit + 2 * $grid - $length}]]
+      }
+    }
+  }
+  puts "mend: [llength $pieces] pieces of even-multiple width under rule W.3's length"
+  if {![llength $pieces]} {
+    return 0
+  }
+  # every shape on the layers concerned, of regular and special wiring and obstructions
+  set layers [lsort -unique [lmap piece $pieces {[lindex $piece 1] getName}]]
+  set others {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      foreach shape [held_route_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "rect" && [[lindex $shape 1] getName] in $layers} {
+          lappend others [list $net [[lindex $shape 1] getName] {*}[lrange $shape 2 5]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in $layers} {
+          lappend others [list $net [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $layers} {
+      lappend others [list NULL [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set count 0
+  foreach piece $pieces {
+    lassign $piece net layer horizontal x1 y1 x2 y2 need
+    set clearance [expr {2 * [$layer getSpacing]}]
+    set chosen ""
+    foreach side {low high} {
+      if {$horizontal} {
+        set box [expr {$side eq "low" ? [list [expr {$x1 - $need}] $y1 $x1 $y2] : [list $x2 $y1 [expr {$x2 + $need}] $y2]}]
+      } else {
+        set box [expr {$side eq "low" ? [list $x1 [expr {$y1 - $need}] $x2 $y1] : [list $x1 $y2 $x2 [expr {$y2 + $need}]]}]
+      }
+      lassign $box bx1 by1 bx2 by2
+      set free 1
+      foreach other $others {
+        lassign $other onet oname ox1 oy1 ox2 oy2
+        if {$onet eq $net || $oname ne [$layer getName]} {
+          continue
+        }
+        if {$ox2 > $bx1 - $clearance && $ox1 < $bx2 + $clearance && $oy2 > $by1 - $clearance && $oy1 < $by2 + $clearance} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set chosen $box
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "mend: no room to extend [$net getName]'s piece on [$layer getName] at ($x1 $y1 $x2 $y2)"
+    }
+    lassign $chosen bx1 by1 bx2 by2
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $layer [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}] [expr {max($x2, $bx2)}] [expr {max($y2, $by2)}] STRIPE
+    puts [format "mend: %s on %s from (%.3f %.3f %.3f %.3f) to (%.3f %.3f %.3f %.3f) um" [$net getName] [$layer getName] \
+      {*}[lmap v [list $x1 $y1 $x2 $y2 [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}] [expr {max($x2, $bx2)}] [expr {max($y2, $by2)}]] {expr {$v / double($dbu)}}]]
+    incr count
+  }
+  return $count
+}
+
+# Blockages for the route over the obstructions, on the violation's layer, of a cell that the last
+# router report names in a short with a net, each touching the marker (within 50 nm), grown by one
+# pitch; the cell's pins stay outside, so that their access is not blocked.
+proc mend_short_blockages {block report} {
+  set dbu [$block getDefUnits]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set blockages {}
+  foreach {- sources x1 y1 x2 y2 layer_name} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    if {![regexp {inst:(\S+)} $sources - inst_name] || ![regexp {net:\S+} $sources]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "mend: the report names $inst_name, which is not in the database"
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set pitch [$layer getPitch]
+    set reach [expr {round(0.05 * $dbu)}]
+    lassign [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}] mx1 my1 mx2 my2
+    lassign [$inst getLocation] ix iy
+    if {[$inst getOrient] ne "R0"} {
+      error "mend: [$inst getName] is placed [$inst getOrient]; only R0 is read here"
+    }
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if {[$obstruction getTechLayer] ne $layer} {
+        continue
+      }
+      set ox1 [expr {[$obstruction xMin] + $ix}]
+      set oy1 [expr {[$obstruction yMin] + $iy}]
+      set ox2 [expr {[$obstruction xMax] + $ix}]
+      set oy2 [expr {[$obstruction yMax] + $iy}]
+      if {$ox2 < $mx1 - $reach || $ox1 > $mx2 + $reach || $oy2 < $my1 - $reach || $oy1 > $my2 + $reach} {
+        continue
+      }
+      lappend blockages [odb::dbObstruction_create $block $layer [expr {$ox1 - $pitch}] [expr {$oy1 - $pitch}] [expr {$ox2 + $pitch}] [expr {$oy2 + $pitch}]]
+      puts [format "mend: %s blocked over %s's obstruction at (%.3f %.3f %.3f %.3f) um for this route" $layer_name [$inst getName] \
+        [expr {$ox1 / double($dbu)}] [expr {$oy1 / double($dbu)}] [expr {$ox2 / double($dbu)}] [expr {$oy2 / double($dbu)}]]
+    }
+  }
+  return $blockages
+}
+
+# the notch's blockage widened by one pitch for a route, as in the closing round and the retouch stage
+proc mend_notch_margins {block} {
+  set margins {}
+  set die [$block getDieArea]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7
+        || [$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} {
+      continue
+    }
+    set pitch [$layer getPitch]
+    lappend margins [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [$box yMin] [$box xMin] [$box yMax]]
+    lappend margins [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] [$box xMax] [$box yMin]]
+  }
+  return $margins
+}
+
+# ---- routing sessions
+if {[info exists ::env(MEND_ROUTE)]} {
+  set round $::env(MEND_ROUTE)
+  load_checkpoint [expr {$round eq "placed" ? "mend_placed" : $::env(MEND_FROM)}]
+  source flow/config/$level.route.tcl
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  if {$round eq "placed"} {
+    set changed {}
+    set stream [open $out/mend_nets.txt]
+    foreach name [split [string trim [read $stream]] \n] {
+      dict set changed $name 1
+    }
+    close $stream
+    set result mend_routed
+    set drc $out/mend_drc.rpt
+  } else {
+    # the nets named in the last round's violations, and from the second round those with a wire on
+    # M1 to M4 within 0.2 um of one, within guides over their own wires, as in the retouch stage's
+    # cleanup rounds
+    set report $::env(MEND_REPORT)
+    set changed [held_route_marker_nets $block $report -1 40]
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set boxes {}
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    }
+    if {$round > 1} {
+      set changed [dict merge $changed [held_route_footprint_nets $block $boxes [expr {$dbu / 5}] {1 2 3 4} 40]]
+    }
+    set result mend_clean$round
+    set drc $out/mend_drc$round.rpt
+    held_route_wire_guides $block [dict keys $changed]
+  }
+  set touched 0
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "mend: $name is not in the database"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+    if {$round eq "placed"} {
+      $net clearGuides
+    }
+  }
+  puts "mend ($round): [dict size $changed] nets routed again, $touched of them had wires"
+  set held [held_route_hold $block $changed]
+  held_route_clear_pin_access $block
+  set margins [mend_notch_margins $block]
+  set blockages {}
+  if {$round eq "placed"} {
+    set blockages [mend_short_blockages $block $out/retouch_final_drc.rpt]
+    mend_layers
+    global_route -congestion_report_file $out/mend_congestion.rpt
+  }
+  detailed_route -output_drc $drc -verbose 1 {*}$eco_detail_options
+  foreach obstruction [concat $margins $blockages] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  held_route_release $held
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [connections $net]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] nets have no wire after detailed routing: [lrange $open 0 19]"
+  }
+  save_checkpoint $result
+  exit
+}
+
+# ---- the last session: extensions, antennas, extraction and the stage's timing report
+if {[info exists ::env(MEND_REPORT_FROM)]} {
+  load_checkpoint $::env(MEND_REPORT_FROM)
+  source flow/config/$level.route.tcl
+  set block [ord::get_db_block]
+  puts "mend: [mend_width_extensions $block] pieces extended"
+  save_checkpoint mended
+  check_antennas -report_file $out/mend_antenna.rpt
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/mend_after.spef
+  mend_timing $out/mend_after.spef
+  report_stage mend_after
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/mend_after_electrical.txt
+  exit
+}
+
+# ---- the first session: edits, placement and the nets to route again
+file delete {*}[glob -nocomplain $out/mend_*.odb $out/mend_drc*.rpt $out/mend_after*] $out/mended.odb $out/mend_nets.txt
+load_checkpoint retouched
+source flow/config/$level.route.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+set before {}
+set pins_before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [connections $net]
+  }
+}
+
+foreach {name master_name reason} $mend_swaps {
+  set inst [$block findInst [odb_name $name]]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "mend: no cell $name or no master $master_name"
+  }
+  set old [[$inst getMaster] getName]
+  if {![same_pins [$inst getMaster] $master]} {
+    error "mend: $old and $master_name differ in size or pins"
+  }
+  $inst swapMaster $master
+  puts "mend: $name $old -> $master_name ($reason)"
+}
+
+# each buffer at the middle between the driver's pin and the centre of the loads that it takes
+set index 0
+foreach {net_name loads master_name} $mend_buffers {
+  set net [$block findNet [odb_name $net_name]]
+  if {$net eq "NULL"} {
+    error "mend: no net $net_name"
+  }
+  set driver ""
+  set taken {}
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {![llength $loads] || [string map {\\ {}} $pin] in $loads} {
+      lappend taken $iterm
+    }
+  }
+  if {$driver eq "" || ([llength $loads] && [llength $taken] != [llength $loads]) || ![llength $taken]} {
+    error "mend: $net_name has no driver or not the loads named ([llength $taken] found)"
+  }
+  set box [$driver getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set lx 0.0
+  set ly 0.0
+  foreach iterm $taken {
+    set box [$iterm getBBox]
+    set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0 / [llength $taken]}]
+    set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0 / [llength $taken]}]
+  }
+  set x [expr {($dx + $lx) / 2.0 / $dbu}]
+  set y [expr {($dy + $ly) / 2.0 / $dbu}]
+  # the timer's objects by exact name (odb's names carry the escapes that a pattern would read)
+  set pins [lmap iterm $taken {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set buffer [insert_buffer -buffer_cell $master_name -net [sta::find_net [$net getName]] -load_pins $pins \
+    -location [list $x $y] -buffer_name mend_buffer_$index -net_name mend_net_$index]
+  puts [format "mend: %s (%s) at (%.1f, %.1f) um for %d loads of %s" [get_full_name $buffer] $master_name $x $y [llength $taken] $net_name]
+  incr index
+}
+
+# only the new cells move
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# nets to route: those whose pins changed, those of the new cells, those with a wire on M1 or M2 over
+# a new cell (grown by two M2 pitches), and those named in the retouch stage's last router report
+set changed {}
+set footprints {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  puts [format "mend: %s placed at (%.3f, %.3f) um" [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      dict set changed [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [connections $net])} {
+    dict set changed [$net getName] 1
+  }
+}
+set changed [dict merge $changed [held_route_marker_nets $block $out/retouch_final_drc.rpt -1 40]]
+set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
+set changed [dict merge $changed [held_route_footprint_nets $block $footprints [expr {2 * $pitch}] {1 2} 40]]
+puts "mend: [llength $footprints] cells added, [dict size $changed] nets to route again"
+set stream [open $out/mend_nets.txt w]
+puts $stream [join [lsort [dict keys $changed]] \n]
+close $stream
+save_checkpoint mend_placed
+set session [list openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script]]
+exec env MEND_ROUTE=placed {*}$session >@ stdout 2>@ stderr
+
+# cleanup rounds, as in the retouch stage: at most three, each stopped after 20 minutes, ended when
+# a round leaves no fewer violations than the one before it, whose database is then kept
+set name mend_routed
+set report $out/mend_drc.rpt
+set count [mend_violations $report]
+puts "mend: $count violations after the first routing"
+for {set round 1} {$round <= 3 && $count > 0} {incr round} {
+  if {[catch {exec timeout 1200 env MEND_ROUTE=$round MEND_FROM=$name MEND_REPORT=$report {*}$session >@ stdout 2>@ stderr} message]} {
+    puts "mend: cleanup round $round stopped ($message); the stage keeps the database before it"
+    break
+  }
+  set next [mend_violations $out/mend_drc$round.rpt]
+  puts "mend: $next violations after cleanup round $round"
+  if {$next >= $count} {
+    break
+  }
+  set name mend_clean$round
+  set report $out/mend_drc$round.rpt
+  set count $next
+}
+puts "mend: the stage keeps $name.odb, $count violations ([file tail $report])"
+file copy -force $report $out/mend_final_drc.rpt
+exec env MEND_REPORT_FROM=$name {*}$session >@ stdout 2>@ stderr
