@@ -28,9 +28,9 @@
 #    non-default width of twice the minimum; the rule forbids an even multiple of the minimum width
 #    on a piece shorter than 0.641 um (0.481 um on M4 and M5). Such pieces of the nets with a
 #    non-default rule get an extension on their own track to the rule's length, on the side where
-#    no other shape on the layer lies within twice the layer's spacing, as special wiring of the
-#    net (a stripe: its ends are where the box ends), written after the routing (the held nets'
-#    special wiring is deleted then).
+#    no other shape on the layer lies within twice the layer's spacing, as a patch on the net's
+#    own wire, written on the routed database. (Special wiring on the net, the first try, is not
+#    written to the def, whose SPECIALNETS holds only special nets, and so missed the gds.)
 #
 # Sessions, as in the retouch stage: this one edits, places and names the nets to route again
 # (mend_placed.odb, mend_nets.txt); MEND_ROUTE=placed routes them, its global route the first of its
@@ -130,7 +130,8 @@ proc same_pins {a b} {
 # Rule W.3 of M4 to M7: pieces shorter than the length given whose width across the layer's
 # direction is an even multiple of the layer's minimum width. Each such piece of a net with a
 # non-default rule is extended on its own track to the length plus two grid steps, on its low side
-# when nothing else on the layer lies there within twice the layer's spacing, else on its high side;
+# when nothing else on the layer lies there within twice the layer's spacing, else on its high side
+# (a patch on the net's wire);
 # a piece that neither side can take stops the stage. Returns the number of extensions.
 proc mend_width_extensions {block} {
   set dbu [$block getDefUnits]
@@ -221,8 +222,16 @@ proc mend_width_extensions {block} {
       error "mend: no room to extend [$net getName]'s piece on [$layer getName] at ($x1 $y1 $x2 $y2)"
     }
     lassign $chosen bx1 by1 bx2 by2
-    set swire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $swire $layer [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}] [expr {max($x2, $bx2)}] [expr {max($y2, $by2)}] STRIPE
+    # a patch on the net's own wire (a RECT relative to a point at the piece's centre, as the router
+    # writes its patches), so that the def and the gds carry it with the net
+    set cx [expr {($x1 + $x2) / 2}]
+    set cy [expr {($y1 + $y2) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $cx $cy
+    $encoder addRect [expr {min($x1, $bx1) - $cx}] [expr {min($y1, $by1) - $cy}] [expr {max($x2, $bx2) - $cx}] [expr {max($y2, $by2) - $cy}]
+    $encoder end
     puts [format "mend: %s on %s from (%.3f %.3f %.3f %.3f) to (%.3f %.3f %.3f %.3f) um" [$net getName] [$layer getName] \
       {*}[lmap v [list $x1 $y1 $x2 $y2 [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}] [expr {max($x2, $bx2)}] [expr {max($y2, $by2)}]] {expr {$v / double($dbu)}}]]
     incr count

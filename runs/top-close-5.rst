@@ -121,4 +121,11 @@ Runs
        77 / 73 / 61 ... 0. The stage keeps round 2's database with no violation, extends the trunk's
        piece west to 210.841 um (0.643 um long), and its extraction reads setup +8.0 ps at SS and
        hold +9.8 ps at FF, every clock group met, no pin over the slew or capacitance limit at any
-       corner in the flow's own reading, and no antenna violation.
+       corner in the flow's own reading, and no antenna violation. Its extension was written as
+       special wiring on the net, which ``write_def`` leaves out (its SPECIALNETS section holds
+       only special nets), so the finished GDS still had the 0.544 um piece (read from the GDS with
+       KLayout). The extension is now a patch on the net's own wire (a RECT, as the router writes
+       them); the stage's last session alone was run again on the stage's database
+       (``MEND_REPORT_FROM=mend_clean2``, the same database that a whole run gives when the router
+       repeats its first routing and both rounds, as runs 2 and 3 did): setup +8.0 ps at SS, hold
+       +8.9 ps at FF. The finished GDS has the M6 polygon from 210.841 to 211.484 um.
