@@ -9,15 +9,12 @@ clock, the register ring and scan enter on the west edge. The chip carries four 
 The design is described in *okehampton-rxpcs specification* and the ports and registers in
 *okehampton-rxpcs interface*.
 
-The lane partition is signed off (run lane-signoff-2). The top is not. Its closure layout places
-the receiving registers of lanes 4 to 7 under their SRAMs and has a designed ``core_clk`` trunk
-and a new power grid. It was routed in run top-route-4 and finished by the eco rounds of runs
-top-close-3 and top-close-4, went through the whole sign-off command in run top-signoff-5 and
-through the project's own checks in run top-own-3. It meets setup and hold in both modes at every
-corner, the clock checks and the static IR drop check, and misses by small amounts: one M2 short
-at the notch's inner corner (which LVS reads as a short), two markers of an M6 width rule on the
-``core_clk`` trunk, 12 slew pins and the ``core_clk`` tree's insertion and skew limits at SS
-(section Estimates and open figures).
+The lane partition is signed off (run lane-signoff-2), and so is the top (run top-signoff-6), each
+from the working build folder; the release run from a clean checkout has not finished. The top's
+closure layout places the receiving registers of lanes 4 to 7 under their SRAMs and has a designed
+``core_clk`` trunk and a new power grid. It was routed in run top-route-4 and finished by the eco
+stages of runs top-close-3, top-close-4 and top-close-5, and passes the project's own checks (run
+top-own-4). Figures that pass with little room are listed in section Estimates and open figures.
 
 
 Outline
@@ -141,10 +138,10 @@ Liberty view. ``ring_clk`` has a tree of the same kind, whose delay cells bring 
 the lanes' ring register arrival, and each ``rxclkN`` has its own tree inside lane N.
 
 The arrivals below are measured from a clock pin to the register clock pins, in func mode. Those
-of run top-own-3 are taken on the final netlists of the top (run top-close-4) and of the lane
-linked flat, with the parasitics extracted in runs top-signoff-5 and lane-signoff-2. Those of run
-top-signoff-5 are the sign-off command's, with the lane as its timing view. Those of run
-top-close-4 are read by its finish stage on the finished layout with extracted parasitics, with
+of run top-own-4 are taken on the final netlists of the top (run top-close-5) and of the lane
+linked flat, with the parasitics extracted in runs top-signoff-6 and lane-signoff-2. Those of run
+top-signoff-6 are the sign-off command's, with the lane as its timing view. Those of run
+top-close-5 are read by its finish stage on the finished layout with extracted parasitics, with
 the lanes' clock pins counted as sinks. Those inside the lane come from the finish stage of run lane-route-2, on
 extracted parasitics.
 
@@ -157,29 +154,29 @@ extracted parasitics.
      - Arrival at FF (ps)
      - Limit at SS
    * - every register of both levels and the SRAM clock pins (11,913)
-     - run top-own-3
-     - latest 613.3, skew 105.4
-     - latest 393.0, skew 77.2
+     - run top-own-4
+     - latest 599.2, skew 91.1
+     - latest 380.3, skew 64.3
      - insertion 600 ps, skew 100 ps
    * - top registers (9,353)
-     - run top-own-3
-     - 507.9 to 613.3
-     - 315.8 to 393.0
+     - run top-own-4
+     - 508.1 to 599.2
+     - 315.9 to 380.3
      -
    * - SRAM clock pins (16)
-     - run top-own-3
-     - 545.6 to 555.4
-     - 341.4 to 345.5
+     - run top-own-4
+     - 549.0 to 555.6
+     - 342.2 to 346.3
      -
    * - lane registers, from the block pin (8 x 318)
-     - run top-own-3
-     - 538.3 to 566.2
-     - 338.9 to 355.1
+     - run top-own-4
+     - 540.8 to 569.7
+     - 340.0 to 357.1
      -
    * - lanes' ``core_clk`` pins (8)
-     - run top-close-4
-     - 421.9 to 436.0
-     - 268.8 to 277.5
+     - run top-close-5
+     - 424.4 to 439.6
+     - 269.9 to 279.4
      -
    * - registers inside a lane, from the lane's pin (318)
      - run lane-route-2
@@ -187,14 +184,14 @@ extracted parasitics.
      - 81.5 to 89.0
      -
    * - mean over the registers of the ``ll_*`` outputs (269), as the sign-off command takes it
-     - run top-signoff-5
-     - 549.8
-     - 343.2
+     - run top-signoff-6
+     - 551
+     - 344
      -
    * - the same registers, from that mean
-     - run top-signoff-5
-     - within 21.6
-     - within 11.6
+     - run top-signoff-6
+     - within 22.7
+     - within 12.3
      - port register skew 50 ps
 
 .. list-table::
@@ -211,19 +208,19 @@ extracted parasitics.
      - 114.9 to 135.1, skew 20.2
      - insertion 350 ps, skew 80 ps
    * - ``rxclkN``, registers of lane N, from the block pin, flat (2,337)
-     - run top-own-3
+     - run top-own-4
      - 203.6 to 232.3, skew 28.7
      - 116.1 to 136.2, skew 20.2
      -
    * - ``ring_clk``, top registers, with the lanes' pins counted as sinks (153)
-     - run top-close-4
-     - 319.5 to 370.0
-     - 182.6 to 249.6
+     - run top-close-5
+     - 319.5 to 372.4
+     - 182.6 to 250.6
      -
    * - ``ring_clk``, lanes' pins (8)
-     - run top-close-4
-     - 356.8 to 370.0
-     - 241.0 to 249.6
+     - run top-close-5
+     - 357.9 to 372.4
+     - 241.4 to 250.6
      -
    * - ``ring_clk``, registers inside a lane, from the lane's pin (104)
      - run lane-route-2
@@ -231,31 +228,31 @@ extracted parasitics.
      - 43.5 to 48.1
      -
    * - ``ring_clk``, mean over the registers of the ring ports (85), as the sign-off command takes it
-     - run top-signoff-5
+     - run top-signoff-6
      - 324.1
      - 186.7
      -
    * - ``ring_clk``, the same registers, from that mean
-     - run top-signoff-5
+     - run top-signoff-6
      - within 5.9
      - within 4.6
      - port register skew 500 ps
 
-At SS the ``core_clk`` tree misses both its limits, by 13.3 ps of insertion and 5.4 ps of skew
-(section Estimates and open figures). At FF both are met. Two registers, ``u_deskew.lanes_ready``
-and ``u_chien.root[13]``, take their clock through one delay cell each for setup (specification,
-clocking). The first layout, which
+At SS the ``core_clk`` tree meets both its limits, its insertion delay by 0.8 ps; the mend stage
+gave the cells of its latest branches a faster Vt in place (run top-close-5; 613.3 ps and 105.4 ps
+before, run top-own-3). Two registers, ``u_deskew.lanes_ready`` and ``u_chien.root[13]``, take
+their clock through one delay cell each for setup (specification, clocking). The first layout, which
 had no trunk, reached 707.1 ps of insertion and 269.3 ps of skew at SS (run top-signoff-1).
 
 The output budget of the link-layer ports counts from the mean arrival of ``core_clk`` at the
 top's registers, and the constraints refer it to the register that arrives nearest that mean. The
 link layer's tree must therefore bring ``core_clk`` to its capturing registers at that mean
 arrival, measured from the block's ``core_clk`` pin, at each corner. The means at SS and FF are
-given in the table above, and the mean at TT is 419.0 ps (run top-signoff-5).
+given in the table above, and the mean at TT is 419.9 ps (run top-signoff-6).
 
 The ring budgets count in the same way from the mean arrival of ``ring_clk`` at the top's
 registers. ``ring_out_*`` is launched by the ring node of lane 7, and the ring ports keep more
-than 4.2 ns of setup slack at SS in the flat timing of run top-own-3. The PMA input budget counts
+than 4.2 ns of setup slack at SS in the flat timing of run top-own-4. The PMA input budget counts
 from ``rxclkN`` at the block pin, so the PMA's clock needs no balancing with the lane's tree.
 
 
@@ -381,8 +378,8 @@ capture at speed is not signed off.
 
 The chains are those stitched in run lane-route-2 for the lane and in run top-route-4 for the top.
 Each chain's length and polarity are traced from the final database of its level. In run
-top-own-3 the shift simulation passed a random pattern through every chain of the final netlists
-of run top-close-4 with the lane's, and every chain's output matched its input delayed by the
+top-own-4 the shift simulation passed a random pattern through every chain of the final netlists
+of run top-close-5 with the lane's, and every chain's output matched its input delayed by the
 length and with the polarity in the table. A ``scan_out`` marked inverted gives the complement of
 the bit shifted in. The longest chain takes 2,339 shift cycles, 23.4 us at 100 MHz.
 
@@ -431,8 +428,8 @@ Another strap pitch changes the IR drop and needs a new analysis.
      - 102.06
 
 The power is that of the testbench's workload run at x8 line rate on the finished layout of run
-top-route-4. On the layout of run top-close-4 the block's total is 107.59 mW at TT (run
-top-signoff-5) and 102.07 mW at SS, 10.75 mW of it in 74,417 top cells (run top-own-3). The sign-off command computes it at TT and 0.70 V with the lanes as timing views and
+top-route-4. On the layout of run top-close-5 the block's total is 107.6 mW at TT (run
+top-signoff-6) and 102.08 mW at SS, 10.76 mW of it in 74,422 top cells (run top-own-4). The sign-off command computes it at TT and 0.70 V with the lanes as timing views and
 charges each lane the power of its own run. The project's own check computes it at SS with the
 lanes' netlists linked flat, each with its own activity. The activity comes from a simulation
 without cell delays, so glitch power is left out. The currents are the TT power divided by
@@ -460,7 +457,7 @@ A lane is analysed from its own M5 power pins and the top from the chip's feed p
    * - top
      - 2.5%
      - VDD 1.58% (11.1 mV) and VSS 1.37% (9.6 mV), worst in the SRAM row beside ``u_sram3``, runs
-       top-signoff-4 and top-signoff-5
+       top-signoff-4, top-signoff-5 and top-signoff-6
    * - block
      - 3%
      - at most VDD 1.67% and VSS 1.45%, the sum of the two levels
@@ -598,8 +595,8 @@ run lane-route-2, in um from its lower left corner.
      - straps over the whole height, a pair every 5.4 um
 
 The lane's views come from the final database of run lane-route-2, which run lane-signoff-2 signed
-off. The top's views come from its own final database, that of run top-close-4 in the hand-off of
-run handoff-2. On that layout every port register of the ``ll_*`` outputs arrives within 21.6 ps
+off. The top's views come from its own final database, that of run top-close-5 in the hand-off of
+run handoff-3. On that layout every port register of the ``ll_*`` outputs arrives within 22.7 ps
 of the mean at SS (section Clocks), so the reference register of the link-layer budget lies at
 most that far from the mean.
 
@@ -646,10 +643,9 @@ The ``pma_data`` inputs hold with 118 ps or more to spare. The flow repairs the 
 10 ps margin, which covers the other two hold rows. The views also carry no slew limit on the
 lane's pins, so the top's eco stage holds every net to the kit's 320 ps.
 
-The top's closure layout is not signed off. Its whole sign-off run (run top-signoff-5) ends with
-23 checks passing, IR drop, equivalence, the RTL check, the benches and the mutants among them;
-slack and clocks pass. The misses are listed below, each also with its figure in the project's
-pending list.
+The top's whole sign-off run on the finished layout of run top-close-5 (run top-signoff-6) gives
+SIGNOFF PASS with every check passing; the project's own checks pass too (run top-own-4). Some
+figures pass with little room, and the drc check covers part of the die:
 
 .. list-table::
    :header-rows: 1
@@ -658,21 +654,16 @@ pending list.
      - Figure
      - Limit
      - Run
-   * - routing and LVS
-     - one M2 short, 0.001 um wide, between ``net13172`` and a shape inside
-       ``u_pipe7.out_blk_data[24]`` at (265.75, 103.87) um, at the notch's inner corner
-     - none
-     - top-close-4, top-signoff-5
+   * - ``core_clk`` insertion across the hierarchy, SS
+     - 599.2 ps at the registers of ``u_assemble2`` (section Clocks)
+     - 600 ps
+     - top-own-4
+   * - setup, SS; hold, FF
+     - +7.96 ps; +8.88 ps (sign-off), +6.9 ps flat across the hierarchy
+     - 0
+     - top-signoff-6, top-own-4
    * - DRC
-     - rule M6.W.3 twice, at both ends of a 0.544 um piece of the ``core_clk`` trunk on M6 at its
-       double width, (210.94 to 211.48, 96.98) um, on the 159 windows that the deck ran
+     - 0 markers on the 159 of the die's 792 windows that the deck ran, and 0 on another draw of 159
+       (``--seed 3``); the deck was not run over every window
      - none
-     - top-signoff-5
-   * - slew, SS
-     - 12 pins over, the worst ``u_synsum._46751_/A`` at 366.2 ps (7 at TT and FF)
-     - 320 ps
-     - top-signoff-5
-   * - ``core_clk`` across the hierarchy, SS
-     - 613.3 ps insertion and 105.4 ps skew (section Clocks)
-     - 600 ps, 100 ps
-     - top-own-3
+     - top-signoff-6

@@ -845,8 +845,8 @@ The figures are from the testbench on the RTL with syndrome beats. Each is 5 cyc
 figure of run mutants-2 (39, 38, 37 and 37), taken before the beats, which added 5 register stages
 to the syndromes of lanes 0 to 3 and 4 to those of lanes 4 to 7. The sign-off command's gate-level
 check runs the same bench on the synthesized and final netlists, and ``signoff/own/latency.sh``
-tables the figures of both. On the synthesized and final netlists of runs top-signoff-4 and
-top-signoff-5 they equal the RTL's (runs top-own-2 and top-own-3).
+tables the figures of both. On the synthesized and final netlists of runs top-signoff-4,
+top-signoff-5 and top-signoff-6 they equal the RTL's (runs top-own-2, top-own-3 and top-own-4).
 
 
 Throughput
@@ -891,7 +891,10 @@ the minimum width on M6 and M7: at minimum width the tree grew from 571 ps of in
 clock tree stage to 722 ps at the global route of run top-route-2, and holding every clock net to
 M6 and M7 left the global route without convergence. On M4 and M5, where these nets only drop to
 their pins, twice the width broke the rectangle-only rule at the vias (run top-route-3), so they
-keep the minimum width there. A column spans its lane and half of each channel beside it. Each column node drives a
+keep the minimum width there. The kit's rules M6.W.3 and M7.W.3 forbid a width of an even multiple
+of the minimum on a piece shorter than 0.641 um; the router left one such jog on M6 (0.544 um,
+run top-signoff-5), which the mend stage lengthens on its own track to 0.643 um (run top-close-5).
+A column spans its lane and half of each channel beside it. Each column node drives a
 branch to its lane's ``core_clk`` pin and a tap for each tile of its column: the strip with the
 channels, and the lower and upper half of the leg in columns 0 to 4. A tap stands at the centre of
 its tile's registers.
@@ -943,6 +946,36 @@ stage's third run, before the delay cells (run top-close-4):
      - HB2xp67 (``clock_skew_1``)
      - -13.3 ps, +24.2 ps (third run: launch at 595 ps, capture at 525 ps)
      - +146.9, +11.1, +14.0 ps
+
+The last eco stage, the mend stage (``flow/eco_mend.tcl``, run top-close-5), keeps the trees
+within the insertion and skew limits across the hierarchy by giving cells on the latest branches a
+faster Vt in place; the kit's L, R and SL cells of one function have the same size and pins, so
+their wires stay as routed. On the retouch stage's layout the latest registers at SS were the 14
+behind one leaf buffer of ``u_synsum.g_slot[0]``'s clock gate (up to 613.3 ps) and the two delayed
+registers above (608.6 and 609.2 ps), against the earliest at 507.9 ps (run top-own-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Cells, Vt before and after
+     - Why
+   * - ``u_synsum.g_slot[0]``'s clock gate
+     - its delay cell (HB1xp67) L to SL, the gate (ICGx4) R to SL, its two leaf buffers (BUFx12)
+       L to SL
+     - 14 registers at 601.4 to 613.3 ps
+   * - ``u_deskew.lanes_ready``, ``u_chien.root[13]``
+     - ``clock_skew_0`` (HB3xp67) R to L, ``clock_skew_1`` (HB2xp67) R to SL
+     - 608.6 and 609.2 ps; setup into them +14.0 and +22.1 ps after, read in a session with the
+       cells replaced on the sign-off netlist and parasitics of run top-signoff-5
+   * - ``u_synsum.g_hold[7]``'s clock gate
+     - its delay cell (HB1xp67) L to SL
+     - next latest, up to 598.7 ps
+
+On the finished layout of run top-close-5 the trees reach every register of both levels and the
+SRAM clock pins within 508.1 to 599.2 ps at SS (skew 91.1 ps) and 315.9 to 380.3 ps at FF (skew
+64.3 ps), in func mode (run top-own-4); the latest are registers of ``u_assemble2``, 0.8 ps inside
+the limit.
 
 .. list-table::
    :header-rows: 1

@@ -314,6 +314,70 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - not read
      - handoff-2
+   * - top-close-5
+     - rxpcs
+     - mend stage on the retouch stage's layout: faster Vt in place on late core_clk branches and
+       two slew drivers, five buffers midway on long nets, the last short routed again with a
+       blockage, the trunk's short M6 piece lengthened; finished
+     - +8.0 (extracted)
+     - 0
+     - +783.8 (rxclk0)
+     - +8.9 ps at FF
+     - not read
+     - 2 after twelve detailed passes, 1 after cleanup round 1, 0 after round 2
+     - 5 added
+     - not read
+     - top-close-5
+   * - top-signoff-6
+     - rxpcs
+     - whole sign-off run on the layout of run top-close-5: SIGNOFF PASS
+     - +8.0 (sign-off)
+     - 0
+     - not read
+     - +8.9 ps at FF (sign-off)
+     - not read
+     - routing 0 violations; lvs clean; drc 0 markers (159 of 792 windows, and 159 of another draw with
+       ``--seed 3``)
+     - not read
+     - 10,598 (sign-off)
+     - top-signoff-6
+   * - top-own-4
+     - both
+     - the project's own checks on the layout of run top-close-5: every line passes
+     - +8.0 (flat, SS)
+     - 0
+     - +747.2 (flat)
+     - +6.9 ps at FF (flat)
+     - not read
+     - not read
+     - 74,422 top cells (power report)
+     - not read
+     - top-own-4
+   * - handoff-3
+     - both
+     - ``make handoff`` on the finished layouts of runs top-close-5 and lane-route-2
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - handoff-3
+   * - release-1
+     - both
+     - ``make signoff`` from a clean clone with an empty build folder, not finished; its lane
+       passes its own sign-off but for ``record`` (setup +184.5 ps against +156.3 recorded)
+     - -0.8 (top, clock tree stage)
+     - -1.9
+     - not read
+     - +4.5 ps at FF (top, clock tree stage)
+     - not read
+     - lane: 0 after its route
+     - not read
+     - not read
+     - release-1
 
 Function runs of the sign-off command:
 

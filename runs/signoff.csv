@@ -1,19 +1,19 @@
 name,figure,value
 rxpcs,bench_latency_cycles,44
 rxpcs,bench_payload_blocks_per_cycle,2.9586
-rxpcs,cell_area_um2,10597.7
+rxpcs,cell_area_um2,10598.2
 rxpcs,core_area_um2,74928.4
 rxpcs,die_area_um2,75582.7
 rxpcs,excepted_endpoints,474
 rxpcs,exceptions,16
-rxpcs,hold_slack_ns,0.010014
+rxpcs,hold_slack_ns,0.008878
 rxpcs,max_delays_ns,1
 rxpcs,period_ns,1
-rxpcs,power_mw,107.59
-rxpcs,setup_slack_ns,0.00796
+rxpcs,power_mw,107.597
+rxpcs,setup_slack_ns,0.007961
 rxpcs,synth_cells,68250
 rxpcs,timed_endpoints,42006
-rxpcs,wire_length_um,695706
+rxpcs,wire_length_um,695619
 rxpcs_lane,bench_latency_cycles,44
 rxpcs_lane,bench_payload_blocks_per_cycle,2.9586
 rxpcs_lane,cell_area_um2,2405.28

@@ -10,61 +10,74 @@ or x1. A register ring on its own 100 MHz clock carries configuration and counte
 
 ![The routed top: the L with the eight lane partitions along the south edge, the SRAMs and decoder in the west leg, the notch empty](doc/images/rxpcs_routed.png)
 
-The picture is drawn from the finished GDS of run top-close-4 (`make top-image`,
+The picture is drawn from the finished GDS of run top-close-5 (`make top-image`,
 flow/layout_image.py). The routed lane partition of run lane-route-2 is in
 `doc/images/rxpcs_lane_routed.png` (`make lane-image`).
 
-**Status: not signed off.** The lane partition is signed off: its whole `signoff run` gives
-SIGNOFF PASS (run lane-signoff-2). The top finishes from its retouch stage (`make top-retouch`,
-run top-close-4), which repairs the closing eco round's layout with every net extracted and routes
-only what it changed, every other wire held in place (`flow/held_route.tcl`). It keeps the cells
-at the notch's inner corner out of the repair, delays the clock of two registers that the trees
-clock early (one delay cell each, specification, clocking), and keeps the wires of cells that it
-only gives another Vt. Its whole sign-off run (run top-signoff-5) meets timing in both modes at
-SS, TT and FF (setup +8.0 ps, hold +10.0 ps; -22.2 ps and -6.7 ps in run top-signoff-4) and the
-clock checks (clock pin slew 49.5 ps at TT against 60), with IR, rtl, equiv, bench, gatesim and
-mutants passing. Still open: one M2 short at the notch's inner corner (`net13172`, which lvs reads
-as a short too), two markers of the M6 width rule M6.W.3 on a piece of the core_clk trunk at its
-double width, and 12 pins over the slew limit at SS (worst 366 ps against 320). Every miss stands
-in `signoff/pending`. The RTL changed after its freeze at commit 3c5c01b for the syndrome beats and
-the snapshot request fix (specification, RTL freeze).
+**Status: both levels signed off from the working build folder; the release run is not done.**
+The lane partition's whole `signoff run` gives SIGNOFF PASS (run lane-signoff-2), and so does the
+top's (run top-signoff-6, 29 checks passed). The top finishes from its mend stage (`make
+top-mend`, run top-close-5), the last of its eco stages, each of which routes only what it changed
+with every other wire held in place (`flow/held_route.tcl`): it gives a faster Vt in place to the
+cells of the core_clk branches whose registers the trees clocked latest, puts a buffer midway on
+five long nets, routes the last short again with a blockage over the cell obstruction that it met,
+and lengthens the one short double-width M6 piece of the trunk past rule M6.W.3's length. The
+project's own checks pass on that layout (run top-own-4), the core_clk tree at 599.2 ps of
+insertion and 91.1 ps of skew across the hierarchy at SS (limits 600 and 100). These runs used the
+working build folder, whose stages were built over several sessions, the lane's with earlier
+versions of several flow scripts, so the committed flow has not been shown to rebuild these
+layouts; the release run (`make signoff` from a clean checkout with `build/` empty) has not
+finished, and the lane that it built differs (section Hand-off and release). The RTL changed after its freeze at commit 3c5c01b for the syndrome beats and the
+snapshot request fix (specification, RTL freeze).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | payload at x8 | at least 2.95 blocks per core cycle | 2.9586 | lane-signoff-2 (bench workload) |
-| latency, last block at the pins to first corrected block out | at most 60 core cycles | 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL, the synthesized and the final netlists | top-signoff-5 (bench and gatesim), top-own-3 |
-| flat timing across the hierarchy, both modes, SS and FF | no negative slack | core_clk setup +8.0 ps at SS, hold +8.0 ps at FF; ring_clk hold +9.2 ps; every rxclk met | top-own-3 |
+| latency, last block at the pins to first corrected block out | at most 60 core cycles | 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL, the synthesized and the final netlists | top-signoff-6 (bench and gatesim), top-own-4 |
+| flat timing across the hierarchy, both modes, SS and FF | no negative slack | core_clk setup +8.0 ps at SS, hold +6.9 ps at FF; ring_clk hold +9.2 ps; every rxclk met | top-own-4 |
 | bench runs | 12, all passing, under 40 s | 12 pass | lane-signoff-2 |
 | coverage | 90% of lines and branches | 99.57% and 99.11% (lane), 99.07% and 98.68% (top) | lane-signoff-2; function checks of the top (`--only`) |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, 25 of 30 by the top's bench alone), 29 of 30 and 20 of 20 (top) | lane-signoff-2; function checks of the top |
 | lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +156.3 ps at SS, hold +7.8 ps at FF, port register skew 8.9 ps, 3.38 mW, IR drop 0.087% (VDD) and 0.082% (VSS) against 0.5%, DRC and LVS clean | lane-signoff-2 |
 | lane partition size | 58% utilization at scan stitching, 2:1 | 57.4%, 44.496 x 88.992 um (3,959.8 um², at most 3,960) | check_floorplan on lane-route-2, lane-signoff-2 |
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 28.7 ps and 230.4 ps at SS, 20.2 ps and 135.1 ps at FF | finish stage of lane-route-2, extracted |
-| Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the 16 buses, read flat across the hierarchy) | top-own-3 |
-| block power at SS from the workload | none (SRAMs at 3 mW each) | 102.07 mW: top cells 10.75, lanes 23.17, SRAMs 68.15 (with 3 mW each allowed), an estimate | top-own-3 |
-| top routability | no overflow, no router violations | route of run top-route-4: global route without overflow, detailed route 2 violations after ten passes; the retouch stage routes the 251 nets that it changed with every other wire held: 6 shorts after twelve passes, 1 after its cleanup round (an M2 short at the notch's inner corner, `net13172`), which the sign-off command reads too | top-close-4, top-signoff-5 |
-| core_clk tree across the hierarchy | 600 ps, 100 ps at SS and FF | 613.3 ps insertion and 105.4 ps skew at SS in func (top registers 507.9 to 613.3 ps, lanes' registers 538.3 to 566.2 ps); within both at FF and in shift | top-own-3 |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (rtl, structure, equiv, bench, gatesim, coverage, mutants, crossings, parasitics, power, ir, grid, placement, macros, sdc among them); slack and clocks pass but for their stale pending rows (removed): setup +8.0 ps at SS, hold +10.0 ps at FF, both modes; clock pin slew 49.5 ps at TT; port register skew 21.6 ps; open: routing (1 M2 short), electrical (12 slew pins at SS, worst 366.2 ps against 320; capacitance passes); failed on items now pending: lvs (the same short), drc (M6.W.3 twice on the core_clk trunk's double-width M6) | top-signoff-5 |
-| top static IR drop | 2.5% per rail | 1.58% (VDD), 1.37% (VSS), worst at `u_sram3`; 3.0% in run top-signoff-3 | top-signoff-5 |
+| Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the 16 buses, read flat across the hierarchy) | top-own-4 |
+| block power at SS from the workload | none (SRAMs at 3 mW each) | 102.08 mW: top cells 10.76, lanes 23.17, SRAMs 68.15 (with 3 mW each allowed), an estimate | top-own-4 |
+| top routability | no overflow, no router violations | global route of run top-route-4 without overflow; its detailed route left 2 violations, and the eco stages that follow route only what they change with every other wire held; the mend stage's last cleanup round leaves none, and the sign-off command reads 0 router violations and 0 shorts on the finished layout | top-close-5, top-signoff-6 |
+| core_clk tree across the hierarchy | 600 ps, 100 ps at SS and FF | 599.2 ps insertion and 91.1 ps skew at SS in func (top registers 508.1 to 599.2 ps, the latest in `u_assemble2`; lanes' registers 540.8 to 569.7 ps); 380.3 ps and 64.3 ps at FF (the check reads the trees in func mode; its shift runs find no clock slew limit to check) | top-own-4 |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +7.96 ps at SS, hold +8.88 ps at FF, both modes; clock pin slew 48.3 ps at TT; port register skew 22.7 ps; electrical: no pin over (worst slew 304 ps against 320); routing 0 violations; lvs 0 shorts and 0 opens; drc 0 markers on the deck's 159 of 792 windows | top-signoff-6 |
+| top static IR drop | 2.5% per rail | 1.58% (VDD), 1.37% (VSS), worst at `u_sram3`; 3.0% in run top-signoff-3 | top-signoff-6 |
 | top die | L within 432 x 174.96 um | die_area_um2 75,582.7 as the sign-off command counts it (at most 75,583) | top-signoff-1, unchanged outline |
 | size, placed before the clock trees, without taps or fill | about 172,000 (179,700 corrected plan) | 182,731 (8 x 14,597 + 65,955, +6.2%) and 16 macros; the lane's final netlist holds 14,176 cells without buffers and ties; the top's final-netlist count was not read | lane-route-2, top-place-4, lane-signoff-2 (size check) |
 | top synthesized size | at most 1.5 x 116,000 cells | 68,639 cells with buffers | top-place-4 (synthesis) |
 
 The SRAM timing rests on the kit's typical-only fakeregfile model, so every path through it is an
-estimate. The own checks of run top-own-3 (scan shift through all 29 chains, four-state after
+estimate. The own checks of run top-own-4 (scan shift through all 29 chains, four-state after
 reset, floorplan, Vt share, latency, Gray buses, power, clock tree and flat timing) ran on the
-finished layout of run top-close-4.
+finished layout of run top-close-5. Two figures pass with little room: the core_clk insertion
+delay (599.2 ps against 600 at SS) and flat hold (+6.9 ps at FF). The sign-off command's drc check
+runs its deck on 159 of the die's 792 windows; a run over every window was not made.
 
 ## Hand-off and release
 
-`make handoff` was run on the finished layouts of runs top-close-4 and lane-route-2 (run
-handoff-2): 21 files and SHA256SUMS, with each mode's SDC read against its netlist without a
-warning. It was run from the working build folder, not from a clean checkout. Release 1.0 is not
-stated: the top is not signed off, and the release run (`make signoff` from a clean checkout with
-`build/` empty, which takes about nine hours with the top's route, eco, closing and retouch
-stages, longer than one working session on this machine) has not been run.
+`make handoff` was run on the finished layouts of runs top-close-5 and lane-route-2 (run
+handoff-3): 21 files and SHA256SUMS, with each mode's SDC read against its netlist without a
+warning. It was run from the working build folder, not from a clean checkout.
+
+Release 1.0 is not stated. The signed-off layouts come from the working build folder, which was
+filled over several sessions: its lane stages ran on 2026-12-25 with earlier versions of seven flow
+scripts (`flow/synth.tcl`, `pdn.tcl`, `global_place.tcl`, `clock_trunk.tcl`, `route.tcl`,
+`finish.tcl`, `stream.py`, changed since for the top), and the top's closing round and retouch
+stage with earlier versions of `flow/held_route.tcl` and `flow/eco_retouch.tcl`. So the committed
+flow has not been shown to rebuild the signed-off layouts. A release run (`make signoff` in a clean
+clone with an empty build folder) was started in the session of run top-close-5 (run release-1):
+its lane differs from the signed-off one and passes every check of its own `signoff run` but
+`record` (setup +184.5 ps against the recorded +156.3 ps); its top had reached the detailed route
+when the session ended. The whole release takes about nine hours on this machine, longer than one
+working session, and the mend stage names the cells and nets that it changes, taken from the
+layout of run top-close-4, which a rebuilt top need not have.
 
 ## Tools
 
