@@ -663,7 +663,7 @@ figures pass with little room, and the drc check covers part of the die:
      - 0
      - top-signoff-6, top-own-4
    * - DRC
-     - 0 markers on the 159 of the die's 792 windows that the deck ran, and 0 on another draw of 159
-       (``--seed 3``); the deck was not run over every window
+     - 0 markers on the 159 of the die's 792 windows that the deck ran, and 0 on each of three
+       other draws of 159 (``--seed 3`` to ``5``); the deck was not run over every window
      - none
      - top-signoff-6

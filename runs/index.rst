@@ -336,8 +336,8 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - +8.9 ps at FF (sign-off)
      - not read
-     - routing 0 violations; lvs clean; drc 0 markers (159 of 792 windows, and 159 of another draw with
-       ``--seed 3``)
+     - routing 0 violations; lvs clean; drc 0 markers (159 of 792 windows, and 159 in each of three other
+       draws, ``--seed 3`` to ``5``)
      - not read
      - 10,598 (sign-off)
      - top-signoff-6

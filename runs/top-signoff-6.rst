@@ -57,6 +57,7 @@ Results
    * - power
      - 107.6 mW at TT on the workload (each lane at its own 3.381 mW)
 
-The drc check alone was run again with another draw of windows (``--only drc --seed 3``, its own
-``--out``): 0 markers on the 159 windows of another draw (SIGNOFF PARTIAL, drc passed). A run of the deck over
-every window was not made.
+The drc check alone was run again with three other draws of windows (``--only drc --seed 3``,
+``--seed 4`` and ``--seed 5``, each with its own ``--out``): 0 markers on each draw's 159 windows
+(SIGNOFF PARTIAL, drc passed). How far the four draws overlap was not read, and a run of the deck
+over every window was not made.

@@ -58,7 +58,8 @@ estimate. The own checks of run top-own-4 (scan shift through all 29 chains, fou
 reset, floorplan, Vt share, latency, Gray buses, power, clock tree and flat timing) ran on the
 finished layout of run top-close-5. Two figures pass with little room: the core_clk insertion
 delay (599.2 ps against 600 at SS) and flat hold (+6.9 ps at FF). The sign-off command's drc check
-runs its deck on 159 of the die's 792 windows; a run over every window was not made.
+runs its deck on 159 of the die's 792 windows; three more draws (`--seed 3` to `5`) found no marker
+either, and a run over every window was not made.
 
 ## Hand-off and release
 
