@@ -113,7 +113,8 @@ floorplan and scan targets. It prints `N passed, N failed` and takes about 20 mi
 | `make lane-image`, `make top-image` | a picture of the finished layout (flow/layout_image.py) |
 | `make top-eco` | repair of the routed top with extracted parasitics, and a new route of the nets that the detailed route left with violations; the closing round starts from it |
 | `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, far leaf clock buffers moved to their sinks' centre, electrical, setup and hold repair with placement estimates on the changed nets, and a route of what it touched with every other wire held |
-| `make top-retouch` | the retouch stage on the closing round's database: repair with every net extracted (the notch's inner corner kept out, a delay cell at two early-clocked registers), a route of what it changed with every other wire held, cleanup rounds, each in an OpenROAD session of its own; the top finishes from it |
+| `make top-retouch` | the retouch stage on the closing round's database: repair with every net extracted (the notch's inner corner kept out, a delay cell at two early-clocked registers), a route of what it changed with every other wire held, cleanup rounds, each in an OpenROAD session of its own |
+| `make top-mend` | the mend stage on the retouch stage's database: faster Vt in place on the latest core_clk branches and two slew drivers, a buffer midway on five long nets, the last short routed again with a blockage, the trunk's short double-width M6 piece lengthened, cleanup rounds; the top finishes from it |
 
 The kit's technology LEF defines no OVERLAP layer, so the top's LEF carries its L outline as
 obstructions with the notch cut out (`flow/outline_lef.py`, which fails if a pin lies in the notch).
