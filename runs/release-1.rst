@@ -22,8 +22,12 @@ Stages run
      - synth 151, floorplan 22, scan 16, pdn 105, global 1,462, stitch 16, place 323, cts 1,029;
        route started three times: the first two were stopped by the kernel's out-of-memory killer
        (25 GB resident, 60% through the first detailed pass) while a mend stage session (21 GB)
-       and then the whole sign-off run of the top were on the machine; the third was running when
-       the session ended
+       and then the whole sign-off run of the top were on the machine; the third ended in 12,303 s
+       (with other runs beside it for the first hour): global route without overflow, setup
+       -36.8 ps at SS (4 endpoints) and hold +5.2 ps at FF at the global route, and 13 violations
+       after ten detailed passes (24368 / 4308 / 3367 / 385 / 155 / 55 / 39 / 34 / 34 / 13; the
+       working build's route of run top-route-4 left 2). The eco stage was running when the session
+       ended.
 
 Compared with the working build
 -------------------------------

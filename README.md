@@ -75,8 +75,9 @@ stage with earlier versions of `flow/held_route.tcl` and `flow/eco_retouch.tcl`.
 flow has not been shown to rebuild the signed-off layouts. A release run (`make signoff` in a clean
 clone with an empty build folder) was started in the session of run top-close-5 (run release-1):
 its lane differs from the signed-off one and passes every check of its own `signoff run` but
-`record` (setup +184.5 ps against the recorded +156.3 ps); its top had reached the detailed route
-when the session ended. The whole release takes about nine hours on this machine, longer than one
+`record` (setup +184.5 ps against the recorded +156.3 ps); its top was routed (13 violations after
+ten detailed passes, against 2 in the working build) and its eco stage was running when the
+session ended. The whole release takes about nine hours on this machine, longer than one
 working session, and the mend stage names the cells and nets that it changes, taken from the
 layout of run top-close-4, which a rebuilt top need not have.
 
