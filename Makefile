@@ -1,8 +1,14 @@
 THREADS := 6
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 # detailed routing scales with threads and runs alone, so it gets more
 ROUTE_THREADS := 12
-OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+# The top's stages run one at a time on a machine of 15 cores, so they get more threads than the
+# lane's (which keep 6 and 12, so that the lane repeats its earlier layout); a thread count is
+# pinned, since a run repeats exactly only at the same count. private: the lane's stages, built as
+# the top's prerequisites, keep their own counts.
+build/rxpcs/%: private THREADS := 12
+build/rxpcs/%: private ROUTE_THREADS := 14
 YOSYS := yosys
 KLAYOUT := klayout -zz
 
@@ -295,7 +301,7 @@ build/$(2)/cts.odb: build/$(2)/cts.hash
 build/$(2)/routed.hash: flow/route.tcl $$(FINISH) $$(COMMON) flow/config/$(2).tcl $$(wildcard flow/config/$(2).route.tcl) constraints/$(2).func.sdc constraints/$(2).sdc build/$(2)/cts.odb FORCE
 	@$$(stamp)
 build/$(2)/routed.odb: build/$(2)/routed.hash
-	@$$(call run,$(2),route,$$(OPENROAD_ROUTE) flow/route.tcl,$(ROUTE_THREADS))
+	@$$(call run,$(2),route,$$(OPENROAD_ROUTE) flow/route.tcl,$$(ROUTE_THREADS))
 	@cat build/$(2)/global_route_slack.txt build/$(2)/global_route_trees.txt
 	@grep -E "^Total +[0-9]" build/$(2)/route.log | tail -1
 	@grep "Number of violations" build/$(2)/route.log | tail -1
@@ -303,7 +309,7 @@ build/$(2)/routed.odb: build/$(2)/routed.hash
 build/$(2)/eco.hash: flow/eco.tcl $$(FINISH) $$(COMMON) flow/config/$(2).tcl $$(wildcard flow/config/$(2).route.tcl) constraints/$(2).func.sdc constraints/$(2).sdc build/$(2)/routed.odb FORCE
 	@$$(stamp)
 build/$(2)/eco.odb: build/$(2)/eco.hash
-	@$$(call run,$(2),eco,$$(OPENROAD_ROUTE) flow/eco.tcl,$(ROUTE_THREADS))
+	@$$(call run,$(2),eco,$$(OPENROAD_ROUTE) flow/eco.tcl,$$(ROUTE_THREADS))
 	@cat build/$(2)/eco_before_slack.txt
 	@grep "Number of violations" build/$(2)/eco.log | tail -1
 
