@@ -216,10 +216,13 @@ handoff: $(LANE_VIEWS) $(LANE_SDC) $(TOP_VIEWS) build/rxpcs_lane/final.gds build
 
 # every level from its rtl to gds, then the sign-off command and the project's own checks;
 # every step runs, and the target fails if any of them did
+# (SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run's figures, as the sign-off command's
+# record check asks after a change that moves them)
+SIGNOFF_OPTIONS :=
 signoff: build/rxpcs_lane/final.gds $(LANE_VIEWS) build/rxpcs/final.gds
 	@failed=0; \
-	signoff run signoff/rxpcs_lane.toml || failed=1; \
-	signoff run signoff/rxpcs.toml || failed=1; \
+	signoff run signoff/rxpcs_lane.toml $(SIGNOFF_OPTIONS) || failed=1; \
+	signoff run signoff/rxpcs.toml $(SIGNOFF_OPTIONS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	exit $$failed
 
@@ -306,7 +309,7 @@ build/$(2)/routed.odb: build/$(2)/routed.hash
 	@grep -E "^Total +[0-9]" build/$(2)/route.log | tail -1
 	@grep "Number of violations" build/$(2)/route.log | tail -1
 
-build/$(2)/eco.hash: flow/eco.tcl $$(FINISH) $$(COMMON) flow/config/$(2).tcl $$(wildcard flow/config/$(2).route.tcl) constraints/$(2).func.sdc constraints/$(2).sdc build/$(2)/routed.odb FORCE
+build/$(2)/eco.hash: flow/eco.tcl flow/held_route.tcl flow/held_route_session.tcl $$(FINISH) $$(COMMON) flow/config/$(2).tcl $$(wildcard flow/config/$(2).route.tcl) constraints/$(2).func.sdc constraints/$(2).sdc build/$(2)/routed.odb FORCE
 	@$$(stamp)
 build/$(2)/eco.odb: build/$(2)/eco.hash
 	@$$(call run,$(2),eco,$$(OPENROAD_ROUTE) flow/eco.tcl,$$(ROUTE_THREADS))
@@ -356,11 +359,11 @@ build/rxpcs/closed.odb: build/rxpcs/closed.hash
 
 # The last eco stage on the closing round's database: its router violations and the timing that
 # its extraction shows, repaired and routed with every other net held, each step in an OpenROAD
-# session of its own (flow/eco_retouch.tcl, flow/eco_retouch_route.tcl). Its fifth run (run
+# session of its own (flow/eco_retouch.tcl, flow/held_route_session.tcl). Its fifth run (run
 # top-close-4) left one short and met setup and hold at its extraction; the top finishes from it.
 .PHONY: top-retouch
 top-retouch: build/rxpcs/retouched.odb
-build/rxpcs/retouched.hash: flow/eco_retouch.tcl flow/eco_retouch_route.tcl flow/held_route.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/closed.odb FORCE
+build/rxpcs/retouched.hash: flow/eco_retouch.tcl flow/held_route_session.tcl flow/held_route.tcl flow/spef_drop_nets.py $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/closed.odb FORCE
 	@$(stamp)
 build/rxpcs/retouched.odb: build/rxpcs/retouched.hash
 	@$(call run,rxpcs,retouch,$(OPENROAD_ROUTE) flow/eco_retouch.tcl,$(ROUTE_THREADS))

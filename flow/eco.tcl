@@ -1,5 +1,55 @@
 source flow/common.tcl
 source flow/stage_report.tcl
+source flow/held_route.tcl
+
+proc connections {net} {
+  lsort [concat [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+    [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+# timing with the extracted parasitics of a routed database
+proc eco_timing {spef} {
+  global scan_controls clock_wire_layer corners
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach port $scan_controls {
+    unset_case_analysis [get_ports $port]
+  }
+  # The lanes' timing views carry no slew limit on their pins, so repair left long nets into them
+  # unbuffered (1.2 ns at the scan input of lane 6 on the closure layout). They are held to the kit's
+  # default limit.
+  set_max_transition 320 [current_design]
+  wire_parasitics
+  set_wire_rc -clock -layer $clock_wire_layer
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# the routing sessions (flow/held_route_session.tcl)
+if {[info exists ::env(HELD_ROUTE)]} {
+  set held_stage eco
+  source flow/held_route_session.tcl
+  exit
+}
+
+# the last session: the stage's result, its antenna check, extraction and timing report
+if {[info exists ::env(ECO_REPORT)]} {
+  load_checkpoint eco
+  if {[file exists flow/config/$level.route.tcl]} {
+    source flow/config/$level.route.tcl
+  }
+  check_antennas -report_file $out/eco_antenna.rpt
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/eco_after.spef
+  eco_timing $out/eco_after.spef
+  report_stage eco_after
+  exit
+}
+
+file delete {*}[glob -nocomplain $out/eco_*.odb $out/eco_drc*.rpt $out/eco_after*] $out/eco.odb $out/eco_nets.txt
 load_checkpoint routed
 
 # Legalization can take a clock gate copy away from both its driver and its registers: two gates of
@@ -96,40 +146,18 @@ file delete $out/eco_before.spef
 exec env ECO_EXTRACT=1 openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
 
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-foreach port $scan_controls {
-  unset_case_analysis [get_ports $port]
-}
-
-# The lanes' timing views carry no slew limit on their pins, so repair left long nets into them
-# unbuffered (1.2 ns at the scan input of lane 6 on the closure layout). They are held to the kit's
-# default limit.
-set_max_transition 320 [current_design]
-
 # the routing settings of the route stage
 if {[file exists flow/config/$level.route.tcl]} {
   source flow/config/$level.route.tcl
 }
-wire_parasitics
-set_wire_rc -clock -layer $clock_wire_layer
+eco_timing $out/eco_before.spef
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# extracted parasitics of the routed database, one corner at a time
-foreach corner $corners {
-  read_spef -corner $corner $out/eco_before.spef
-}
 report_stage eco_before
 
 # cells as routed stay where they are, so that only new and resized cells move
-proc connections {net} {
-  lsort [concat [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-    [lmap bterm [$net getBTerms] {$bterm getName}]]
-}
 set before {}
 set pins_before {}
 set unrouted {}
@@ -175,8 +203,13 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  # given another Vt in place: its wires still meet its pins (below)
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
+      && [held_route_same_pins [[ord::get_db] findMaster [lindex [dict get $before $name] 0]] [$inst getMaster]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       dict set changed [[$iterm getNet] getName] 1
     }
   }
@@ -229,7 +262,7 @@ puts "eco: [dict size $flagged] nets from the route's violations are routed agai
 
 # The router stopped with DRT-1231 (a pin without access point) on these pins in the third pass of the
 # eco stage of run top-route-4, on nets that nothing else had touched. Their nets are routed again.
-foreach name {{u_readout.data_3\[23\]$_DFF_P_/SE} {u_chien.root_omega\[192\]$_DFF_P_/SE}} {
+foreach name [expr {$level eq "rxpcs" ? {{u_readout.data_3\[23\]$_DFF_P_/SE} {u_chien.root_omega\[192\]$_DFF_P_/SE}} : {}}] {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "$name is not a connected pin"
@@ -240,9 +273,13 @@ foreach name [dict keys $flagged] {
   dict set changed $name 1
 }
 
-# ECO_REROUTE=all routes every signal net again on its guides, a slower fallback for a database whose
-# wires the router cannot take over
-set reroute changed
+# The changed nets are routed with every other routed net held where it is (flow/held_route.tcl,
+# flow/held_route_session.tcl), as in the later eco stages: the stage's first form routed them with
+# one detailed route of the whole database, which took 112 minutes in run top-route-4 (1,112 nets),
+# moved wires of nets that no change had touched and stopped once on DRT-1231 at the pins of two
+# such nets. ECO_REROUTE=all routes every signal net again on its guides in that first form, a
+# slower fallback for a database whose wires the router cannot take over.
+set reroute held
 if {[info exists ::env(ECO_REROUTE)]} {
   set reroute $::env(ECO_REROUTE)
 }
@@ -252,41 +289,92 @@ if {$reroute eq "all"} {
       dict set changed [$net getName] 1
     }
   }
-} elseif {$reroute ne "changed"} {
-  error "ECO_REROUTE is $reroute, not changed or all"
-}
-set touched 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $changed] nets routed again, $touched of them still had wires"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-set eco_detail_options [expr {[info exists eco_detail_options] ? $eco_detail_options : {}}]
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$eco_detail_options
-check_antennas -report_file $out/eco_antenna.rpt
-
-# every net with two or more pins must leave with a wire
-set open {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [connections $net]] > 1} {
-    lappend open [$net getName]
+  puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, every signal net routed again"
+  global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$eco_detail_options
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [connections $net]] > 1} {
+      lappend open [$net getName]
+    }
   }
-}
-if {[llength $open]} {
-  error "[llength $open] nets have no wire after detailed routing: [lrange $open 0 19]"
+  if {[llength $open]} {
+    error "[llength $open] nets have no wire after detailed routing: [lrange $open 0 19]"
+  }
+  save_checkpoint eco
+  exec env ECO_REPORT=1 openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+  exit
+} elseif {$reroute ne "held"} {
+  error "ECO_REROUTE is $reroute, not held or all"
 }
 
-save_checkpoint eco
-
-# the checkpoint is written ahead of extraction, which drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/eco_after.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/eco_after.spef
+# A cell that the repair gave another threshold voltage in place keeps its nets' wires: the kit's
+# L, R and SL cells of one function have the same size and pin shapes (held_route_same_pins), so
+# the wires still meet the pins (the retouch stage's fifth run, run top-close-4). The nets of every
+# other added, resized or moved cell are routed again (above), and so are those with a wire on M1
+# or M2 over such a cell, grown by two M2 pitches (held_route_footprint_nets), since a held wire
+# there is a fixed shape in the way of the cell's pin access.
+set footprints {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
+      && [held_route_same_pins [[ord::get_db] findMaster [lindex [dict get $before $name] 0]] [$inst getMaster]]} {
+    incr swapped
+    continue
+  }
+  set box [$inst getBBox]
+  lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-report_stage eco_after
+set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
+set changed [dict merge $changed [held_route_footprint_nets $block $footprints [expr {2 * $pitch}] {1 2} 40]]
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $footprints] cells added, moved or resized, $swapped given another Vt in place, [dict size $changed] nets to route again"
+set stream [open $out/eco_nets.txt w]
+puts $stream [join [lsort [dict keys $changed]] \n]
+close $stream
+save_checkpoint eco_placed
+
+# the first routing, then cleanup rounds as in the retouch stage: at most three, each stopped after
+# 20 minutes, ended when a round leaves no fewer violations than the one before it, whose database
+# is then kept
+proc eco_violations {report} {
+  set stream [open $report]
+  set count [regexp -all {violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+set session [list openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script]]
+exec env HELD_ROUTE=placed {*}$session >@ stdout 2>@ stderr
+set name eco_routed
+set report $out/eco_drc_first.rpt
+file rename -force $out/eco_drc.rpt $report
+set count [eco_violations $report]
+puts "eco: $count violations after the first routing"
+for {set round 1} {$round <= 3 && $count > 0} {incr round} {
+  if {[catch {exec timeout 1200 env HELD_ROUTE=$round HELD_FROM=$name HELD_REPORT=$report {*}$session >@ stdout 2>@ stderr} message]} {
+    puts "eco: cleanup round $round stopped ($message); the stage keeps the database before it"
+    break
+  }
+  set next [eco_violations $out/eco_drc$round.rpt]
+  puts "eco: $next violations after cleanup round $round"
+  if {$next >= $count} {
+    break
+  }
+  set name eco_clean$round
+  set report $out/eco_drc$round.rpt
+  set count $next
+}
+puts "eco: the stage keeps $name.odb, $count violations ([file tail $report])"
+# the closing round reads the stage's last router report as eco_drc.rpt
+file copy -force $report $out/eco_drc.rpt
+file copy -force $out/$name.odb $out/eco.odb
+exec env ECO_REPORT=1 {*}$session >@ stdout 2>@ stderr

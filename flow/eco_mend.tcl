@@ -1,24 +1,28 @@
 # Mend stage: the last eco stage, on the retouch stage's database. It takes up what the whole
 # sign-off run top-signoff-5 and the project's own checks top-own-3 left on the layout of run
-# top-close-4, each at its cause, and holds every other wire where it is (flow/held_route.tcl):
+# top-close-4, each at its cause, and holds every other wire where it is (flow/held_route.tcl). Its
+# first runs (run top-close-5) named the cells and nets that they changed, read on that layout; the
+# stage now finds them on the layout that it is given, by the rules below, from the retouch stage's
+# extraction, and lists what it changed in mend_changes.txt.
 #
-# 1. core_clk across the hierarchy at SS (own clock_tree.tcl): 613.3 ps of insertion and 105.4 ps of
-#    skew against 600 and 100. The 16 registers above 600 ps are the 14 behind the leaf buffer
-#    clkbuf_1_0__f of u_synsum.g_slot[0]'s clock gate (601.4 to 613.3 ps) and the two that the
-#    retouch stage gave useful skew (u_deskew.lanes_ready 608.6 ps, u_chien.root[13] 609.2 ps); the
-#    earliest, u_synsum.g_hold[1], arrive at 507.9 ps. The cells on those branches get a faster Vt
-#    in place (below), and so does the delay cell ahead of u_synsum.g_hold[7]'s clock gate, whose
-#    registers came next (598.7 ps). A session on the sign-off netlist and parasitics of run
-#    top-signoff-5 with the cells replaced so (OpenSTA replace_cell, not part of the flow) read
-#    595.1 ps and 87.3 ps at SS, 377.7 and 62.0 ps at FF (func mode), setup into lanes_ready +14.0 ps
-#    and into root[13] +22.1 ps, and worst setup (+7.96 ps at SS) and hold (+7.80 ps at FF) as
-#    before; without the g_hold[7] cell, the same in shift mode.
-# 2. Slew at SS (sign-off's electrical check): 12 pins over 320 ps on seven nets. Two are driven by
-#    an SDFHx1 flop's QN over 24 fF of wire and pass with the flop at SL (the same session). Net
-#    net11782 (a BUFx8 with 12 loads over 43 fF, 258 to 186 um across) keeps 360 ps at its west
-#    loads with its driver at SL, and four nets from lane outputs (u_lane5, u_lane6 to u_pipe5 and
-#    u_pipe6, u_lane3 to u_deskew) run 200 um and more, 321 to 334 ps: each gets a buffer midway
-#    between its driver and the loads named, the west half of net11782 so.
+# 1. core_clk insertion at SS (own clock_tree.tcl; limit 600 ps, skew 100 ps across the hierarchy).
+#    On the layout of run top-close-4 the 16 registers over 600 ps (up to 613.3 ps) sat behind one
+#    clock gate's leaf buffer and the retouch stage's two useful-skew delay cells; the earliest came
+#    at 507.9 ps. Cells on such branches take a faster Vt in place (the kit's L, R and SL cells of
+#    one function have the same size and pins, so the wires stay): a session on the sign-off
+#    netlist and parasitics with u_synsum.g_slot[0]'s delay cell, clock gate and two leaf buffers at
+#    SL, the delay cells one step faster and g_hold[7]'s delay cell at SL (OpenSTA replace_cell,
+#    not part of the flow) read 595.1 ps and 87.3 ps at SS and worst setup and hold as before, and
+#    the project's check read 599.2 ps on the stage's result. The rule: while the latest top
+#    register is over the target, the cell nearest to it on its branch that has a faster Vt takes
+#    it, one step at a time, unless setup or hold slack then falls (mend_insertion_target).
+# 2. Slew (sign-off's electrical check, limit 320 ps): on that layout 12 pins over on seven nets.
+#    Two nets driven by an SDFHx1 flop's QN over 24 fF of wire passed with the flop at SL; a BUFx8
+#    net with 12 loads 258 to 186 um across kept 360 ps at its west loads with its driver at SL, and
+#    four lane-output nets of 200 um and more read 321 to 334 ps: each of those five took a buffer
+#    midway between its driver and the loads over the limit. The rule: each net with a pin over the
+#    target, worst first, has its driver take a faster Vt where that brings the net within the
+#    target, and else a buffer midway to the loads over it (mend_slew_target).
 # 3. The router's one short left (routing and lvs checks): net13172's via on M2 meets an M2
 #    obstruction inside u_pipe7.out_blk_data[24] at (265.747, 103.860) um, the same in the retouch
 #    stage's two cleanup rounds. The nets named in the retouch stage's last router report are routed
@@ -40,28 +44,24 @@ source flow/common.tcl
 source flow/stage_report.tcl
 source flow/held_route.tcl
 
-# cells given another Vt in place: instance, master, reason
-set mend_swaps {
-  u_synsum.g_slot__0__.u_gate.u_icg_4_strip_1_pad176 HB1xp67_ASAP7_75t_SL "clock of u_synsum.g_slot[0]"
-  u_synsum.g_slot__0__.u_gate.u_icg_4_strip_1 ICGx4_ASAP7_75t_SL "clock of u_synsum.g_slot[0]"
-  clkbuf_0_u_synsum.g_slot__0__.u_gate.u_icg_4_strip_1_net BUFx12_ASAP7_75t_SL "clock of u_synsum.g_slot[0]"
-  clkbuf_1_0__f_u_synsum.g_slot__0__.u_gate.u_icg_4_strip_1_net BUFx12_ASAP7_75t_SL "clock of u_synsum.g_slot[0]"
-  clock_skew_0 HB3xp67_ASAP7_75t_L "useful skew at u_deskew.lanes_ready, 9 ps less"
-  clock_skew_1 HB2xp67_ASAP7_75t_SL "useful skew at u_chien.root[13], 14 ps less"
-  u_synsum.g_hold__7__.u_gate.u_icg_4_leg0_1_pad175 HB1xp67_ASAP7_75t_SL "clock of u_synsum.g_hold[7]"
-  place11782 BUFx8_ASAP7_75t_SL "slew on net11782"
-  u_synsum.g_hold[5].syndromes[69]$_DFF_P_ SDFHx1_ASAP7_75t_SL "slew on its QN net"
-  u_synsum.g_hold[7].syndromes[25]$_DFF_P_ SDFHx1_ASAP7_75t_SL "slew on its QN net"
-}
-
-# buffers midway: net, loads to put behind the buffer ({} for every load), buffer
-set mend_buffers {
-  net11782 {place11781/A u_synsum._46836_/A u_synsum._46773_/A u_synsum._46751_/A u_synsum._46746_/A} BUFx4_ASAP7_75t_L
-  lane_blk_data[326] {} BUFx4_ASAP7_75t_L
-  lane_blk_data[323] {} BUFx4_ASAP7_75t_L
-  lane_blk_data[421] {} BUFx4_ASAP7_75t_L
-  blk_data[193] {} BUFx4_ASAP7_75t_L
-}
+# The cells that the stage changes are found on the layout that it is given, from the retouch
+# stage's extraction (retouch_after.spef), not named: the stage's first runs (run top-close-5) named
+# them from the layout of run top-close-4, which a rebuilt top need not have.
+#
+# the latest core_clk arrival at a top register at SS that the stage leaves (ps): the limit of 600
+# less 8, since the project's clock tree check read 599.2 ps on the layout where a replace_cell
+# session had predicted 595.1 (run top-close-5)
+set mend_insertion_target 592.0
+# at most this many cells given a faster Vt on the clock branches
+set mend_clock_swaps 40
+# slew (ps) above which a net is mended: the kit's limit of 320 less 20, since the sign-off command's
+# electrical check read 12 pins over 320 ps where the retouch stage's repair had left one
+# (run top-signoff-5)
+set mend_slew_target 300.0
+# at most this many nets mended for slew, the worst first
+set mend_slew_nets 30
+# the buffer put midway on a long net
+set mend_buffer_master BUFx4_ASAP7_75t_L
 
 proc odb_name {name} {
   string map {[ \\[ ] \\]} $name
@@ -125,6 +125,157 @@ proc same_pins {a b} {
     }
   }
   return 1
+}
+
+# worst slack of one check at one corner (ps), over every path group
+proc mend_worst {check corner} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $check -corner $corner -sort_by_slack -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# the core_clk arrival at each top register's clock pin at SS (ps), as the project's clock tree check
+# takes it: the active edge, midway between early and late
+proc mend_core_arrivals {} {
+  set all [::clock_arrival::latencies]
+  if {![dict exists $all core_clk]} {
+    error "mend: core_clk reaches no register"
+  }
+  set found {}
+  dict for {pin corners} [dict get $all core_clk] {
+    if {[dict exists $corners slow]} {
+      dict set found [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  if {![dict size $found]} {
+    error "mend: no core_clk arrival at the slow corner"
+  }
+  return $found
+}
+
+# earliest and latest arrival, and the pin of the latest
+proc mend_span {arrivals} {
+  set earliest 1e9
+  set latest -1e9
+  set latest_pin ""
+  dict for {pin time} $arrivals {
+    set earliest [expr {min($earliest, $time)}]
+    if {$time > $latest} {
+      set latest $time
+      set latest_pin $pin
+    }
+  }
+  return [list $earliest $latest $latest_pin]
+}
+
+# the cells that drive a clock pin, from the nearest up to the clock port: each cell's clock input
+# is the input on a net of type CLOCK, or its only input
+proc mend_clock_path {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set inputs [lmap candidate [$inst getITerms] {
+      expr {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" ? $candidate : [continue]}
+    }]
+    set next "NULL"
+    foreach candidate $inputs {
+      if {[[$candidate getNet] getSigType] eq "CLOCK"} {
+        set next [$candidate getNet]
+        break
+      }
+    }
+    if {$next eq "NULL" && [llength $inputs] == 1} {
+      set next [[lindex $inputs 0] getNet]
+    }
+    set net $next
+  }
+  return $cells
+}
+
+# the next faster Vt of a master (R to L, L to SL) if the kit has it with the same size and pins
+proc mend_faster {master} {
+  if {![regexp {^(.*_75t_)(R|L)$} [$master getName] -> stem vt]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster $stem[expr {$vt eq "R" ? "L" : "SL"}]]
+  if {$faster eq "NULL" || ![same_pins $master $faster]} {
+    return ""
+  }
+  return $faster
+}
+
+# the worst slew (ps) over a net's pins at any corner
+proc mend_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# the nets with a pin over the slew target at any corner, worst first: {net worst {iterm id -> slew}};
+# read from the timer's own slew check with the limit set to the target, then set back to 320 ps
+proc mend_slew_nets {block target} {
+  set_max_transition $target [current_design]
+  set report [with_output_to_variable text {report_check_types -max_slew -violators -digits 1}]
+  set_max_transition 320 [current_design]
+  set nets {}
+  set lines 0
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    incr lines
+    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name limit slew slack]} {
+      error "mend: a slew report line not read: $line"
+    }
+    set pin [sta::find_pin $name]
+    set iterm [expr {$pin eq "" || $pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+    if {$iterm eq "NULL"} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "mend: the slew report names $name, which is neither a cell pin nor a port here"
+      }
+      set net [$bterm getNet]
+      set id bterm
+    } else {
+      set net [$iterm getNet]
+      set id [$iterm getId]
+    }
+    if {$net eq "NULL"} {
+      error "mend: $name has no net"
+    }
+    set key [$net getName]
+    if {![dict exists $nets $key]} {
+      dict set nets $key [list 0.0 {}]
+    }
+    lassign [dict get $nets $key] worst over
+    dict set over $id $slew
+    dict set nets $key [list [expr {max($worst, $slew)}] $over]
+  }
+  puts "mend: [dict size $nets] nets with $lines pins over [format %.0f $target] ps of slew"
+  set list {}
+  dict for {key value} $nets {
+    lappend list [list $key {*}$value]
+  }
+  return [lsort -real -decreasing -index 1 $list]
 }
 
 # Rule W.3 of M4 to M7: pieces shorter than the length given whose width across the layer's
@@ -308,7 +459,9 @@ proc mend_notch_margins {block} {
 if {[info exists ::env(MEND_ROUTE)]} {
   set round $::env(MEND_ROUTE)
   load_checkpoint [expr {$round eq "placed" ? "mend_placed" : $::env(MEND_FROM)}]
-  source flow/config/$level.route.tcl
+  if {[file exists flow/config/$level.route.tcl]} {
+    source flow/config/$level.route.tcl
+  }
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   if {$round eq "placed"} {
@@ -364,7 +517,7 @@ if {[info exists ::env(MEND_ROUTE)]} {
     mend_layers
     global_route -congestion_report_file $out/mend_congestion.rpt
   }
-  detailed_route -output_drc $drc -verbose 1 {*}$eco_detail_options
+  detailed_route -output_drc $drc -verbose 1 {*}[expr {[info exists eco_detail_options] ? $eco_detail_options : {}}]
   foreach obstruction [concat $margins $blockages] {
     odb::dbObstruction_destroy $obstruction
   }
@@ -385,7 +538,9 @@ if {[info exists ::env(MEND_ROUTE)]} {
 # ---- the last session: extensions, antennas, extraction and the stage's timing report
 if {[info exists ::env(MEND_REPORT_FROM)]} {
   load_checkpoint $::env(MEND_REPORT_FROM)
-  source flow/config/$level.route.tcl
+  if {[file exists flow/config/$level.route.tcl]} {
+    source flow/config/$level.route.tcl
+  }
   set block [ord::get_db_block]
   puts "mend: [mend_width_extensions $block] pieces extended"
   save_checkpoint mended
@@ -402,7 +557,9 @@ if {[info exists ::env(MEND_REPORT_FROM)]} {
 # ---- the first session: edits, placement and the nets to route again
 file delete {*}[glob -nocomplain $out/mend_*.odb $out/mend_drc*.rpt $out/mend_after*] $out/mended.odb $out/mend_nets.txt
 load_checkpoint retouched
-source flow/config/$level.route.tcl
+if {[file exists flow/config/$level.route.tcl]} {
+  source flow/config/$level.route.tcl
+}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -417,41 +574,101 @@ foreach net [$block getNets] {
   }
 }
 
-foreach {name master_name reason} $mend_swaps {
-  set inst [$block findInst [odb_name $name]]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "mend: no cell $name or no master $master_name"
-  }
-  set old [[$inst getMaster] getName]
-  if {![same_pins [$inst getMaster] $master]} {
-    error "mend: $old and $master_name differ in size or pins"
-  }
-  $inst swapMaster $master
-  puts "mend: $name $old -> $master_name ($reason)"
-}
+mend_timing $out/retouch_after.spef
+set setup_before [mend_worst max slow]
+set hold_before [mend_worst min fast]
+puts [format "mend: at the retouch stage's extraction, worst setup %.1f ps at SS, worst hold %.1f ps at FF" $setup_before $hold_before]
+set swapped {}
 
-# each buffer at the middle between the driver's pin and the centre of the loads that it takes
-set index 0
-foreach {net_name loads master_name} $mend_buffers {
-  set net [$block findNet [odb_name $net_name]]
-  if {$net eq "NULL"} {
-    error "mend: no net $net_name"
-  }
-  set driver ""
-  set taken {}
-  foreach iterm [$net getITerms] {
-    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {![llength $loads] || [string map {\\ {}} $pin] in $loads} {
-      lappend taken $iterm
+# 1. core_clk insertion: while the latest top register's clock arrives after the target, the cell
+# nearest to it on its branch that has a faster Vt of the same pins takes it (R to L, L to SL), wires
+# kept. A step that takes the worst setup slack at SS below the lower of its value before the stage
+# and +2 ps, or the worst hold slack at FF below the lower of its value before and +5 ps, is undone
+# and that cell is not tried again.
+set arrivals [mend_core_arrivals]
+lassign [mend_span $arrivals] earliest latest latest_pin
+puts [format "mend: core_clk at the top's registers %.1f to %.1f ps at SS (%s), target %.1f ps" $earliest $latest $latest_pin $mend_insertion_target]
+set refused {}
+set steps 0
+while {$latest > $mend_insertion_target && $steps < $mend_clock_swaps} {
+  set chosen ""
+  foreach inst [mend_clock_path [sta::sta_to_db_pin [sta::find_pin $latest_pin]]] {
+    if {![dict exists $refused [$inst getName]] && [set faster [mend_faster [$inst getMaster]]] ne ""} {
+      set chosen $inst
+      break
     }
   }
-  if {$driver eq "" || ([llength $loads] && [llength $taken] != [llength $loads]) || ![llength $taken]} {
-    error "mend: $net_name has no driver or not the loads named ([llength $taken] found)"
+  if {$chosen eq ""} {
+    puts "mend: no cell on the clock branch of $latest_pin has a faster Vt left"
+    break
   }
-  set box [$driver getBBox]
+  set old [$chosen getMaster]
+  $chosen swapMaster $faster
+  set setup [mend_worst max slow]
+  set hold [mend_worst min fast]
+  if {$setup < min($setup_before, 2.0) || $hold < min($hold_before, 5.0)} {
+    $chosen swapMaster $old
+    dict set refused [$chosen getName] 1
+    puts [format "mend: %s %s -> %s undone (setup %.1f ps, hold %.1f ps)" [$chosen getName] [$old getName] [$faster getName] $setup $hold]
+    continue
+  }
+  incr steps
+  lappend swapped [list [$chosen getName] [$old getName] [$faster getName] "clock of $latest_pin at [format %.1f $latest] ps"]
+  set arrivals [mend_core_arrivals]
+  lassign [mend_span $arrivals] earliest latest latest_pin
+  puts [format "mend: %s %s -> %s; core_clk %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" \
+    [$chosen getName] [$old getName] [$faster getName] $earliest $latest $setup $hold]
+}
+if {$latest > $mend_insertion_target} {
+  puts [format "mend: core_clk still reaches %s at %.1f ps, over the target" $latest_pin $latest]
+}
+
+# 2. slew: each net with a pin over the target at any corner, the worst first. Its driver takes a
+# faster Vt of the same pins if it has one and that brings every pin of the net within the target;
+# else the driver keeps its cell and a buffer stands midway between the driver and the centre of the
+# loads over the target (all of them where every load is over), which it then drives. Clock nets
+# are left to the tree and listed.
+set buffered {}
+set index 0
+foreach entry [lrange [mend_slew_nets $block $mend_slew_target] 0 [expr {$mend_slew_nets - 1}]] {
+  lassign $entry net_name worst over
+  set net [$block findNet $net_name]
+  if {[$net getSigType] eq "CLOCK"} {
+    puts [format "mend: clock net %s at %.1f ps of slew is left to the tree" $net_name $worst]
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]
+      && [set faster [mend_faster [[$driver getInst] getMaster]]] ne ""} {
+    set inst [$driver getInst]
+    set old [$inst getMaster]
+    $inst swapMaster $faster
+    set after [mend_net_slew $net]
+    if {$after <= $mend_slew_target} {
+      lappend swapped [list [$inst getName] [$old getName] [$faster getName] [format "slew on %s, %.1f to %.1f ps" $net_name $worst $after]]
+      puts [format "mend: %s %s -> %s; slew on %s %.1f -> %.1f ps" [$inst getName] [$old getName] [$faster getName] $net_name $worst $after]
+      continue
+    }
+    $inst swapMaster $old
+  }
+  set taken [lmap iterm $loads {expr {[dict exists $over [$iterm getId]] ? $iterm : [continue]}}]
+  if {![llength $taken]} {
+    puts [format "mend: %s at %.1f ps of slew has no cell load over the target; left" $net_name $worst]
+    continue
+  }
+  if {$driver ne ""} {
+    set box [$driver getBBox]
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+  }
   set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set lx 0.0
@@ -465,11 +682,24 @@ foreach {net_name loads master_name} $mend_buffers {
   set y [expr {($dy + $ly) / 2.0 / $dbu}]
   # the timer's objects by exact name (odb's names carry the escapes that a pattern would read)
   set pins [lmap iterm $taken {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  set buffer [insert_buffer -buffer_cell $master_name -net [sta::find_net [$net getName]] -load_pins $pins \
+  set buffer [insert_buffer -buffer_cell $mend_buffer_master -net [sta::find_net [$net getName]] -load_pins $pins \
     -location [list $x $y] -buffer_name mend_buffer_$index -net_name mend_net_$index]
-  puts [format "mend: %s (%s) at (%.1f, %.1f) um for %d loads of %s" [get_full_name $buffer] $master_name $x $y [llength $taken] $net_name]
+  lappend buffered [list [get_full_name $buffer] $net_name [llength $taken] [llength $loads] $worst]
+  puts [format "mend: %s (%s) at (%.1f, %.1f) um for %d of the %d loads of %s (%.1f ps)" [get_full_name $buffer] \
+    $mend_buffer_master $x $y [llength $taken] [llength $loads] $net_name $worst]
   incr index
 }
+set stream [open $out/mend_changes.txt w]
+puts $stream "cells given a faster Vt in place: cell, from, to, reason"
+foreach entry $swapped {
+  puts $stream [join $entry "  "]
+}
+puts $stream "buffers midway: buffer, net, loads taken, loads, worst slew (ps) before"
+foreach entry $buffered {
+  puts $stream [join $entry "  "]
+}
+close $stream
+puts "mend: [llength $swapped] cells given a faster Vt, [llength $buffered] buffers (mend_changes.txt)"
 
 # only the new cells move
 foreach inst [$block getInsts] {

@@ -64,8 +64,9 @@ proc connections {net} {
     [lmap bterm [$net getBTerms] {$bterm getName}]]
 }
 
-if {[info exists ::env(RETOUCH_ROUTE)]} {
-  source flow/eco_retouch_route.tcl
+if {[info exists ::env(HELD_ROUTE)]} {
+  set held_stage retouch
+  source flow/held_route_session.tcl
   exit
 }
 
@@ -173,7 +174,8 @@ foreach path [find_timing_paths -path_group core_clk -sort_by_slack -group_path_
 # HB1xp67 to HB4xp67 that brings the register's setup slack to +20 ps, or HB4xp67 (a first run with
 # HB1xp67 alone brought lanes_ready from -27.0 to -4.0 ps on the closing round's extraction). The
 # setup and hold repair that follows sees it (a hold miss into root[13] is the repair's to fix), and
-# the stage prints the register's worst setup slack before and after.
+# the stage prints the register's worst setup slack before and after. A register named here that
+# meets setup on the layout given gets no cell.
 set skew_registers {u_deskew.lanes_ready$_SDFF_PN0_ u_chien.root[13]$_DFF_P_}
 set skew_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 proc register_setup {name} {
@@ -188,6 +190,11 @@ foreach name $skew_registers {
   }
   set iterm [$inst findITerm CLK]
   set slack [register_setup $name]
+  # a rebuilt layout need not miss there: a register that meets setup gets no cell
+  if {$slack >= 0.0} {
+    puts "retouch: $name setup at SS $slack ps; no delay cell"
+    continue
+  }
   set net [$iterm getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $skew_masters 0]] clock_skew_$index]
   set branch [odb::dbNet_create $block clock_skew_${index}_net]
@@ -361,7 +368,7 @@ puts $stream [join [lsort [dict keys $changed]] \n]
 close $stream
 save_checkpoint retouch_placed
 set session [list openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script]]
-exec env RETOUCH_ROUTE=placed {*}$session >@ stdout 2>@ stderr
+exec env HELD_ROUTE=placed {*}$session >@ stdout 2>@ stderr
 
 # cleanup rounds: each routes again the nets in and round the violations that the last left, every
 # other net held; at most three, and they stop when a round leaves no fewer violations than the one
@@ -374,7 +381,7 @@ set report $out/retouch_drc.rpt
 set count [retouch_violations $report]
 puts "retouch: $count violations after the first routing"
 for {set round 1} {$round <= 3 && $count > 0} {incr round} {
-  if {[catch {exec timeout 1200 env RETOUCH_ROUTE=$round RETOUCH_FROM=$name RETOUCH_REPORT=$report {*}$session >@ stdout 2>@ stderr} message]} {
+  if {[catch {exec timeout 1200 env HELD_ROUTE=$round HELD_FROM=$name HELD_REPORT=$report {*}$session >@ stdout 2>@ stderr} message]} {
     puts "retouch: cleanup round $round stopped ($message); the stage keeps the database before it"
     break
   }

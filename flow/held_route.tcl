@@ -307,3 +307,28 @@ proc held_route_wire_guides {block names} {
   }
   puts "held_route: $count guides over the wires of [llength $names] freed nets"
 }
+
+# Whether two masters have the same size and the same pin shapes, so that a cell swapped from one
+# to the other in place keeps its nets' wires (the kit's L, R and SL cells of one function do; the
+# check returns 0 for AND2x2 and AND2x4, and for BUFx2 and BUFx3).
+proc held_route_same_pins {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]
+      || [llength [$a getMTerms]] != [llength [$b getMTerms]]} {
+    return 0
+  }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    foreach side [list $mterm $other] {
+      set shapes($side) [lsort [concat {*}[lmap mpin [$side getMPins] {
+        lmap box [$mpin getGeometry] {list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}
+      }]]]
+    }
+    if {$shapes($mterm) ne $shapes($other)} {
+      return 0
+    }
+  }
+  return 1
+}
