@@ -972,6 +972,23 @@ registers above (608.6 and 609.2 ps), against the earliest at 507.9 ps (run top-
      - its delay cell (HB1xp67) L to SL
      - next latest, up to 598.7 ps
 
+Those cells were named in the stage from the layout of run top-close-4, which a top rebuilt from
+an empty build folder need not have. The stage now finds them by a rule, from the retouch stage's
+extraction: while the latest top register at SS is over 592 ps (the limit of 600 less the 4 ps by
+which the project's check on the finished layout read later than the replace_cell session, and
+as much again), the cell nearest to that register on its branch that has a faster Vt of the same
+size and pins takes it, one step at a time (R to L, L to SL); a step that lowers the worst setup
+slack at SS below +2 ps or the worst hold slack at FF below +5 ps (or below their values before
+the stage, where those are lower) is undone. Likewise each net with a pin over 300 ps of slew
+has its driver take a faster Vt where that brings the net within 300 ps, and else gets a BUFx4
+midway to the loads over it. The stage lists what it changed in ``mend_changes.txt``. A probe of
+the stage's script on the rebuilt lane's routed database, with the targets lowered to 150 ps
+and 230 ps so that it had work to do (not part of the flow), stepped five leaf buffers of one
+gated tree from L to SL (latest register 156.3 to 149.7 ps, setup and hold unchanged), gave one
+slew driver SL and one net a buffer, and routed the nine nets it changed without a violation.
+The retouch stage's two delay cells are likewise inserted only where the named register misses
+setup on the layout given.
+
 On the finished layout of run top-close-5 the trees reach every register of both levels and the
 SRAM clock pins within 508.1 to 599.2 ps at SS (skew 91.1 ps) and 315.9 to 380.3 ps at FF (skew
 64.3 ps), in func mode (run top-own-4); the latest are registers of ``u_assemble2``, 0.8 ps inside

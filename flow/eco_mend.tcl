@@ -414,18 +414,34 @@ proc mend_short_blockages {block report} {
     set pitch [$layer getPitch]
     set reach [expr {round(0.05 * $dbu)}]
     lassign [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}] mx1 my1 mx2 my2
-    lassign [$inst getLocation] ix iy
-    if {[$inst getOrient] ne "R0"} {
-      error "mend: [$inst getName] is placed [$inst getOrient]; only R0 is read here"
+    # the cell's placed box; rows alternate R0 and MX (mirrored about the x axis)
+    set placed [$inst getBBox]
+    set ix [$placed xMin]
+    set iy [$placed yMin]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "mend: [$inst getName] is placed $orient; only R0, MX, MY and R180 are read here"
     }
     foreach obstruction [[$inst getMaster] getObstructions] {
       if {[$obstruction getTechLayer] ne $layer} {
         continue
       }
-      set ox1 [expr {[$obstruction xMin] + $ix}]
-      set oy1 [expr {[$obstruction yMin] + $iy}]
-      set ox2 [expr {[$obstruction xMax] + $ix}]
-      set oy2 [expr {[$obstruction yMax] + $iy}]
+      set x1m [$obstruction xMin]
+      set x2m [$obstruction xMax]
+      set y1m [$obstruction yMin]
+      set y2m [$obstruction yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x2m}] [expr {$width - $x1m}]] x1m x2m
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y2m}] [expr {$height - $y1m}]] y1m y2m
+      }
+      set ox1 [expr {$x1m + $ix}]
+      set oy1 [expr {$y1m + $iy}]
+      set ox2 [expr {$x2m + $ix}]
+      set oy2 [expr {$y2m + $iy}]
       if {$ox2 < $mx1 - $reach || $ox1 > $mx2 + $reach || $oy2 < $my1 - $reach || $oy1 > $my2 + $reach} {
         continue
       }
