@@ -17,8 +17,10 @@ rtl_of = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))
 RTL_rxpcs_lane := $(call rtl_of,designs/rxpcs_lane.json)
 RTL_rxpcs := $(call rtl_of,design.json)
 
-# one tool session at a time, each within the thread budget
-.NOTPARALLEL:
+# Each level's stages form one chain, each stage reading the one before it, and each tool session
+# stays within the thread budget above. With make -j2 the few independent steps run side by side:
+# the top's synthesis beside the lane's stages, and the lane's whole sign-off beside the top's
+# stages (make signoff); plain make runs one session at a time.
 .PHONY: FORCE all synth lane-views early check-floorplan check-floorplan-top check-floorplan-fault ci test clean
 
 all: top-place
@@ -219,9 +221,13 @@ handoff: $(LANE_VIEWS) $(LANE_SDC) $(TOP_VIEWS) build/rxpcs_lane/final.gds build
 # (SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run's figures, as the sign-off command's
 # record check asks after a change that moves them)
 SIGNOFF_OPTIONS :=
-signoff: build/rxpcs_lane/final.gds $(LANE_VIEWS) build/rxpcs/final.gds
+# the lane's whole sign-off, once its layout and views exist; its exit status is kept for the
+# signoff target, which runs every step before it fails
+build/rxpcs_lane/signoff.status: build/rxpcs_lane/final.gds $(LANE_VIEWS) FORCE
+	@signoff run signoff/rxpcs_lane.toml $(SIGNOFF_OPTIONS); echo $$? > $@
+signoff: build/rxpcs_lane/signoff.status build/rxpcs/final.gds
 	@failed=0; \
-	signoff run signoff/rxpcs_lane.toml $(SIGNOFF_OPTIONS) || failed=1; \
+	test "$$(cat build/rxpcs_lane/signoff.status)" = 0 || { echo "the lane's sign-off run failed"; failed=1; }; \
 	signoff run signoff/rxpcs.toml $(SIGNOFF_OPTIONS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	exit $$failed

@@ -378,6 +378,32 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - not read
      - release-1
+   * - lane-signoff-3
+     - rxpcs_lane
+     - the lane as the committed flow builds it in a clean clone (the lane of release-2, the same
+       layout as release-1's), whole sign-off with ``--record``: SIGNOFF PASS
+     - +184.5 (sign-off, an output)
+     - 0
+     - +720.2 (finish stage)
+     - +7.6 ps at FF (sign-off)
+     - not read
+     - routing 0 violations; lvs clean; drc 0 markers (36 of 45 windows)
+     - 14,176 (size check)
+     - 2,402.2 (sign-off)
+     - lane-signoff-3
+   * - release-2
+     - both
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean clone with an empty build folder, on
+       the flow with the eco stage's held routing and the mend stage's rules
+     - see its record
+     - see its record
+     - see its record
+     - see its record
+     - see its record
+     - see its record
+     - see its record
+     - see its record
+     - release-2
 
 Function runs of the sign-off command:
 

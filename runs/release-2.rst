@@ -1,0 +1,51 @@
+=========
+release-2
+=========
+
+A release run: ``make signoff`` in a clean clone of the repository with its ``build/`` a link to
+an empty folder, on a replaced machine (15 cores, 48 GB) on which no earlier build folder was
+left. It started at commit 4ce9901 (the top's stages at 12 threads and its routing stages at 14;
+the lane's at 6 and 12 as before). After the top's global placement its ``make`` was stopped at
+the stage boundary and started again as ``make signoff SIGNOFF_OPTIONS=--record`` at commit
+8b375dd, which reads the new Makefile (the eco stage's held routing, its dependencies, and the
+option); the stages already built were kept, since none of their inputs had changed. Later
+commits were pulled into the clone before the stages that read them started.
+
+Stages run
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stages and their times (s)
+   * - ``rxpcs_lane``
+     - synth 35, floorplan 18, scan 17, pdn 28, global 104, stitch 22, place 38, cts 75, route
+       and the rest as in its make log; detailed route 0 violations
+   * - ``rxpcs``
+     - synth 162, floorplan 39, scan 30, pdn 143, global (running at this writing)
+
+The lane
+--------
+
+The lane's layout is that of run release-1 (setup +184.5 ps and hold +7.6 ps at its stage
+reports and at sign-off, the same figures), so the lane's stages repeat at their pinned thread
+counts on a replaced machine of the same kind. Its whole sign-off with ``--record`` in the clone
+(run lane-signoff-3) gave SIGNOFF PASS, and its figures are those now in ``runs/signoff.csv``.
+
+Probes of the changed eco stages on the lane
+--------------------------------------------
+
+Not part of the flow; run from the repository on copies of the lane's routed database, since the
+top's databases did not exist yet:
+
+- ``flow/eco.tcl`` with the lane's settings: its repair added 36 cells; 182 nets were routed again
+  with 16,384 held as special wiring, 193 / 10 / 10 / 0 violations in the first routing's passes,
+  no cleanup round; the stage's extraction read setup +185.1 ps and hold +9.9 ps (7.6 before).
+- ``flow/eco_mend.tcl`` with its targets lowered to 150 ps of insertion and 230 ps of slew (a copy
+  of the script), so that it had work to do: five leaf buffers of one gated tree L to SL (latest
+  core_clk register 156.3 to 149.7 ps, setup and hold unchanged), one driver to SL (237.5 to
+  223.0 ps), one buffer on a net of 65 loads for the 28 over 230 ps; nine nets routed again, 0
+  violations; the stage's report session read core_clk 149.7 ps.
+- The mend stage's blockage over a cell's obstruction, on an MX-placed flop: the box lands on the
+  mirrored obstruction (the stage had stopped on any cell not placed R0).

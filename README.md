@@ -14,21 +14,23 @@ The picture is drawn from the finished GDS of run top-close-5 (`make top-image`,
 flow/layout_image.py). The routed lane partition of run lane-route-2 is in
 `doc/images/rxpcs_lane_routed.png` (`make lane-image`).
 
-**Status: both levels signed off from the working build folder; the release run is not done.**
-The lane partition's whole `signoff run` gives SIGNOFF PASS (run lane-signoff-2), and so does the
-top's (run top-signoff-6, 29 checks passed). The top finishes from its mend stage (`make
-top-mend`, run top-close-5), the last of its eco stages, each of which routes only what it changed
-with every other wire held in place (`flow/held_route.tcl`): it gives a faster Vt in place to the
-cells of the core_clk branches whose registers the trees clocked latest, puts a buffer midway on
-five long nets, routes the last short again with a blockage over the cell obstruction that it met,
-and lengthens the one short double-width M6 piece of the trunk past rule M6.W.3's length. The
-project's own checks pass on that layout (run top-own-4), the core_clk tree at 599.2 ps of
-insertion and 91.1 ps of skew across the hierarchy at SS (limits 600 and 100). These runs used the
-working build folder, whose stages were built over several sessions, the lane's with earlier
-versions of several flow scripts, so the committed flow has not been shown to rebuild these
-layouts; the release run (`make signoff` from a clean checkout with `build/` empty) has not
-finished, and the lane that it built differs (section Hand-off and release). The RTL changed after its freeze at commit 3c5c01b for the syndrome beats and the
-snapshot request fix (specification, RTL freeze).
+**Status: both levels signed off from the working build folder of earlier sessions; a release run
+from a clean checkout is under way.** The top's whole `signoff run` gave SIGNOFF PASS on the
+layout of run top-close-5 (run top-signoff-6, 29 checks passed), and the project's own checks
+passed on it (run top-own-4, the core_clk tree at 599.2 ps of insertion and 91.1 ps of skew across
+the hierarchy at SS against 600 and 100). That layout came from a working build folder filled over
+several sessions with earlier versions of several flow scripts, and the machine it lay on has been
+replaced, so it cannot be rebuilt as it was. The lane has since been rebuilt by the committed flow
+in a clean clone and signed off again (run lane-signoff-3: SIGNOFF PASS, the same layout as the
+lane of run release-1, so its stages repeat at their pinned thread counts); its figures are now
+those of `runs/signoff.csv`. The top's eco stages, each of which routes only what it changed with
+every other wire held in place (`flow/held_route.tcl`), no longer name cells or nets read on one
+layout: the eco stage, which routed the whole top again (112 minutes in run top-route-4), now
+routes only its changed nets too, and the mend stage finds the clock-branch cells to give a faster
+Vt and the nets to buffer by rules from the layout it is given (specification, clocking). Release
+run release-2 (`make signoff` in a clean clone, build folder empty) started on this flow; its
+state is in its run record. The RTL changed after its freeze at commit 3c5c01b for the syndrome
+beats and the snapshot request fix (specification, RTL freeze).
 
 ## Targets and results
 
@@ -40,9 +42,9 @@ snapshot request fix (specification, RTL freeze).
 | bench runs | 12, all passing, under 40 s | 12 pass | lane-signoff-2 |
 | coverage | 90% of lines and branches | 99.57% and 99.11% (lane), 99.07% and 98.68% (top) | lane-signoff-2; function checks of the top (`--only`) |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, 25 of 30 by the top's bench alone), 29 of 30 and 20 of 20 (top) | lane-signoff-2; function checks of the top |
-| lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +156.3 ps at SS, hold +7.8 ps at FF, port register skew 8.9 ps, 3.38 mW, IR drop 0.087% (VDD) and 0.082% (VSS) against 0.5%, DRC and LVS clean | lane-signoff-2 |
+| lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +184.5 ps at SS, hold +7.6 ps at FF, port register skew 9.7 ps, 3.37 mW, IR drop 0.085% (VDD) and 0.080% (VSS) against 0.5%, DRC and LVS clean (lane-signoff-2 on the earlier lane: +156.3 ps, +7.8 ps) | lane-signoff-3 |
 | lane partition size | 58% utilization at scan stitching, 2:1 | 57.4%, 44.496 x 88.992 um (3,959.8 um², at most 3,960) | check_floorplan on lane-route-2, lane-signoff-2 |
-| rxclk skew and insertion in a partition | 80 ps, 350 ps | 28.7 ps and 230.4 ps at SS, 20.2 ps and 135.1 ps at FF | finish stage of lane-route-2, extracted |
+| rxclk skew and insertion in a partition | 80 ps, 350 ps | 23.3 ps and 228.1 ps at SS, 15.1 ps and 131.4 ps at FF (28.7 / 230.4 and 20.2 / 135.1 ps on the lane of lane-route-2) | finish stage of the lane of release-2 (the layout of lane-signoff-3), extracted |
 | Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the 16 buses, read flat across the hierarchy) | top-own-4 |
 | block power at SS from the workload | none (SRAMs at 3 mW each) | 102.08 mW: top cells 10.76, lanes 23.17, SRAMs 68.15 (with 3 mW each allowed), an estimate | top-own-4 |
 | top routability | no overflow, no router violations | global route of run top-route-4 without overflow; its detailed route left 2 violations, and the eco stages that follow route only what they change with every other wire held; the mend stage's last cleanup round leaves none, and the sign-off command reads 0 router violations and 0 shorts on the finished layout | top-close-5, top-signoff-6 |
@@ -65,21 +67,18 @@ either, and a run over every window was not made.
 
 `make handoff` was run on the finished layouts of runs top-close-5 and lane-route-2 (run
 handoff-3): 21 files and SHA256SUMS, with each mode's SDC read against its netlist without a
-warning. It was run from the working build folder, not from a clean checkout.
+warning. It was run from the working build folder of earlier sessions, not from a clean checkout,
+and that folder is gone with the machine it lay on.
 
-Release 1.0 is not stated. The signed-off layouts come from the working build folder, which was
-filled over several sessions: its lane stages ran on 2026-12-25 with earlier versions of seven flow
-scripts (`flow/synth.tcl`, `pdn.tcl`, `global_place.tcl`, `clock_trunk.tcl`, `route.tcl`,
-`finish.tcl`, `stream.py`, changed since for the top), and the top's closing round and retouch
-stage with earlier versions of `flow/held_route.tcl` and `flow/eco_retouch.tcl`. So the committed
-flow has not been shown to rebuild the signed-off layouts. A release run (`make signoff` in a clean
-clone with an empty build folder) was started in the session of run top-close-5 (run release-1):
-its lane differs from the signed-off one and passes every check of its own `signoff run` but
-`record` (setup +184.5 ps against the recorded +156.3 ps); its top was routed (13 violations after
-ten detailed passes, against 2 in the working build) and its eco stage was running when the
-session ended. The whole release takes about nine hours on this machine, longer than one
-working session, and the mend stage names the cells and nets that it changes, taken from the
-layout of run top-close-4, which a rebuilt top need not have.
+Release 1.0 is not stated. Run release-1 (a clean clone, an empty build folder) showed that the
+committed flow did not rebuild the signed-off layouts: its lane differed from that of run
+lane-route-2 (built with earlier flow scripts), and the mend stage named cells and nets read on
+the layout of run top-close-4. The lane has since been signed off as the committed flow builds it
+(run lane-signoff-3), and the eco stages find what they change on the layout they are given.
+Release run release-2 (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone; the top's stages
+at 12 threads and its routing stages at 14) was started on that flow; its record gives how far
+it went. The whole release takes most of a working session on this machine (the top's route
+alone about two hours).
 
 ## Tools
 
@@ -107,15 +106,16 @@ floorplan and scan targets. It prints `N passed, N failed` and takes about 20 mi
 | `make lane-views` | the lane's LEF and a Liberty view per corner for the top, each corner in its own session |
 | `make top-views` | the top's LEF (notch cut from its obstructions), Liberty per corner and SDC per mode |
 | `make handoff` | `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, database and standalone SDC per mode of the top and the lane, with an index and SHA256SUMS |
-| `make signoff` | every level from RTL to GDS, `signoff run` on the lane and the top, then `make signoff-own` |
+| `make signoff` | every level from RTL to GDS, `signoff run` on the lane and the top, then `make signoff-own`; with `make -j2 signoff` the lane's sign-off runs beside the top's stages |
 | `make signoff-own` | the project's own checks on the final netlists and parasitics (signoff/own) |
 | `make early` | `signoff run --early` on both levels |
 | `make check-floorplan` | the floorplan and scan check of the placed lane |
 | `make lane-image`, `make top-image` | a picture of the finished layout (flow/layout_image.py) |
-| `make top-eco` | repair of the routed top with extracted parasitics, and a new route of the nets that the detailed route left with violations; the closing round starts from it |
+| `make top-eco` | repair of the routed top with extracted parasitics, and a route of the nets that it changed and of those that the detailed route left with violations, every other wire held, with cleanup rounds; the closing round starts from it |
 | `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, far leaf clock buffers moved to their sinks' centre, electrical, setup and hold repair with placement estimates on the changed nets, and a route of what it touched with every other wire held |
 | `make top-retouch` | the retouch stage on the closing round's database: repair with every net extracted (the notch's inner corner kept out, a delay cell at two early-clocked registers), a route of what it changed with every other wire held, cleanup rounds, each in an OpenROAD session of its own |
-| `make top-mend` | the mend stage on the retouch stage's database: faster Vt in place on the latest core_clk branches and two slew drivers, a buffer midway on five long nets, the last short routed again with a blockage, the trunk's short double-width M6 piece lengthened, cleanup rounds; the top finishes from it |
+| `make top-mend` | the mend stage on the retouch stage's database: a faster Vt in place on the cells of the core_clk branches whose registers come after 592 ps at SS and on drivers of nets over 300 ps of slew, else a buffer midway on such a net, the last shorts routed again with a blockage over the cell obstruction that they met, the trunk's short double-width pieces lengthened past rule W.3's length, cleanup rounds (`mend_changes.txt` lists what it changed); the top finishes from it |
+| `make signoff SIGNOFF_OPTIONS=--record` | the same, renewing `runs/signoff.csv` from the run's figures |
 
 The kit's technology LEF defines no OVERLAP layer, so the top's LEF carries its L outline as
 obstructions with the notch cut out (`flow/outline_lef.py`, which fails if a pin lies in the notch).
