@@ -9,8 +9,12 @@ clock, the register ring and scan enter on the west edge. The chip carries four 
 The design is described in *okehampton-rxpcs specification* and the ports and registers in
 *okehampton-rxpcs interface*.
 
-The lane partition is signed off (run lane-signoff-2), and so is the top (run top-signoff-6), each
-from the working build folder; the release run from a clean checkout has not finished. The top's
+The lane partition is signed off as the committed flow builds it from an empty build folder (run
+lane-signoff-3; the earlier lane of run lane-signoff-2 came from older flow scripts), and the top
+was signed off on the layout of run top-signoff-6 from the working build folder of earlier
+sessions, which no longer exists; a release run from a clean checkout has not yet reached the
+top's sign-off (run release-2). The figures below are those of the layout of run top-close-5 and
+the lane of run lane-route-2 unless a row names another run. The top's
 closure layout places the receiving registers of lanes 4 to 7 under their SRAMs and has a designed
 ``core_clk`` trunk and a new power grid. It was routed in run top-route-4 and finished by the eco
 stages of runs top-close-3, top-close-4 and top-close-5, and passes the project's own checks (run

@@ -23,7 +23,23 @@ Stages run
      - synth 35, floorplan 18, scan 17, pdn 28, global 104, stitch 22, place 38, cts 75, route
        and the rest as in its make log; detailed route 0 violations
    * - ``rxpcs``
-     - synth 162, floorplan 39, scan 30, pdn 143, global (running at this writing)
+     - synth 162, floorplan 39, scan 30, pdn 143, global 2,184 (its timing-driven repair runs on
+       one thread, so the twelve threads did not shorten it against release-1's 1,462 s at six),
+       stitch 36, place 451, cts 1,129; route started at 20:38 (clock of the run's log)
+
+After the top's clock tree stage, ``make`` was stopped once more as the route began and started
+again as ``make -j2 signoff SIGNOFF_OPTIONS=--record`` at commit 44f0e95, so that the lane's
+sign-off ran beside the top's route (it gave SIGNOFF PASS again, 26 checks, exit status 0).
+
+The top
+-------
+
+The top matches run release-1 stage for stage so far, though its stages ran at 12 threads in
+place of 6 and its route at 14 in place of 12: the clock tree stage reads setup -0.8 ps (6
+endpoints) and hold +4.5 ps; core_clk at the top's registers 404.9 to 555.7 ps at SS; the global
+route ends without overflow at setup -36.8 ps (4 endpoints) and hold +5.2 ps; and the detailed
+route's passes leave 24,368 / 4,308 / 3,367 / 385 violations, as there. Its passes took 38, 59, 36
+and 28 minutes (up to 31 GB resident).
 
 The lane
 --------

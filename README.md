@@ -77,8 +77,9 @@ the layout of run top-close-4. The lane has since been signed off as the committ
 (run lane-signoff-3), and the eco stages find what they change on the layout they are given.
 Release run release-2 (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone; the top's stages
 at 12 threads and its routing stages at 14) was started on that flow; its record gives how far
-it went. The whole release takes most of a working session on this machine (the top's route
-alone about two hours).
+it went. The whole release takes longer than one working session on this machine: the top's
+global placement took 36 minutes, its clock tree stage 19 and its route over three hours in
+run release-2, ahead of four eco stages and the sign-off runs, and a stop ends every run.
 
 ## Tools
 
