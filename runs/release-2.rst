@@ -38,8 +38,53 @@ The top matches run release-1 stage for stage so far, though its stages ran at 1
 place of 6 and its route at 14 in place of 12: the clock tree stage reads setup -0.8 ps (6
 endpoints) and hold +4.5 ps; core_clk at the top's registers 404.9 to 555.7 ps at SS; the global
 route ends without overflow at setup -36.8 ps (4 endpoints) and hold +5.2 ps; and the detailed
-route's passes leave 24,368 / 4,308 / 3,367 / 385 violations, as there. Its passes took 38, 59, 36
-and 28 minutes (up to 31 GB resident).
+route's passes leave 24,368 / 4,308 / 3,367 / 385 / 155 / 55 / 39 violations, as there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations after it
+     - 24,368
+     - 4,308
+     - 3,367
+     - 385
+     - 155
+     - 55
+     - 39
+   * - minutes (14 threads, 27 to 31 GB resident)
+     - 37.7
+     - 58.6
+     - 35.8
+     - 28.2
+     - 26.2
+     - 16.8
+     - 54.9
+
+Each pass sweeps the whole die, so the passes that take the last few hundred violations cost
+about as much as the first: passes 4 to 6 took 98 minutes for 385 to 39, and release-1's last
+three went from 39 to 13. The route's eighth pass (of ten, ``-droute_end_iter 9``) was running
+when the session ended, so no routed database was written: a continuation of this run starts the
+route again from the clock tree stage's database. The global route's checkpoint
+(``global_routed.odb``) is saved, but no stage starts from it.
+
+What this shows
+---------------
+
+The lane's stages and the top's stages up to its route repeat exactly, at the pinned thread
+counts and across machines of the same kind. The release does not fit one working session: the
+top's chain up to its route took 1 h 10 min, its route over 4 h 20 min without ending, and the
+four eco stages, the finishing stage, the top's sign-off and the own checks come after. Not tried:
+fewer detailed passes in the route stage, leaving the last violations to the eco stage, whose
+held routing of the nets they name now does what the long tail of passes does; and a route split
+into a global and a detailed stage, so that a stop loses less.
 
 The lane
 --------
