@@ -70,7 +70,7 @@ route's passes leave 24,368 / 4,308 / 3,367 / 385 / 155 / 55 / 39 violations, as
 
 Each pass sweeps the whole die, so the passes that take the last few hundred violations cost
 about as much as the first: passes 4 to 6 took 98 minutes for 385 to 39, and release-1's last
-three went from 39 to 13. The route's eighth pass (of ten, ``-droute_end_iter 9``) was running
+three went from 39 to 13. Its later passes (of ten, ``-droute_end_iter 9``) were still running
 when the session ended, so no routed database was written: a continuation of this run starts the
 route again from the clock tree stage's database. The global route's checkpoint
 (``global_routed.odb``) is saved, but no stage starts from it.
