@@ -34,6 +34,10 @@ foreach inst [$block getInsts] {
 
 # The detailed router took the top from 24,559 violations after its first pass to 72 after its tenth,
 # and then stood there for four to eight minutes a pass (run top-route-3). Its passes are bounded, and
-# the eco stage routes the nets of what is left again, within bounds of its own.
-set route_detail_options {-droute_end_iter 9}
+# the eco stage routes the nets of what is left again, within bounds of its own. In runs release-1
+# and release-2 the passes left 24,368 / 4,308 / 3,367 / 385 / 155 / 55 / 39 / 34 / 34 / 13
+# violations, and passes 5 to 9 took as long as the first (17 to 55 minutes each) for the last 142:
+# the route stops after pass 4, and the eco stage routes the nets named in what is left with every
+# other wire held, in sessions bounded in time (flow/eco.tcl).
+set route_detail_options {-droute_end_iter 4}
 set eco_detail_options {-droute_end_iter 12}
