@@ -404,6 +404,20 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - see its record
      - see its record
      - release-2
+   * - release-3
+     - both
+     - ``make -j2 signoff SIGNOFF_OPTIONS=--record`` from a clean clone with an empty build folder;
+       the lane's stages and its sign-off (SIGNOFF PASS, the figures of lane-signoff-3), the top's
+       stages to its global placement, then lost with the machine's environment
+     - lane: +184.5 (sign-off)
+     - lane: 0
+     - not read
+     - lane: +7.6 ps at FF (sign-off)
+     - not read
+     - lane: 0 after its route
+     - not read
+     - not read
+     - release-3
 
 Function runs of the sign-off command:
 
