@@ -270,25 +270,56 @@ own_flat = CORNER=$(1) TOP_NETLIST=$(call own_view,rxpcs) LANE_NETLIST=$(call ow
 own_final = TOP_DATABASE=build/rxpcs/final.odb TOP_NETLIST=build/rxpcs/final.v \
   LANE_DATABASE=build/rxpcs_lane/final.odb LANE_NETLIST=build/rxpcs_lane/final.v
 
-.PHONY: signoff-own
+# Each line is a target of its own, and the lines run OWN_JOBS at a time with OWN_THREADS threads
+# each (each line took 1 to 217 s in run top-own-4; in a row they come after the top's sign-off
+# run at the end of a release). Every line writes its log and exit status under OWN_DIR; the
+# target prints the logs in the order below and fails if any line failed or left no status.
+OWN_JOBS := 4
+OWN_THREADS := 3
+OWN_DIR := build/own/lines
+own_lines := gray_slow gray_fast power latency \
+  clock_func_slow clock_func_fast timing_func_slow timing_func_fast \
+  clock_shift_slow clock_shift_fast timing_shift_slow timing_shift_fast \
+  vt_share scan fourstate floorplan_lane floorplan_top
+own_sta = $(call own_flat,$(1),$(2)) sta -no_init -no_splash -exit -threads $(OWN_THREADS)
+own_line_gray_slow = $(call own_sta,slow,SS) signoff/own/gray_spread.tcl
+own_line_gray_fast = $(call own_sta,fast,FF) signoff/own/gray_spread.tcl
+own_line_power = TOP_ACTIVITY=build/signoff/rxpcs/activity/activity.tcl LANE_ACTIVITY=build/signoff/rxpcs_lane/activity/activity.tcl \
+  $(call own_sta,slow,SS) signoff/own/power_split.tcl
+own_line_latency = signoff/own/latency.sh build/signoff/rxpcs build/signoff/rxpcs_lane
+own_line_clock_func_slow = MODE=func $(call own_sta,slow,SS) signoff/own/clock_tree.tcl
+own_line_clock_func_fast = MODE=func $(call own_sta,fast,FF) signoff/own/clock_tree.tcl
+own_line_timing_func_slow = MODE=func $(call own_sta,slow,SS) signoff/own/flat_timing.tcl
+own_line_timing_func_fast = MODE=func $(call own_sta,fast,FF) signoff/own/flat_timing.tcl
+own_line_clock_shift_slow = MODE=shift $(call own_sta,slow,SS) signoff/own/clock_tree.tcl
+own_line_clock_shift_fast = MODE=shift $(call own_sta,fast,FF) signoff/own/clock_tree.tcl
+own_line_timing_shift_slow = MODE=shift $(call own_sta,slow,SS) signoff/own/flat_timing.tcl
+own_line_timing_shift_fast = MODE=shift $(call own_sta,fast,FF) signoff/own/flat_timing.tcl
+own_line_vt_share = python3 signoff/own/vt_share.py $(call own_view,rxpcs) $(call own_view,rxpcs_lane)
+own_line_scan = $(own_final) THREADS=$(OWN_THREADS) tests/scan/run.sh
+own_line_fourstate = $(own_final) tests/fourstate/run.sh
+own_line_floorplan_lane = LEVEL=rxpcs_lane DATABASE=build/rxpcs_lane/stitch.odb \
+  openroad -no_init -no_splash -exit -threads $(OWN_THREADS) signoff/check_floorplan.tcl
+own_line_floorplan_top = LEVEL=rxpcs DATABASE=build/rxpcs/final.odb \
+  openroad -no_init -no_splash -exit -threads $(OWN_THREADS) signoff/check_floorplan.tcl
+
+.PHONY: signoff-own $(addprefix own-,$(own_lines))
 signoff-own:
+	@rm -rf $(OWN_DIR); mkdir -p $(OWN_DIR)
+	@$(MAKE) --no-print-directory -k -j$(OWN_JOBS) $(addprefix own-,$(or $(OWN_ONLY),$(own_lines))) || true
 	@failed=0; \
-	$(call own_flat,slow,SS) $(OWN_STA) signoff/own/gray_spread.tcl || failed=1; \
-	$(call own_flat,fast,FF) $(OWN_STA) signoff/own/gray_spread.tcl || failed=1; \
-	$(call own_flat,slow,SS) TOP_ACTIVITY=build/signoff/rxpcs/activity/activity.tcl LANE_ACTIVITY=build/signoff/rxpcs_lane/activity/activity.tcl $(OWN_STA) signoff/own/power_split.tcl || failed=1; \
-	signoff/own/latency.sh build/signoff/rxpcs build/signoff/rxpcs_lane || failed=1; \
-	for mode in func shift; do \
-	  $(call own_flat,slow,SS) MODE=$$mode $(OWN_STA) signoff/own/clock_tree.tcl || failed=1; \
-	  $(call own_flat,fast,FF) MODE=$$mode $(OWN_STA) signoff/own/clock_tree.tcl || failed=1; \
-	  $(call own_flat,slow,SS) MODE=$$mode $(OWN_STA) signoff/own/flat_timing.tcl || failed=1; \
-	  $(call own_flat,fast,FF) MODE=$$mode $(OWN_STA) signoff/own/flat_timing.tcl || failed=1; \
+	for line in $(or $(OWN_ONLY),$(own_lines)); do \
+	  echo "== $$line"; \
+	  cat $(OWN_DIR)/$$line.log 2>/dev/null || echo "(no log)"; \
+	  status=$$(cat $(OWN_DIR)/$$line.status 2>/dev/null); \
+	  if [ "$$status" != 0 ]; then echo "FAIL $$line: exit status $${status:-missing}"; failed=1; fi; \
 	done; \
-	python3 signoff/own/vt_share.py $(call own_view,rxpcs) $(call own_view,rxpcs_lane) || failed=1; \
-	$(own_final) THREADS=$(THREADS) tests/scan/run.sh || failed=1; \
-	$(own_final) tests/fourstate/run.sh || failed=1; \
-	$(call check_floorplan,rxpcs_lane,build/rxpcs_lane/stitch.odb) || failed=1; \
-	$(call check_floorplan,rxpcs,build/rxpcs/final.odb) || failed=1; \
 	exit $$failed
+$(addprefix own-,$(own_lines)): own-%:
+	@echo "own: $* started"; start=$$(date +%s); \
+	$(own_line_$*) > $(OWN_DIR)/$*.log 2>&1; status=$$?; \
+	echo $$status > $(OWN_DIR)/$*.status; \
+	echo "own: $* exit status $$status ($$(( $$(date +%s) - start )) s)"
 
 # clock trees, routes and the finished layout of each level
 FINISH := flow/stage_report.tcl

@@ -108,7 +108,7 @@ floorplan and scan targets. It prints `N passed, N failed` and takes about 20 mi
 | `make top-views` | the top's LEF (notch cut from its obstructions), Liberty per corner and SDC per mode |
 | `make handoff` | `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, database and standalone SDC per mode of the top and the lane, with an index and SHA256SUMS |
 | `make signoff` | every level from RTL to GDS, `signoff run` on the lane and the top, then `make signoff-own`; with `make -j2 signoff` the lane's sign-off runs beside the top's stages |
-| `make signoff-own` | the project's own checks on the final netlists and parasitics (signoff/own) |
+| `make signoff-own` | the project's own checks on the final netlists and parasitics (signoff/own), four lines at a time, each line's log and exit status in `build/own/lines`; `OWN_ONLY="line ..."` runs a subset |
 | `make early` | `signoff run --early` on both levels |
 | `make check-floorplan` | the floorplan and scan check of the placed lane |
 | `make lane-image`, `make top-image` | a picture of the finished layout (flow/layout_image.py) |
