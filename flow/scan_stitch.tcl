@@ -76,9 +76,9 @@ proc serpentine {members} {
 # to 56 ps at FF, and the scan links between registers of different taps or gate copies took about
 # 1,400 hold cells (HB4xp67, two a link), most of them in the strip between the lanes and the srams,
 # which reached 88 to 96% of its rows there and held 258 of the eco stage's 266 router violations.
-# Such a level (one whose configuration names a clock trunk) orders each chain by tile, then by clock net (a gate's output, or the root for free
-# registers) within the tile, and in columns within each group, so that a chain changes tap or gate
-# only between groups. Tiles are those of the trunk: columns split halfway between the lanes, the
+# Such a level (one whose configuration names a clock trunk) orders each chain by tile, then by
+# clock net (a gate's output, or the root for free registers) within the tile, and in columns within
+# each group, so that a chain changes tap or gate only between groups. Tiles are those of the trunk: columns split halfway between the lanes, the
 # strip below the leg, and the leg cut into rows.
 set group_order [info exists clock_trunk]
 if {$group_order} {
