@@ -73,8 +73,8 @@ proc serpentine {members} {
 
 # A level with a designed clock trunk (flow/clock_trunk.tcl) clocks its registers from one tap per
 # tile, and each clock gate gets a copy at each tap. In run release-4 the taps' arrivals differed by up
-# to 56 ps at FF, and the scan links between registers of different taps or gate copies took about
-# 1,400 hold cells (HB4xp67, two a link), most of them in the strip between the lanes and the srams,
+# to 56 ps at FF, and the scan links between registers of different taps or gate copies took at
+# least 1,366 hold cells (HB4xp67), most of them in the strip between the lanes and the srams,
 # which reached 88 to 96% of its rows there and held 258 of the eco stage's 266 router violations.
 # Such a level (one whose configuration names a clock trunk) orders each chain by tile, then by
 # clock net (a gate's output, or the root for free registers) within the tile, and in columns within

@@ -418,6 +418,21 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - not read
      - release-3
+   * - release-4
+     - both
+     - ``make -j2 signoff SIGNOFF_OPTIONS=--record`` from a clean clone with an empty build folder:
+       the lane signed off again; the top through its route and eco stage (266 violations, 258 of
+       them in one strip of hold cells), then stopped, its scan stitching changed and started again
+       from the stitch stage (hold cells 5,569 to 2,169 at the clock tree stage)
+     - -85.2 (top, eco stage)
+     - -86.5
+     - not read
+     - -3.2 ps at FF (top, eco stage)
+     - 0 (top, global route)
+     - top: 155 after the route, 266 after the eco stage
+     - not read
+     - not read
+     - release-4
 
 Function runs of the sign-off command:
 
