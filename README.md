@@ -28,8 +28,12 @@ every other wire held in place (`flow/held_route.tcl`), no longer name cells or 
 layout: the eco stage, which routed the whole top again (112 minutes in run top-route-4), now
 routes only its changed nets too, and the mend stage finds the clock-branch cells to give a faster
 Vt and the nets to buffer by rules from the layout it is given (specification, clocking). Release
-run release-2 (`make signoff` in a clean clone, build folder empty) started on this flow; its
-state is in its run record. The RTL changed after its freeze at commit 3c5c01b for the syndrome
+runs release-2 to release-4 (`make signoff` in a clean clone, build folder empty) each ended with
+the session before the top's sign-off; run release-4 found why the top's route and eco stage
+leave their last violations in one strip west of the notch (hold cells on scan links between
+registers of different clock taps fill its rows), and the scan chains of the top are now
+stitched by clock group (`flow/scan_stitch.tcl`), which took the clock tree stage's hold cells
+from 5,569 to 2,169. Their states are in their run records. The RTL changed after its freeze at commit 3c5c01b for the syndrome
 beats and the snapshot request fix (specification, RTL freeze).
 
 ## Targets and results
@@ -75,11 +79,12 @@ committed flow did not rebuild the signed-off layouts: its lane differed from th
 lane-route-2 (built with earlier flow scripts), and the mend stage named cells and nets read on
 the layout of run top-close-4. The lane has since been signed off as the committed flow builds it
 (run lane-signoff-3), and the eco stages find what they change on the layout they are given.
-Release run release-2 (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone; the top's stages
-at 12 threads and its routing stages at 14) was started on that flow; its record gives how far
-it went. The whole release takes longer than one working session on this machine: the top's
-global placement took 36 minutes, its clock tree stage 19 and its route over three hours in
-run release-2, ahead of four eco stages and the sign-off runs, and a stop ends every run.
+Release runs release-2 to release-4 (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone;
+the top's stages at 12 threads and its routing stages at 14) were started on that flow; their
+records give how far each went. The whole release has not fitted one working session on this
+machine: in run release-4 the lane's stages and sign-off took about 25 minutes, the top's stages
+to its clock tree 42 minutes, its route 2 h 9 min and its eco stage 1 h 23 min, ahead of three
+more eco stages, the finishing stage and the sign-off runs, and a stop ends every run.
 
 ## Tools
 
