@@ -1036,8 +1036,12 @@ The block has full scan with 29 chains. Each lane has three chains, one each on 
 ``core_clk`` and ``ring_clk``, and the top has four chains on ``core_clk`` and one on
 ``ring_clk``. The chain assignment to ``scan_in`` and ``scan_out`` is given in
 *okehampton-rxpcs interface*, section Scan. No chain crosses a clock domain, so shift needs no
-lockup latch. Chains are stitched in the flow after synthesis. The outputs of the reset
-synchronizers are forced inactive while ``scan_mode`` is 1.
+lockup latch. Chains are stitched in the flow after global placement: in the lane in 10 um
+columns, down one and up the next; in the top by clock group, the trunk's tile and then the
+clock gate (or the root) that clocks the register, in columns within each group, so that few
+scan links join registers behind different taps, whose arrivals differ by up to about 56 ps at
+FF (run release-4: 2,169 hold cells after the clock tree stage in place of 5,569). The outputs
+of the reset synchronizers are forced inactive while ``scan_mode`` is 1.
 
 
 Resets
