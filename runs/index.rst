@@ -423,13 +423,14 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - ``make -j2 signoff SIGNOFF_OPTIONS=--record`` from a clean clone with an empty build folder:
        the lane signed off again; the top through its route and eco stage (266 violations, 258 of
        them in one strip of hold cells), then stopped, its scan stitching changed and started again
-       from the stitch stage (hold cells 5,569 to 2,169 at the clock tree stage)
-     - -85.2 (top, eco stage)
-     - -86.5
+       from the stitch stage (hold cells 5,569 to 2,169 at the clock tree stage; route 75
+       violations after pass 4 in place of 155); its eco stage was running at the end
+     - -85.2 (top, eco stage, first part); -33.4 (top, global route, second part)
+     - -86.5; -164.9
      - not read
-     - -3.2 ps at FF (top, eco stage)
-     - 0 (top, global route)
-     - top: 155 after the route, 266 after the eco stage
+     - -3.2 ps at FF (top, eco stage, first part); -2.5 ps (global route, second part)
+     - 0 (top, global route, both parts)
+     - top: 155 after the route, 266 after the eco stage (first part); 75 after the route (second)
      - not read
      - not read
      - release-4

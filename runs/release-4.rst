@@ -113,3 +113,35 @@ again at 08:33 (clock of the run's log). The top's stitch, place and clock tree 
 separate build folder, made from the same committed files, were copied into the clone's build
 folder; the stitch stage ran again (its script's comment had changed) and wrote the same
 database, so the place and clock tree stages were kept by their content hashes.
+
+The top's route on the new stitching (commit 5152290; 14 threads, the own CI run beside it for
+about 15 minutes of its passes 2 and 3): 7,618 s. Its global route ends without overflow (21.3%
+of the tracks used against 20.8%: M3 31.5% against 29.5% and M4 36.2% against 34.9%, the scan
+links being longer), setup -33.4 ps at SS (9 endpoints) and hold -2.5 ps at FF (2 endpoints)
+after its repair; detailed routing 1 h 43 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - violations, stitched by clock group
+     - 24,955
+     - 4,735
+     - 3,610
+     - 325
+     - 75
+   * - violations, stitched in columns (first part)
+     - 24,368
+     - 4,308
+     - 3,367
+     - 385
+     - 155
+
+Of the 75 left, 48 lie in x 220 to 260 um, y 100 to 120 um (140 of the 155 before), 7 in x 60 to
+80 um, y 140 to 160 um, 6 in x 240 to 260 um, y 80 to 100 um. The eco stage then started on this
+database and was running when the session ended; no later stage of this part has a result.

@@ -33,7 +33,7 @@ the session before the top's sign-off; run release-4 found why the top's route a
 leave their last violations in one strip west of the notch (hold cells on scan links between
 registers of different clock taps fill its rows), and the scan chains of the top are now
 stitched by clock group (`flow/scan_stitch.tcl`), which took the clock tree stage's hold cells
-from 5,569 to 2,169. Their states are in their run records. The RTL changed after its freeze at commit 3c5c01b for the syndrome
+from 5,569 to 2,169 and the route's violations after its last pass from 155 to 75 (run release-4). Their states are in their run records. The RTL changed after its freeze at commit 3c5c01b for the syndrome
 beats and the snapshot request fix (specification, RTL freeze).
 
 ## Targets and results
