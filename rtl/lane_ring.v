@@ -57,7 +57,8 @@ module lane_ring (
 
   // lane control
   reg  enable;
-  reg  relock_toggle;
+  reg  relock_sent;
+  reg  relock_waiting;
   wire relock_seen_ring;
 
   always @(posedge ring_clk) begin
@@ -68,12 +69,24 @@ module lane_ring (
     end
   end
 
-  // in reset the toggle takes the rx side's value, so a ring reset starts no hunt
+  // relock handshake in four phases, held at 0 in a ring reset so that nothing circulates
+  wire relock_request = reg_write && reg_address == LANE_CONTROL && reg_write_data[1];
+  wire relock_idle = !relock_sent && !relock_seen_ring;
+
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      relock_toggle <= relock_seen_ring;
-    end else if (reg_write && reg_address == LANE_CONTROL && reg_write_data[1]) begin
-      relock_toggle <= ~relock_toggle;
+      relock_sent <= 1'b0;
+      relock_waiting <= 1'b0;
+    end else if (relock_idle) begin
+      relock_sent <= relock_request || relock_waiting;
+      relock_waiting <= 1'b0;
+    end else begin
+      if (relock_seen_ring) begin
+        relock_sent <= 1'b0;
+      end
+      if (relock_request) begin
+        relock_waiting <= 1'b1;
+      end
     end
   end
 
@@ -88,17 +101,18 @@ module lane_ring (
 
   rxpcs_sync #(.STAGES(2), .WIDTH(1)) u_relock_sync (
     .clk (rx_clk),
-    .d   (relock_toggle),
+    .d   (relock_sent),
     .q   (relock_rx)
   );
 
+  // in reset the acknowledge follows the request, so the reset starts no hunt of its own
   always @(posedge rx_clk) begin
     if (!rx_rst_n) begin
-      relock_seen <= 1'b0;
+      relock_seen <= relock_rx;
       relock <= 1'b0;
     end else begin
       relock_seen <= relock_rx;
-      relock <= relock_rx ^ relock_seen;
+      relock <= relock_rx && !relock_seen;
     end
   end
 

@@ -21,7 +21,8 @@ module rxpcs_snapshot #(
   reg  [1:0] request_sequence;
   reg  [7:0] timer;
   reg  [1:0] acknowledge_last;
-  reg        clear_toggle;
+  reg        clear_sent;
+  reg        clear_waiting;
   wire [1:0] acknowledge_ring;
   wire       clear_seen_ring;
 
@@ -88,12 +89,24 @@ module rxpcs_snapshot #(
     end
   end
 
-  // in reset the toggle takes the counter side's value, so a ring reset clears nothing
+  // clear handshake in four phases. The request level is held at 0 in a ring reset, so nothing
+  // can circulate through the two synchronizers, and a write during a handshake waits for its end
+  wire clear_idle = !clear_sent && !clear_seen_ring;
+
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      clear_toggle <= clear_seen_ring;
-    end else if (clear_request) begin
-      clear_toggle <= ~clear_toggle;
+      clear_sent <= 1'b0;
+      clear_waiting <= 1'b0;
+    end else if (clear_idle) begin
+      clear_sent <= clear_request || clear_waiting;
+      clear_waiting <= 1'b0;
+    end else begin
+      if (clear_seen_ring) begin
+        clear_sent <= 1'b0;
+      end
+      if (clear_request) begin
+        clear_waiting <= 1'b1;
+      end
     end
   end
 
@@ -106,7 +119,7 @@ module rxpcs_snapshot #(
 
   rxpcs_sync #(.STAGES(2), .WIDTH(1)) u_clear_sync (
     .clk (count_clk),
-    .d   (clear_toggle),
+    .d   (clear_sent),
     .q   (clear_count)
   );
 
@@ -130,13 +143,15 @@ module rxpcs_snapshot #(
     end
   end
 
+  // a rising request level clears, and in reset the acknowledge follows it, so the reset of
+  // this domain causes no clear
   always @(posedge count_clk) begin
     if (!count_rst_n) begin
       clear_seen <= clear_count;
       count_clear <= 1'b0;
     end else begin
       clear_seen <= clear_count;
-      count_clear <= clear_count ^ clear_seen;
+      count_clear <= clear_count && !clear_seen;
     end
   end
 

@@ -53,6 +53,8 @@ module top_deskew (
   reg         enable_ok;
   reg  [18:0] marker_spacing;
   reg  [14:0] last_chunk;
+  reg  [6:0]  skew_limit;
+  reg  [6:0]  skew_limit_reading;
 
   reg  [11:0] period;
   wire [1:0]  next_width;
@@ -75,6 +77,8 @@ module top_deskew (
       enable_ok <= 1'b0;
       marker_spacing <= 19'd0;
       last_chunk <= 15'd0;
+      skew_limit <= 7'd32;
+      skew_limit_reading <= 7'd42;
     end else begin
       mode_x8 <= next_x8;
       mode_x4 <= next_x4;
@@ -83,6 +87,15 @@ module top_deskew (
 
       // the period is registered before the spacing arithmetic, which is too deep for one cycle after the synchronizer
       period <= (marker_period[11:1] == 11'd0) ? 12'd2 : marker_period;
+
+      // under half a marker period of 10M rows, so a lane that starts a period late is refused
+      if (period < 12'd7) begin
+        skew_limit <= {2'b00, period[2:0], 2'b00} + {4'd0, period[2:0]} - 7'd1;
+        skew_limit_reading <= {2'b00, period[2:0], 2'b00} + {4'd0, period[2:0]} + 7'd9;
+      end else begin
+        skew_limit <= 7'd32;
+        skew_limit_reading <= 7'd42;
+      end
 
       active <= next_active;
       enable_ok <= enable && ((lane_mask | ~next_active) == 8'hFF);
@@ -127,7 +140,7 @@ module top_deskew (
   wire all_starting = ((lane_started | lane_start | ~active) == 8'hFF);
   wire [5:0] start_row = reading ? hold_row + 6'd10 : hold_row;
   wire [6:0] start_ahead = (reading && !free) ? 7'd10 : 7'd0;
-  wire [6:0] refusal_ahead = reading ? 7'd42 : 7'd32;
+  wire [6:0] refusal_ahead = reading ? skew_limit_reading : skew_limit;
 
   assign loss = restart && aligned;
 
@@ -160,9 +173,9 @@ module top_deskew (
 
       wire        marker_entry = entry && blk_marker[l];
 
-      // only a marker whose AM0 matched starts a lane, because a lane still locked to an old
-      // spacing puts marker entries on data blocks
-      wire        marker_found = marker_entry && blk_data[64*l+3];
+      // only a marker whose AM0 matched and whose seed agreed starts a lane, because a lane still
+      // locked to an old spacing puts marker entries on data blocks and runs a stale scrambler
+      wire        marker_found = marker_entry && blk_data[64*l+3] && blk_data[64*l+4];
 
       // a marker entry shows marker lock before lane_locked does, so it starts the lane alone.
       // in a restart, a locked lane that has seen no block since its marker restarts from it

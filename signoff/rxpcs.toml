@@ -87,7 +87,7 @@ reason = "rst_ring_n is asynchronous and meets the top's ring_clk reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_extract.ll_aligned", "u_lane*.lane_clock_ok", "u_lane*.lane_locked", "u_pipe*.out_lane_clock_ok", "u_pipe*.out_lane_locked", "u_ring.control_enable", "u_ring.control_lane_mask", "u_ring.control_width", "u_ring.marker_period", "u_ring.u_snapshot.acknowledge_sequence", "u_ring.u_snapshot.clear_seen", "u_ring.u_snapshot.clear_toggle", "u_ring.u_snapshot.request_sequence"]
+from = ["u_extract.ll_aligned", "u_lane*.lane_clock_ok", "u_lane*.lane_locked", "u_pipe*.out_lane_clock_ok", "u_pipe*.out_lane_locked", "u_ring.control_enable", "u_ring.control_lane_mask", "u_ring.control_width", "u_ring.marker_period", "u_ring.u_snapshot.acknowledge_sequence", "u_ring.u_snapshot.clear_seen", "u_ring.u_snapshot.clear_sent", "u_ring.u_snapshot.request_sequence"]
 reason = "status levels into ring_clk, quasi-static configuration into core_clk and the snapshot handshake numbers, each into a two-flip-flop synchronizer"
 
 [[crossing]]

@@ -81,7 +81,7 @@ reason = "rst_ring_n is asynchronous and meets its ring_clk reset synchronizer o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["locked_rx", "u_clock_monitor.clock_ok", "u_clock_monitor.toggle", "u_descram.lane_number", "u_descram.marker_lock", "u_ebuf.u_fifo.u_pointer_sync.d", "u_ebuf.u_fifo.write_lap", "u_gearbox.header_lock", "u_ring.enable", "u_ring.relock_seen", "u_ring.relock_toggle", "u_ring.u_snapshot.acknowledge_sequence", "u_ring.u_snapshot.clear_seen", "u_ring.u_snapshot.clear_toggle", "u_ring.u_snapshot.request_sequence", "u_synfifo.u_fifo.u_pointer_sync.d", "u_synfifo.u_fifo.write_lap"]
+from = ["locked_rx", "u_clock_monitor.clock_ok", "u_clock_monitor.toggle", "u_descram.lane_number", "u_descram.marker_lock", "u_ebuf.u_fifo.u_pointer_sync.d", "u_ebuf.u_fifo.write_lap", "u_gearbox.header_lock", "u_ring.enable", "u_ring.relock_seen", "u_ring.relock_sent", "u_ring.u_snapshot.acknowledge_sequence", "u_ring.u_snapshot.clear_seen", "u_ring.u_snapshot.clear_sent", "u_ring.u_snapshot.request_sequence", "u_synfifo.u_fifo.u_pointer_sync.d", "u_synfifo.u_fifo.write_lap"]
 reason = "levels, toggles, handshake sequence numbers and Gray write pointers, each into a two-flip-flop synchronizer"
 
 [[crossing]]
