@@ -56,7 +56,8 @@ status gives the outcome of the covering run, and the bench check is that of run
        before codeword c is read. The syndromes were taken from the original block, so a block of
        c + 6 leaves inside c with no flag.
      - high
-     - The skew limit is 32 rows. Alignment refuses a wider marker spread, and each write is
+     - The skew limit is 32 rows, or 5M - 1 rows below M = 7 so that lanes a marker period apart
+       are never aligned. Alignment refuses a wider marker spread, and each write is
        checked against the oldest unread codeword. An overrun drops ``ll_aligned``, ends the open
        codewords and realigns.
      - bench run skew_limit for the limit and the refusal. No run of the testbench overruns, and

@@ -198,8 +198,9 @@ data in a slot is the corrected, descrambled 64-bit payload of the block.
 
 ``ll_pay_keep[i]`` and ``ll_ctl_keep[i]`` are not both 1. ``ll_pay_data`` and ``ll_ctl_data`` are
 driven from one register and carry the same four blocks, so a slot whose keep bit is 0 on one bus
-holds the block of the other bus, or an idle or FEC block, and must not be used. Between beats the
-register keeps the last beat. ``ll_pay_valid`` is the OR of ``ll_pay_keep`` and ``ll_ctl_valid``
+holds the block of the other bus, or an idle or FEC block, and must not be used. The register
+loads every beat of a readout, presented or not, and keeps the last one between readouts.
+``ll_pay_valid`` is the OR of ``ll_pay_keep`` and ``ll_ctl_valid``
 the OR of ``ll_ctl_keep``. A beat is presented when it holds a kept block or ends a codeword.
 Other beats are not presented, and in their cycles both valids and ``ll_cw_end`` are 0. The link
 layer takes a beat when ``ll_pay_valid``, ``ll_ctl_valid`` or ``ll_cw_end`` is 1.
@@ -224,8 +225,10 @@ is not specified. The link layer discards each packet that touches a codeword en
 Alignment
 ~~~~~~~~~
 
-``ll_aligned`` rises when each active lane has delivered a marker whose AM0 matched within the
-skew limit, and falls on loss of alignment. Beats are valid whatever the level of ``ll_aligned``.
+``ll_aligned`` rises when each active lane has delivered a marker whose AM0 matched and whose seed
+equalled the lane's running scrambler state, within the skew limit of min(32, 5M - 1) rows for a
+marker period of M codewords, and falls on loss of alignment. The break beat is presented with
+``ll_aligned`` at 0, and every other beat with ``ll_aligned`` at 1.
 An alignment that is lost in the cycle in which ``ll_aligned`` would first rise is not shown, so
 ``ll_aligned`` stays low and no break beat follows.
 
@@ -648,8 +651,9 @@ there for at least one cycle, which ends an alignment that has begun. A codeword
 moment is still read out at the width it was sent with.
 
 MARKER_PERIOD holds M as written. Values 0 and 1 act as 2. The lanes learn the spacing from the
-line, so only the marker check of the top uses this register, and it must equal the transmitter's
-period. A new value written while the receiver is enabled ends the alignment, and the top
+line, so only the marker check and the skew limit of the top use this register, and it must
+equal the transmitter's period. Below M = 7 the skew limit is 5M - 1 rows, so a line with more
+lane skew must use a longer period. A new value written while the receiver is enabled ends the alignment, and the top
 realigns with the new period.
 
 .. list-table::
@@ -731,10 +735,12 @@ Lane node
      - 0
      - returns from LOCK to HUNT
 
-With its enable low a lane writes no entries and its flywheel stays in HUNT. Writing 1 to relock
-makes the gearbox drop header lock and the flywheel return to HUNT. The relock bit reads 0. The
-relock crosses to rxclk as a toggle, which takes the rx side's value during a ring reset, so a
-ring reset sets the enable to 1 and starts no relock.
+With its enable low a lane writes no entries and its flywheel stays in HUNT, while header lock and
+its windows of 64 blocks run on. Writing 1 to relock makes the gearbox drop header lock and the
+flywheel return to HUNT. The relock bit reads 0. The relock crosses to rxclk by the same
+four-phase handshake as a counter clear (section Counters and snapshots), so a relock written
+during a handshake is sent when it ends, a ring reset sets the enable to 1 and starts no relock,
+and a reset of the rx side starts no relock of its own.
 
 .. list-table::
    :header-rows: 1
@@ -797,12 +803,20 @@ done when the reset ends within the time-out, and time-out otherwise.
      - time-out
 
 The holding registers belong to the counter domain and read 0 after its reset until a snapshot
-completes. A write to COUNTER_CLEAR flips a clear toggle that the counter domain samples through
-two flip-flops. Each change of the sampled toggle sets each counter of the node to 0 and leaves
-the holding registers unchanged. A clear written while the counter domain's clock is stopped takes
-effect when the clock runs again. A ring reset clears no counter, because the ring side's toggle
-takes the counter side's value during the reset. A reset of the counter domain causes no clear of
-its own either, because the counter side's detector starts again from the sampled toggle.
+completes. A write to COUNTER_CLEAR crosses to the counter domain as a four-phase handshake. The
+ring side raises a request level, which the counter domain samples through two flip-flops. Each
+rise of the sampled level sets each counter of the node to 0 and leaves the holding registers
+unchanged, and the sampled level returns to the ring side through two flip-flops as the
+acknowledge. The ring side lowers the request when it sees the acknowledge, and the handshake
+ends when the acknowledge has fallen again. A write during a handshake is held and sent when the
+handshake ends, so each write is followed by its own clear. A clear written while the counter
+domain's clock is stopped takes effect when the clock runs again.
+
+A ring reset holds the request at 0 and drops a held write. It clears no counter, and it cancels
+a clear whose request the counter domain has not yet sampled. In a reset of the counter domain
+the acknowledge follows the sampled request, so that reset causes no clear of its own and ends a
+handshake that it meets without one. The ring reset alone gives every flip-flop of the handshake
+a known value, two cycles of the counter domain after it.
 
 A ring reset returns the request number to 0 and SNAP_STATUS to idle. Where the last request
 number was not 0 and the counter domain's clock runs, the counter domain sees the change as a new
@@ -829,8 +843,12 @@ Requests that meet
      - They take effect in the counter domain in the order written while its clock runs. If both
        wait for a stopped clock, the snapshot holds the values from before the clear.
    * - two COUNTER_CLEAR writes while the counter domain's clock is stopped
-     - The toggle returns to its old value, and no clear takes effect. A ring reset in the same
-       interval also cancels a clear that is waiting.
+     - The first waits for the clock and the second for the end of the first handshake, so two
+       clears take effect when the clock runs again. A ring reset in the same interval cancels
+       both.
+   * - COUNTER_CLEAR and a ring reset
+     - One clear if the counter domain has sampled the request before the reset lowers it, else
+       none. No clear while the ring reset is held.
    * - an acknowledge after the time-out
      - Ignored, and SNAP_STATUS stays 3. The holding registers take the counter values of the
        moment at which the counter domain answered, and the next SNAPSHOT is sent.
@@ -895,7 +913,8 @@ Requests that meet
    * - a lane reset between the beats of a syndrome entry
      - The top drops the partial assembly, which is never presented, and the lane's next entry
        begins a new one with ``syn_start``.
-   * - a marker entry whose AM0 did not match, lane not started
+   * - a marker entry whose AM0 did not match, or whose seed differed from the running state, lane
+       not started or restarting
      - Discarded, and the lane does not start on it.
    * - a skew refusal while an active lane reports no lock or no clock
      - The alignment is refused but not counted in SKEW_REFUSALS.

@@ -350,7 +350,7 @@ The lane writes elastic buffer entries only in LOCK, with header lock and the la
 writes a marker entry at the transition to LOCK and at each expected marker place after it, and
 one block entry for each other block, FEC blocks included. On leaving LOCK it writes one entry
 with lock_lost set. The chunk count restarts at each marker entry, and a 2-bit epoch advances at
-each marker entry. After each 10 blocks the lane writes a syndrome entry tagged with the epoch
+each marker entry. Its value when LOCK begins is free. After each 10 blocks the lane writes a syndrome entry tagged with the epoch
 and the chunk number since the marker. The largest chunk number is 8 x 4095 - 1 = 32,759 (x1),
 which the 15-bit field holds. The entry formats are given in *okehampton-rxpcs interface*,
 section Lane partition ports.
@@ -458,11 +458,11 @@ the write side holds. The write pointer returns to 0 with ``rst_rx_n``.
    * - LANE_CONTROL enable and relock
      - ``ring_clk``
      - rxclk
-     - two flip-flops, relock as a toggle
+     - two flip-flops, relock as a four-phase handshake
    * - snapshot request and counter clear
      - ``ring_clk``
      - counter domain
-     - toggle or 2-bit sequence number, two flip-flops
+     - four-phase handshake or 2-bit sequence number, two flip-flops
    * - snapshot acknowledge
      - counter domain
      - ``ring_clk``
@@ -540,9 +540,10 @@ The active lanes at width W are lanes 0 to W-1. Their bits in the lane enable ma
 or the receiver does not align. Entries of other lanes are discarded.
 
 Unaligned, the top discards the entries of each active lane until a marker entry of that lane
-whose AM0 matched (bit 3 of ``blk_data``). Only such an entry starts a lane, because a lane that
-is still locked to an old marker spacing, as after a change of width, writes marker entries on
-data blocks. From that entry on, lane l writes its blocks and counts them as K_l from 0. Marker
+whose AM0 matched and whose seed equalled the running scrambler state (bits 3 and 4 of
+``blk_data``). Only such an entry starts a lane, because a lane that is still locked to an old
+marker spacing, as after a change of width or of marker period, writes marker entries on data
+blocks, and can meet a new marker with its scrambler out of step. From that entry on, lane l writes its blocks and counts them as K_l from 0. Marker
 entries are neither counted nor stored. When each active lane has started, the top is aligned and
 raises ``ll_aligned``.
 
@@ -561,8 +562,8 @@ Once aligned, the marker entries of lane l must come exactly when K_l is a multi
 A marker entry elsewhere, or a block entry where a marker entry is due, ends the alignment.
 
 When an alignment ends or is refused, each lane stops, except that a lane which reports
-``lane_locked`` and ``lane_clock_ok`` restarts at once from its last marker entry whose AM0
-matched if it has delivered no entry since then, or from such an entry that arrives in that cycle.
+``lane_locked`` and ``lane_clock_ok`` restarts at once from its last marker entry with bits 3 and
+4 set if it has delivered no entry since then, or from such an entry that arrives in that cycle.
 A lane that sits between its marker and its first block therefore does not wait a whole marker
 period. The other lanes start again on their next marker entry.
 
@@ -650,6 +651,13 @@ row 10n + 9 + s + 21.4, which must stay below 10n + 64, so s may be up to 32.6 r
 32 rows (83 ns at x8, 166 ns at x4), which leaves 0.6 rows of margin, so the syndrome path from a
 lane's FIFO read register to the sum's hold register must not grow beyond its five stages. At x4
 the same count allows 43 rows, and at x1 there is no skew.
+
+The limit must also stay below half a marker period, which is 10M rows at x8 and x4. A lane that
+reaches LOCK one marker after the others starts a whole period behind them, and the leading lanes
+are then 10M - s rows ahead of it for a line skew of s rows. A start a period apart is refused
+only if that figure reaches the limit for every accepted skew, so the limit is min(32, 5M - 1)
+rows: 9, 14, 19, 24 and 29 rows at M = 2 to 6, and 32 rows from M = 7. The deskew registers
+the limit from the marker period.
 
 Loss of alignment
 ~~~~~~~~~~~~~~~~~
@@ -749,8 +757,8 @@ Latency
 
 Latency is counted in core cycles from the rxclk edge at which the last block of the codeword
 has been fully sampled at the PMA pins, on the active lane that delivers it last, to the
-``core_clk`` edge that launches the first delivered beat of the codeword at the link-layer
-outputs. Counting from the last lane excludes lane skew. The bound is 60 core cycles at each
+``core_clk`` edge that launches beat 0 of the codeword at the link-layer outputs, whether or not
+that beat is presented. Counting from the last lane excludes lane skew. The bound is 60 core cycles at each
 width.
 
 The latency is set by the syndrome path, because a codeword is read out only after its summed

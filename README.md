@@ -41,7 +41,7 @@ beats and the snapshot request fix (specification, RTL freeze).
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | payload at x8 | at least 2.95 blocks per core cycle | 2.9586 | lane-signoff-2 (bench workload) |
-| latency, last block at the pins to first corrected block out | at most 60 core cycles | 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL, the synthesized and the final netlists | top-signoff-6 (bench and gatesim), top-own-4 |
+| latency, from the last block at the pins to the core_clk edge that launches beat 0 of the codeword at the link-layer outputs, whether or not that beat is presented | at most 60 core cycles | 41 to 50 derived at every width, 50 the worst case at x8 (specification, Latency); the bench read 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL, the synthesized and the final netlists | top-signoff-6 (bench and gatesim), top-own-4 |
 | flat timing across the hierarchy, both modes, SS and FF | no negative slack | core_clk setup +8.0 ps at SS, hold +6.9 ps at FF; ring_clk hold +9.2 ps; every rxclk met | top-own-4 |
 | bench runs | 12, all passing, under 40 s | 12 pass | lane-signoff-2 |
 | coverage | 90% of lines and branches | 99.57% and 99.11% (lane), 99.07% and 98.68% (top) | lane-signoff-2; function checks of the top (`--only`) |
