@@ -116,4 +116,5 @@ top = "lane_tb"
 files = ["tests/unit/lane/lane_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+set=traffic +test=stream_exact", "+set=fallback +test=stream_exact", "+set=x1 +test=stream_exact",
-            "+set=slip +test=stream_exact", "+set=traffic +test=clock", "+set=long +test=reset", "+set=long +test=control"]
+            "+set=slip +test=stream_exact", "+set=traffic +test=clock", "+set=long +test=reset", "+set=long +test=control",
+            "+set=long +test=relock"]

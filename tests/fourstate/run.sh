@@ -26,7 +26,7 @@ run() {
     return
   fi
   timeout 1200 vvp -n "$build/$name" $plusargs > "$build/$name.log" 2>&1
-  grep -E "^(checked|FOURSTATE)|is [xz]$" "$build/$name.log" | head -12
+  grep -E "^(checked|FOURSTATE|frame|lane 0)|is [xz]$" "$build/$name.log" | head -12
   if [ "$(grep -E '^FOURSTATE (PASS|FAIL)' "$build/$name.log" | tail -1 | cut -d' ' -f2)" = PASS ]; then
     echo "PASS $name, $((SECONDS - start)) s"
   else

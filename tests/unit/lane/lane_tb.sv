@@ -6,6 +6,7 @@ module lane_tb;
   localparam MAX_ENTRIES = 4096;
   localparam LOOP_WORDS = 67;
   localparam RING_RESET_CYCLES = 3;
+  localparam RELOCK_RING_RESET_CYCLES = 100;
 
   // ring status codes
   localparam FOUND = 2'b01;
@@ -639,6 +640,53 @@ module lane_tb;
     if (resyncs != 2) fail($sformatf("%0d resynchronisations, expected 2", resyncs));
   endtask
 
+  // relock frames with the ring reset asserted at the pin with the last byte or a cycle later, so
+  // that the node's synchronized reset follows the write by one or two cycles. The reset is held
+  // well beyond the relock time, and the lane must lock again inside it and stay locked.
+  task automatic test_relock;
+    reg [31:0] value;
+    reset_all();
+    wait_word(450);
+    for (int delay = 0; delay < 2; delay = delay + 1) begin
+      integer falls;
+      integer relocked;
+      wait_lock(word_index + 300);
+      expect_loss = 1'b1;
+      falls = lock_falls;
+      relocked = 0;
+      @(negedge ring_clk);
+      fork
+        begin
+          for (int i = 0; i < 6; i = i + 1) begin
+            ring_in_valid = 1'b1;
+            ring_in_data = (i == 5) ? 8'h03 : (i == 0) ? 8'h40 : 8'h00;
+            @(negedge ring_clk);
+          end
+          ring_in_valid = 1'b0;
+        end
+        begin
+          repeat (5 + delay) @(negedge ring_clk);
+          rst_ring_n = 1'b0;
+          repeat (RELOCK_RING_RESET_CYCLES) begin
+            @(negedge ring_clk);
+            if (lane_locked && lock_falls > falls) relocked = relocked + 1;
+            else relocked = 0;
+          end
+          rst_ring_n = 1'b1;
+        end
+      join
+      if (lock_falls != falls + 1) fail($sformatf("%0d losses of lock after a relock in a ring reset", lock_falls - falls));
+      if (relocked < 20) fail($sformatf("lane locked for only %0d ring cycles at the end of the ring reset", relocked));
+      expect_loss = 1'b0;
+      repeat (6) @(negedge ring_clk);
+      ring_read(8'h00, value);
+      if (value !== 32'd1) fail($sformatf("LANE_CONTROL reads %h after the ring reset", value));
+    end
+    // one for each relock and one at the end of the stream
+    finish_stream();
+    if (lost_seen != 3) fail($sformatf("%0d lock_lost entries, expected 3", lost_seen));
+  endtask
+
   // +vectors names a folder, +set one of those in tests/cases/lane
   initial begin
     string  set;
@@ -670,6 +718,7 @@ module lane_tb;
         "clock": test_clock();
         "reset": test_reset();
         "control": test_control();
+        "relock": test_relock();
         default: fail({"unknown test ", test});
       endcase
       if (lock_falls != lost_seen) fail($sformatf("lane_locked fell %0d times, %0d lock_lost entries", lock_falls, lost_seen));

@@ -13,7 +13,7 @@ files="$here/ICGx1_ASAP7_75t_R.v $rtl/rxpcs_sync.v $rtl/rxpcs_reset_sync.v $rtl/
   $rtl/lane_clock_monitor.v $rtl/lane_ring.v $rtl/rxpcs_lane.v $here/lane_tb.sv $here/lane_pointer_check.sv"
 
 runs="traffic:stream_exact fallback:stream_exact x1:stream_exact slip:stream_exact
-  traffic:clock long:reset long:control"
+  traffic:clock long:reset long:control long:relock"
 
 passed=0
 failed=0

@@ -40,11 +40,47 @@ module ring_tb;
     .core_aligned       (core_aligned),
     .core_lane_locked   (core_lane_locked),
     .core_lane_clock_ok (core_lane_clock_ok),
-    .core_counters      (core_counters),
+    .core_counters      (own_codewords ? {core_counters[223:32], codewords} : core_counters),
     .core_counter_clear (core_counter_clear)
   );
 
   integer errors = 0;
+
+  // codeword counter of the core domain, cleared by the node. The tally is cleared by the core
+  // reset alone, so it shows a clear that nothing asked for.
+  reg        own_codewords = 1'b0;
+  reg        counting = 1'b0;
+  reg [31:0] codewords = 32'd0;
+  integer    tally = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || core_counter_clear) begin
+      codewords <= 32'd0;
+    end else if (counting) begin
+      codewords <= codewords + 32'd1;
+    end
+    if (!core_rst_n) begin
+      tally <= 0;
+    end else if (counting) begin
+      tally <= tally + 1;
+    end
+  end
+
+  // clear pulses, and those deep in a ring reset
+  integer ring_reset_age = 0;
+  integer pulses = 0;
+  integer pulses_in_ring_reset = 0;
+
+  always @(posedge ring_clk) begin
+    ring_reset_age <= ring_rst_n ? 0 : ring_reset_age + 1;
+  end
+
+  always @(negedge core_clk) begin
+    if (core_counter_clear) begin
+      pulses = pulses + 1;
+      if (ring_reset_age >= 3) pulses_in_ring_reset = pulses_in_ring_reset + 1;
+    end
+  end
 
   task automatic fail(input string text);
     errors = errors + 1;
@@ -122,7 +158,70 @@ module ring_tb;
   reg [31:0] result;
   integer    i;
 
-  initial begin
+  // a COUNTER_CLEAR frame with a ring reset of 160 to 200 ns first sampled on edge offset of the
+  // write, which the node makes on the edge after the last byte
+  task automatic clear_frame_and_ring_reset(input integer offset, input integer hold);
+    reg [7:0] bytes [0:5];
+    bytes[0] = 8'h40;
+    bytes[1] = 8'h06;
+    for (int i = 2; i < 6; i = i + 1) bytes[i] = 8'h00;
+    @(negedge ring_clk);
+    fork
+      begin
+        for (int i = 0; i < 6; i = i + 1) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = bytes[i];
+          @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+      end
+      begin
+        repeat (6 + offset) @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (hold) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    repeat (20) @(negedge ring_clk);
+  endtask
+
+  // the counter must read as many cycles as it counted since its last clear
+  task automatic check_codewords(input string what);
+    reg [1:0]  status;
+    reg [31:0] result;
+    counting = 0;
+    repeat (4) @(posedge ring_clk);
+    write_register(8'h04, 32'd0);
+    repeat (12) @(posedge ring_clk);
+    frame(2'b00, 4'd0, 8'h05, 32'd0, status, result);
+    if (result != 32'd2) fail($sformatf("%s: SNAP_STATUS reads %0d", what, result));
+    frame(2'b00, 4'd0, 8'h08, 32'd0, status, result);
+    if (status != 2'b01 || result != codewords) begin
+      fail($sformatf("%s: CODEWORDS reads %0d, counter %0d", what, result, codewords));
+    end
+  endtask
+
+  task automatic sweep_ring_reset;
+    own_codewords = 1;
+    for (int offset = -3; offset <= 10; offset = offset + 1) begin
+      string what;
+      what = $sformatf("ring reset on edge %0d of a COUNTER_CLEAR write", offset);
+      counting = 1;
+      pulses = 0;
+      pulses_in_ring_reset = 0;
+      repeat (3) @(posedge ring_clk);
+      clear_frame_and_ring_reset(offset, 16 + $urandom_range(4));
+      if (pulses > 1 || (offset <= 0 && pulses != 0) || (offset >= 2 && pulses != 1)) begin
+        fail($sformatf("%s: %0d clear pulses", what, pulses));
+      end
+      if (pulses_in_ring_reset != 0) begin
+        fail($sformatf("%s: %0d clear pulses while the ring reset was held", what, pulses_in_ring_reset));
+      end
+      check_codewords(what);
+    end
+  endtask
+
+  task automatic test_main;
     ring_rst_n = 0;
     core_rst_n = 0;
     ring_in_valid = 0;
@@ -312,6 +411,44 @@ module ring_tb;
     check_register(8'h01, 32'h0000FF05);
     if (!core_enable || core_width != 2'b10 || core_lane_mask != 8'hFF || core_marker_period != 12'd1024) begin
       fail("core configuration after ring reset");
+    end
+
+    // ring resets around the landing of a counter clear
+    sweep_ring_reset();
+  endtask
+
+  // every reset from a random start state, the ring reset released last after counted cycles
+  task automatic test_powerup;
+    ring_rst_n = 0;
+    core_rst_n = 0;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    core_aligned = 0;
+    core_lane_locked = 8'h00;
+    core_lane_clock_ok = 8'hFF;
+    core_counters = 224'd0;
+    own_codewords = 1;
+    counting = 1;
+    repeat (20) @(posedge ring_clk);
+    core_rst_n = 1;
+    repeat (150 + $urandom_range(50)) @(posedge ring_clk);
+    ring_rst_n = 1;
+    repeat (6) @(posedge ring_clk);
+    if (pulses != 0) fail($sformatf("%0d clear pulses after power-up, %0d in the ring reset", pulses, pulses_in_ring_reset));
+    check_register(8'h05, 32'd0);
+    check_codewords("power-up");
+    if (codewords != tally) fail($sformatf("power-up: codewords %0d, %0d cycles since the core reset", codewords, tally));
+  endtask
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) test = "main";
+    if (test == "powerup") begin
+      test_powerup();
+    end else if (test == "main") begin
+      test_main();
+    end else begin
+      fail({"unknown test ", test});
     end
 
     if (errors == 0) begin
