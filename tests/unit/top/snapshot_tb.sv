@@ -57,6 +57,7 @@ module snapshot_tb;
   reg     counting = 1'b0;
   reg     every_cycle = 1'b1;
   integer tally = 0;
+  integer tally_at_clear = 0;
 
   always @(posedge count_clk) begin
     reg event_now;
@@ -65,6 +66,11 @@ module snapshot_tb;
       tally <= 0;
     end else if (event_now) begin
       tally <= tally + 1;
+    end
+    if (!count_rst_n) begin
+      tally_at_clear <= 0;
+    end else if (count_clear) begin
+      tally_at_clear <= event_now ? tally + 1 : tally;
     end
     if (!count_rst_n || count_clear) begin
       counter <= 32'd0;
@@ -211,6 +217,8 @@ module snapshot_tb;
 
   task automatic other_cases;
     string what;
+    integer count_held;
+    integer tally_held;
 
     what = $sformatf("count clock %0.3f ns, one clear", 2 * count_half);
     start_case();
@@ -262,6 +270,51 @@ module snapshot_tb;
     repeat (20) @(negedge ring_clk);
     check_pulses(what, 0, 0);
     check_snapshot(what);
+
+    // the second write waits for the first handshake, which needs the count clock to end
+    what = $sformatf("count clock %0.3f ns, two clears with the count clock stopped", 2 * count_half);
+    start_case();
+    count_run = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    write_clear();
+    repeat ($urandom_range(8)) @(negedge ring_clk);
+    write_clear();
+    repeat (40) @(negedge ring_clk);
+    check_pulses(what, 0, 0);
+    count_run = 1'b1;
+    repeat (30) @(negedge ring_clk);
+    check_pulses(what, 2, 2);
+    check_snapshot(what);
+    if (snapshot_data !== tally - tally_at_clear) begin
+      fail($sformatf("%s: snapshot %0d, %0d events since the last clear", what, snapshot_data, tally - tally_at_clear));
+    end
+
+    // the ring reset cancels the sent write and the held one
+    what = $sformatf("count clock %0.3f ns, two clears and ring reset with the count clock stopped", 2 * count_half);
+    start_case();
+    repeat (10) @(negedge ring_clk);
+    counting = 1'b0;
+    count_run = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    count_held = counter;
+    tally_held = tally;
+    if (count_held == 0) fail($sformatf("%s: no count before the clock stopped", what));
+    write_clear();
+    repeat ($urandom_range(8)) @(negedge ring_clk);
+    write_clear();
+    repeat (5) @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (16 + $urandom_range(4)) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (10) @(negedge ring_clk);
+    counting = 1'b1;
+    count_run = 1'b1;
+    repeat (30) @(negedge ring_clk);
+    check_pulses(what, 0, 0);
+    check_snapshot(what);
+    if (counter !== count_held + tally - tally_held) begin
+      fail($sformatf("%s: counter %0d, %0d held and %0d events since", what, counter, count_held, tally - tally_held));
+    end
 
     what = $sformatf("count clock %0.3f ns, count-domain reset alone", 2 * count_half);
     start_case();
