@@ -4,7 +4,7 @@ module rxpcs_tb;
   timeprecision 1ps;
 
   localparam int LANES = 8;
-  localparam int LANE_WORDS = 16384;
+  localparam int LANE_WORDS = 20480;
   localparam int MAX_CODEWORDS = 4096;
   localparam int BEATS = 20;
   localparam int PARAM_WORDS = 256;
@@ -368,6 +368,8 @@ module rxpcs_tb;
   int corrected_symbols_seen = 0;
   int tally_slack = 0;
   tally_t core_base = '{default: 0};
+  bit clean_line = 1'b0;
+  bit clean_rose = 1'b0;
 
   function automatic bit codeword_tainted(int n);
     logic [287:0] place;
@@ -528,6 +530,9 @@ module rxpcs_tb;
       end else begin
         good = (ll_cw_bad == current_bad) && !current_mismatch;
       end
+      if (clean_line && clean_rose && ll_cw_bad) begin
+        fail($sformatf("codeword %0d ended with ll_cw_bad after the realignment on a clean line", current_codeword));
+      end
       if (never_good[current_codeword - codeword_base] && !ll_cw_bad) begin
         fail($sformatf("codeword %0d delivered without ll_cw_bad, although a lane reset cut off the syndromes of one of its chunks",
                        current_codeword));
@@ -605,6 +610,7 @@ module rxpcs_tb;
         fail("ll_aligned rose again before the break beat of the last loss");
       end
       rose_since_sync = 1'b1;
+      clean_rose = clean_line;
     end
     aligned_previous = ll_aligned;
 
@@ -972,6 +978,28 @@ module rxpcs_tb;
     rst_rx_n[lane] = 1'b1;
   endtask
 
+  // every lane's rx reset asserted together for 50 ns; all lanes but late leave it together, and
+  // late delay ps after them
+  task automatic staggered_rx_reset(int late, longint delay);
+    for (int l = 0; l < LANES; l++) begin
+      disturb_recent(l);
+    end
+    rst_rx_n = '0;
+    wait_ps(50_000);
+    rst_rx_n = ~(LANES'(1) << late);
+    wait_ps(delay);
+    rst_rx_n = '1;
+  endtask
+
+  task automatic pulse_rx_resets(longint length);
+    for (int l = 0; l < LANES; l++) begin
+      disturb_recent(l);
+    end
+    rst_rx_n = '0;
+    wait_ps(length);
+    rst_rx_n = '1;
+  endtask
+
   // minimum lengths: 16 cycles of every clock the reset clears
   function automatic longint rx_reset_length(int lane);
     longint rx_length;
@@ -992,10 +1020,50 @@ module rxpcs_tb;
     return tally;
   endfunction
 
+  function automatic bit in_range(logic [31:0] value, int low, int high);
+    return !$isunknown(value) && int'(value) >= low && int'(value) <= high;
+  endfunction
+
   function automatic void check_range(string what, logic [31:0] value, int low, int high);
-    if ($isunknown(value) || int'(value) < low || int'(value) > high) begin
+    if (!in_range(value, low, high)) begin
       fail($sformatf("%s reads %0d, expected %0d..%0d", what, value, low, high));
     end
+  endfunction
+
+  // the top counters against the tallies at the snapshot's request and done, for a clear that took
+  // effect between clear_low and clear_high; returns the number of counters out of range
+  function automatic int core_counter_misses(string what, logic [31:0] values [8], tally_t at_request, tally_t at_done,
+                                             tally_t clear_low, tally_t clear_high, int refusals_low, int refusals_high,
+                                             int overruns, bit report);
+    string names [7] = '{"CODEWORDS", "CORRECTED_CODEWORDS", "BAD_CODEWORDS", "CORRECTED_SYMBOLS", "ALIGN_LOSSES",
+                         "SKEW_REFUSALS", "OVERRUNS"};
+    int low [7];
+    int high [7];
+    int misses;
+    low[0] = at_request.codewords + at_request.breaks - clear_high.codewords - clear_high.breaks;
+    high[0] = at_done.codewords + at_done.breaks - clear_low.codewords - clear_low.breaks;
+    low[1] = at_request.corrected_codewords - clear_high.corrected_codewords;
+    high[1] = at_done.corrected_codewords - clear_low.corrected_codewords + at_done.slack - clear_low.slack;
+    low[2] = at_request.bad + at_request.breaks - clear_high.bad - clear_high.breaks;
+    high[2] = at_done.bad + at_done.breaks - clear_low.bad - clear_low.breaks;
+    low[3] = at_request.corrected_symbols - clear_high.corrected_symbols;
+    high[3] = at_done.corrected_symbols - clear_low.corrected_symbols + 7 * (at_done.slack - clear_low.slack);
+    low[4] = at_request.falls - clear_high.falls;
+    high[4] = at_done.falls - clear_low.falls;
+    low[5] = refusals_low;
+    high[5] = refusals_high;
+    low[6] = overruns;
+    high[6] = overruns;
+    misses = 0;
+    for (int i = 0; i < 7; i++) begin
+      if (!in_range(values[i], low[i], high[i])) begin
+        misses++;
+        if (report) begin
+          check_range({what, ": ", names[i]}, values[i], low[i], high[i]);
+        end
+      end
+    end
+    return misses;
   endfunction
 
   // clear_low and clear_high bracket the moment a clear took effect (the tallies at those times)
@@ -1013,18 +1081,8 @@ module rxpcs_tb;
       return;
     end
     read_counters(0, values);
-    check_range({what, ": CODEWORDS"}, values[0],
-                at_request.codewords + at_request.breaks - clear_high.codewords - clear_high.breaks,
-                at_done.codewords + at_done.breaks - clear_low.codewords - clear_low.breaks);
-    check_range({what, ": CORRECTED_CODEWORDS"}, values[1], at_request.corrected_codewords - clear_high.corrected_codewords,
-                at_done.corrected_codewords - clear_low.corrected_codewords + at_done.slack - clear_low.slack);
-    check_range({what, ": BAD_CODEWORDS"}, values[2], at_request.bad + at_request.breaks - clear_high.bad - clear_high.breaks,
-                at_done.bad + at_done.breaks - clear_low.bad - clear_low.breaks);
-    check_range({what, ": CORRECTED_SYMBOLS"}, values[3], at_request.corrected_symbols - clear_high.corrected_symbols,
-                at_done.corrected_symbols - clear_low.corrected_symbols + 7 * (at_done.slack - clear_low.slack));
-    check_range({what, ": ALIGN_LOSSES"}, values[4], at_request.falls - clear_high.falls, at_done.falls - clear_low.falls);
-    check_range({what, ": SKEW_REFUSALS"}, values[5], refusals_low, refusals_high);
-    check_range({what, ": OVERRUNS"}, values[6], overruns, overruns);
+    void'(core_counter_misses(what, values, at_request, at_done, clear_low, clear_high, refusals_low, refusals_high,
+                              overruns, 1'b1));
   endtask
 
   function automatic tally_t zero_tally();
@@ -1287,11 +1345,17 @@ module rxpcs_tb;
         end
         watchdog_ps = 20_000_000;
       end
-      "latency_x8_skew", "skew_limit": begin
+      "latency_x8_skew": begin
         for (int l = 0; l < LANES; l++) begin
           lane_period_ps[l] = 2482;
         end
         watchdog_ps = 12_000_000;
+      end
+      "skew_limit": begin
+        for (int l = 0; l < LANES; l++) begin
+          lane_period_ps[l] = 2482;
+        end
+        watchdog_ps = 40_000_000;
       end
       "ring": begin
         for (int l = 0; l < LANES; l++) begin
@@ -1309,7 +1373,7 @@ module rxpcs_tb;
         for (int l = 0; l < LANES; l++) begin
           lane_period_ps[l] = 2482;
         end
-        watchdog_ps = 45_000_000;
+        watchdog_ps = 60_000_000;
       end
       // equal periods where a long run at a short marker spacing would let the lanes drift apart
       default: begin
@@ -1479,6 +1543,82 @@ module rxpcs_tb;
 
     // back within the limit
     disturb_end(breaks, 1'b0, int'(params[P_CODEWORDS]), 4_000_000, "skew back within the limit");
+
+    run_period_change();
+    run_late_lanes(2, '{7, 0, 4, 2, 5}, '{13_000, 40_000, 75_000, 150_000, 300_000});
+    run_late_lanes(3, '{1, 3, 0, 2}, '{13_000, 60_000, 120_000, 250_000});
+  endtask
+
+  // word, width and marker period of each segment after the first
+  function automatic int stage_word(int stage);
+    return int'(params[P_LIST + 3 * stage]);
+  endfunction
+
+  // the receiver is disabled and set to the next segment's width and period, every lane is reset
+  // where the segment begins, and the receiver is enabled again
+  task automatic start_stage(int stage, string what);
+    int breaks;
+    logic [1:0] code;
+    width = int'(params[P_LIST + 3 * stage + 1]);
+    marker_period = int'(params[P_LIST + 3 * stage + 2]);
+    code = width == 8 ? WIDTH_X8 : WIDTH_X4;
+    wait_lane_word(0, stage_word(stage) - 300, what);
+    disturb_begin(breaks);
+    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, code, 1'b0});
+    ring_write(0, TOP_MARKER_PERIOD, 32'(marker_period));
+    wait_lane_word(0, stage_word(stage), what);
+    pulse_rx_resets(rx_reset_length(0));
+    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, code, 1'b1});
+    disturb_end(breaks, 1'b1, 20, 4_000_000, what);
+  endtask
+
+  // x8 at M = 25. With the receiver disabled the period is set to 8, and the transmitter then
+  // starts markers every 80 blocks a lane one codeword after one of its markers, its scrambler
+  // running on. Each lane, still locked to the old spacing, meets a new marker whose seed is stale
+  // at its second old place; the top must not start on it, and aligns once the lane has relocked.
+  task automatic run_period_change();
+    int breaks;
+    start_stage(0, "x8 at M = 25");
+
+    wait_lane_word(0, stage_word(1) - 400, "period change");
+    disturb_begin(breaks);
+    clean_line = 1'b1;
+    clean_rose = 1'b0;
+    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, WIDTH_X8, 1'b0});
+    marker_period = int'(params[P_LIST + 5]);
+    ring_write(0, TOP_MARKER_PERIOD, 32'(marker_period));
+    wait_lane_word(0, stage_word(1) + 20, "period change");
+    ring_write(0, TOP_CONTROL, CONTROL_RESET);
+    wait_aligned(4_000_000, "period change off the marker schedule");
+    disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 2_000_000, "period change off the marker schedule");
+    clean_line = 1'b0;
+    snapshot_lanes(8'h81, "period change");
+    expect_lane_counters(8'h81, LANE_SEED_MISMATCHES, P_LANE_A, "SEED_MISMATCHES after the period change");
+    expect_lane_counters(8'h81, LANE_MARKER_MISSES, P_LANE_B, "MARKER_MISSES after the period change");
+    expect_lane_counters(8'h81, LANE_LOCK_LOSSES, P_LANE_C, "LOCK_LOSSES after the period change");
+  endtask
+
+  // at a small marker period every lane is reset together and one leaves the reset later, so that
+  // it can lock a marker after the others. The top must align on one marker, and every codeword
+  // after it must be good.
+  task automatic run_late_lanes(int stage, int late [], longint delays []);
+    int breaks;
+    longint released;
+    string what;
+    start_stage(stage, $sformatf("x%0d at M = %0d", int'(params[P_LIST + 3 * stage + 1]), int'(params[P_LIST + 3 * stage + 2])));
+    foreach (late[k]) begin
+      what = $sformatf("x%0d M = %0d, rst_rx%0d_n released %0d ns after the others", width, marker_period, late[k], delays[k] / 1000);
+      disturb_begin(breaks);
+      wait_ps(random_below(2500));
+      clean_line = 1'b1;
+      clean_rose = 1'b0;
+      staggered_rx_reset(late[k], delays[k]);
+      released = $time;
+      wait_aligned(3_000_000, what);
+      note($sformatf("%s: aligned %0d ns after the last release", what, ($time - released) / 1000));
+      disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 2_000_000, what);
+      clean_line = 1'b0;
+    end
   endtask
 
   task automatic run_lane_loss();
@@ -1581,9 +1721,30 @@ module rxpcs_tb;
     logic [31:0] slips;
     logic [31:0] values [8];
     longint chunk_offsets [7] = '{0, 6_000, 10_000, 11_000, 11_500, 12_000, 12_500};
-    bring_up();
-    wait_aligned(4_000_000, "resets");
-    wait_codewords(int'(params[P_CODEWORDS]), 2_000_000, "resets");
+
+    // power-up with rst_ring_n released last. The data path runs meanwhile at the ring's reset
+    // values (M = 1024), so each alignment ends at the line's next marker, and every codeword and
+    // break beat must be counted through to the snapshot after the release.
+    rst_rx_n = '0;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    wait_ps(100_000);
+    monitor_on = 1'b1;
+    ring_monitor_on = 1'b1;
+    wait_ps(100_000);
+    disturb_begin(breaks);
+    rst_core_n = 1'b1;
+    wait_ps(random_below(1_000_000));
+    rst_rx_n = '1;
+    stream_started = 1'b1;
+    while (tally_now().codewords < 30 && $time < 6_000_000) begin
+      @(negedge core_clk);
+    end
+    release_ring(5, 1'b0, "rst_ring_n released last");
+    check_core_counters("counters after rst_ring_n released last", zero_tally(), zero_tally(), 0, 1 << 30, 0);
+    snapshot_lanes(8'hFF, "rst_ring_n released last");
+    expect_lane_value(8'hFF, LANE_LOCK_LOSSES, 0, "LOCK_LOSSES after rst_ring_n released last");
+    disturb_end(breaks, 1'b0, int'(params[P_CODEWORDS]), 4_000_000, "rst_ring_n released last");
 
     // one lane's rx reset at its minimum length; the ring stays up
     foreach (lanes[i]) begin
@@ -1750,6 +1911,107 @@ module rxpcs_tb;
       pulse_rx_reset(lane, rx_reset_length(lane));
       disturb_end(breaks, 1'b1, 4, 4_000_000, $sformatf("rst_rx%0d_n %0d ps after the last word of codeword %0d", lane,
                                                        chunk_offsets[k], n));
+    end
+
+    clear_meets_ring_reset();
+  endtask
+
+  // a top snapshot whose tallies bracket the copy of the counters closely. at_request is taken as
+  // the frame's last byte is driven and at_done 55 ns later, by when the copy has been made.
+  task automatic close_snapshot(output tally_t at_request, output tally_t at_done, output int status);
+    logic [47:0] frame;
+    logic [31:0] value;
+    longint deadline;
+    frame = ring_frame(OP_WRITE, 0, SNAPSHOT, 32'd0);
+    for (int i = 0; i < 6; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[47 - 8*i -: 8];
+      if (i == 5) begin
+        at_request = tally_now();
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    wait_ps(45_000);
+    at_done = tally_now();
+    wait_ring(20);
+    if (ring_replies.size() != 1 || ring_replies[0][45:44] != ST_DONE) begin
+      fail("close snapshot: the SNAPSHOT write was not served");
+    end
+    ring_replies.delete();
+    deadline = $time + 300 * longint'(ring_period_ps);
+    status = SNAP_BUSY;
+    while (status == SNAP_BUSY && $time < deadline) begin
+      ring_read(0, SNAP_STATUS, value);
+      status = int'(value[1:0]);
+    end
+  endtask
+
+  // COUNTER_CLEAR to the top node with rst_ring_n asserted on the falling ring edge that drives
+  // byte 3, 4 or 5 of the frame, or on the edge after byte 5, and held 160 to 200 ns. The top
+  // counters must show one clear at the write, or none where the reset came first, and must count
+  // the traffic through the reset.
+  task automatic clear_meets_ring_reset();
+    int breaks;
+    int status;
+    logic [47:0] frame;
+    logic [31:0] values [8];
+    longint asserted;
+    tally_t previous_low;
+    tally_t previous_high;
+    tally_t clear_low;
+    tally_t clear_high;
+    tally_t at_request;
+    tally_t at_done;
+    string what;
+    previous_low = tally_now();
+    ring_write(0, COUNTER_CLEAR, 32'd0);
+    wait_ps(100_000);
+    previous_high = tally_now();
+
+    // far enough from the last clear that the counts with and without the next one do not overlap
+    wait_ps(1_200_000);
+    for (int edge_index = 3; edge_index <= 6; edge_index++) begin
+      what = $sformatf("COUNTER_CLEAR with rst_ring_n from ring edge %0d of its frame", edge_index);
+      disturb_begin(breaks);
+      frame = ring_frame(OP_WRITE, 0, COUNTER_CLEAR, 32'd0);
+      for (int i = 0; i < 10; i++) begin
+        @(negedge ring_clk);
+        ring_in_valid = i < 6;
+        ring_in_data = i < 6 ? frame[47 - 8*i -: 8] : 8'h00;
+        if (i == 5) begin
+          clear_low = tally_now();
+        end
+        if (i == edge_index) begin
+          rst_ring_n = 1'b0;
+          asserted = $time;
+        end
+      end
+      clear_high = tally_now();
+      wait_ps(asserted + 160_000 + random_below(40_000) - $time);
+      rst_ring_n = 1'b1;
+      wait_ring(5);
+      ring_write(0, TOP_MARKER_PERIOD, 32'(marker_period));
+      close_snapshot(at_request, at_done, status);
+      if (status != SNAP_DONE) begin
+        fail($sformatf("%s: core snapshot ends with status %0d", what, status));
+      end
+      read_counters(0, values);
+      if (core_counter_misses(what, values, at_request, at_done, clear_low, clear_high, 0, 1 << 30, 0, 1'b0) == 0) begin
+        note($sformatf("%s: one clear, CODEWORDS %0d", what, values[0]));
+        previous_low = clear_low;
+        previous_high = clear_high;
+      end else if (core_counter_misses(what, values, at_request, at_done, previous_low, previous_high, 0, 1 << 30, 0, 1'b0) == 0) begin
+        note($sformatf("%s: no clear, CODEWORDS %0d", what, values[0]));
+      end else begin
+        note($sformatf("%s: CODEWORDS with no clear would be %0d..%0d", what,
+                       at_request.codewords + at_request.breaks - previous_high.codewords - previous_high.breaks,
+                       at_done.codewords + at_done.breaks - previous_low.codewords - previous_low.breaks));
+        void'(core_counter_misses({what, ", one clear"}, values, at_request, at_done, clear_low, clear_high, 0, 1 << 30, 0, 1'b1));
+      end
+      disturb_end(breaks, 1'b1, 4, 4_000_000, what);
     end
   endtask
 

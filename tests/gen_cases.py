@@ -14,7 +14,7 @@ from rxpcs_model import framing, receiver, rs, transmitter  # noqa: E402
 from rxpcs_model.framing import CONTROL, DATA  # noqa: E402
 
 LANES = 8
-LANE_WORDS = 16384
+LANE_WORDS = 20480
 BEATS = 20
 PARAM_WORDS = 256
 INDEX_TAG = 0x1D0C5E
@@ -132,6 +132,12 @@ class Case:
             seed = framing.scrambler_advance(transmitter.FILL_SEED, 7 * lane + 1)
             text = "".join(framing.line_string(line) for line in transmitter.fill_blocks(count, seed))
             self.texts[lane] += text[len(text) - bits:]
+
+    def even_up(self):
+        """Idle fill that brings every lane to the length of the longest."""
+        longest = max(len(text) for text in self.texts)
+        missing = [longest - len(text) for text in self.texts]
+        self.lead([bits // BLOCK for bits in missing], [bits % BLOCK for bits in missing])
 
     def segment(self, contents, width, period, phase=0, seeds=None, errors=()):
         """Append codewords at one width; lanes past the width idle at zero."""
@@ -658,12 +664,45 @@ def case_skew_limit(seed):
     noise = "".join(rng.choice("01") for _ in range(7 * BLOCK + 13))
     case.edit(lagging, grow_word * 64, insert=noise)
     case.edit(lagging, shrink_word * 64, delete=30 * BLOCK + 13)
+
+    # later segments, each after fill that evens the lanes up: x8 at M = 25, whose transmitter
+    # changes to M = 8 one codeword after a marker with its scrambler running on, then x8 at M = 2
+    # and x4 at M = 3
+    stages = []
+    number = total
+    plan = ((8, 25, 126, True), (8, 8, 200, False), (8, 2, 280, True), (4, 3, 160, True))
+    for width, stage_period, count, fill in plan:
+        if fill:
+            case.even_up()
+            small_lead(case, width, rng, 3)
+        stages.append((len(case.texts[0]) // 64, width, stage_period))
+        contents = [random_content(rng, n, control_fraction=0.1, structured=True)
+                    for n in range(number, number + count)]
+        case.segment(contents, width, stage_period)
+        number += count
+
+    # the lanes, reset where M = 25 begins, lock on it, miss the old place after the change, meet a
+    # new marker with a stale seed at the next and miss the third, then relock at M = 8
+    relock_end = case.codewords[total + 126 + 100].starts[0][0]
+    for lane in range(8):
+        model = receiver.LaneModel().run(case.texts[lane][stages[0][0] * 64:relock_end])
+        counters = model.flywheel.counters
+        found = (counters.seed_mismatches, counters.marker_misses, counters.reloads, counters.lock_losses, model.locked)
+        if found != (1, 2, 0, 1, True):
+            raise SystemExit("skew_limit: lane %d model counters %r after the period change" % (lane, found))
+        case.params[P_LANE_A + lane] = counters.seed_mismatches
+        case.params[P_LANE_B + lane] = counters.marker_misses
+        case.params[P_LANE_C + lane] = counters.lock_losses
+
     case.params[P_WIDTH] = 8
     case.params[P_MARKER_PERIOD] = period
     case.params[P_CODEWORDS] = 10
     case.params[P_EVENT + 0] = grow_word
     case.params[P_EVENT + 1] = shrink_word
     case.params[P_EVENT + 2] = lagging
+    case.params[P_LIST_COUNT] = len(stages)
+    for i, stage in enumerate(stages):
+        case.params[P_LIST + 3 * i:P_LIST + 3 * i + 3] = stage
     return case
 
 
@@ -695,7 +734,7 @@ def case_resets(seed):
     case = Case("resets", seed)
     rng = case.rng
     small_lead(case, 8, rng, 3)
-    contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(1150)]
+    contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(1600)]
     case.segment(contents, 8, 4)
     case.params[P_WIDTH] = 8
     case.params[P_MARKER_PERIOD] = 4

@@ -126,6 +126,11 @@ module deskew_tb;
   bit     fake_marker [0:7];
   bit     in_lock [0:7];
   integer lock_due [0:7];
+  integer lock_from [0:7];
+  integer stale_marker [0:7];
+  integer lock_lost_cycle [0:7];
+  integer marker_cycle [0:7];
+  integer marker_index [0:7];
 
   task automatic setup_streams(input integer lanes, input integer period);
     integer l;
@@ -144,6 +149,10 @@ module deskew_tb;
       in_lock[l] = 1;
       fake_marker[l] = 0;
       lock_due[l] = -1;
+      lock_from[l] = 0;
+      stale_marker[l] = -1;
+      lock_lost_cycle[l] = -1;
+      marker_cycle[l] = -1;
     end
   endtask
 
@@ -192,6 +201,9 @@ module deskew_tb;
             syn_count[l] = syn_count[l] - 1;
           end
         end
+        if (lock_lost_cycle[l] == cycle) begin
+          send_lock_lost[l] = 1;
+        end
         if (send_lock_lost[l]) begin
           blk_valid[l] <= 1'b1;
           blk_lock_lost[l] <= 1'b1;
@@ -207,7 +219,7 @@ module deskew_tb;
           phase = p % (spacing + 1);
           period_index = p / (spacing + 1);
           // a lane relocks on a marker, and lane_locked follows a few cycles later
-          if (!in_lock[l] && want_lock[l] && phase == 0) begin
+          if (!in_lock[l] && want_lock[l] && phase == 0 && period_index >= lock_from[l]) begin
             in_lock[l] = 1;
             lock_due[l] = cycle + 3;
           end
@@ -215,8 +227,10 @@ module deskew_tb;
           if (phase == 0) begin
             blk_marker[l] <= 1'b1;
             blk_type[l] <= 1'b1;
-            blk_data[64*l +: 64] <= {59'h1234567, 1'b1, !fake_marker[l], l[2:0]};
+            blk_data[64*l +: 64] <= {59'h1234567, period_index != stale_marker[l], !fake_marker[l], l[2:0]};
             fake_marker[l] = 0;
+            marker_cycle[l] = cycle;
+            marker_index[l] = period_index;
           end else begin
             index = phase - 1;
             count = period_index * spacing + index;
@@ -265,6 +279,9 @@ module deskew_tb;
             first_row[lane] = sram_write_address[6*s +: 6];
             if ((count % spacing) != 0) begin
               fail($sformatf("lane %0d first block %0d is not the first after a marker", lane, count));
+            end
+            if (count / spacing == stale_marker[lane]) begin
+              fail($sformatf("lane %0d started on a marker whose seed disagreed (block %0d)", lane, count));
             end
           end
           k = count - first_count[lane];
@@ -340,6 +357,12 @@ module deskew_tb;
         for (i = 0; i < 8; i = i + 1) begin
           read_first[i] = first_count[i];
         end
+        for (i = 1; i < W; i = i + 1) begin
+          if (!skip_check && current_codeword == 0 && read_first[i] != read_first[0]) begin
+            fail($sformatf("codeword read with lanes started on different markers: lane %0d from block %0d, lane 0 from %0d", i, read_first[i], read_first[0]));
+            break;
+          end
+        end
       end else if (busy) begin
         type_read_enable <= 1'b1;
         type_read_group <= beat[0];
@@ -386,6 +409,10 @@ module deskew_tb;
       for (l = 0; l < 8; l = l + 1) begin
         if (synsum_valid[l]) begin
           j = forwarded[l];
+          // the first chunk taken is chunk 0 of the marker the lane started on
+          if (j == 0 && lane_seen[l] && !ignore_lane[l] && syn_tag[17*l +: 17] != {2'(first_count[l] / spacing), 15'd0}) begin
+            fail($sformatf("lane %0d first syndrome tag %h, expected chunk 0 of the marker before block %0d", l, syn_tag[17*l +: 17], first_count[l]));
+          end
           expected_position = (W == 8) ? l : ((W == 4) ? l + 4 * (j % 2) : j % 8);
           expected_slot = (j / (8 / W)) % 8;
           if (synsum_position[3*l +: 3] != expected_position || synsum_slot[3*l +: 3] != expected_slot) begin
@@ -449,8 +476,73 @@ module deskew_tb;
     junk[lag] = amount;
   endtask
 
+  // lane late locks on its second marker, the others on their first. The stream has one entry
+  // for the two marker blocks of the line, so a lead of lead_blocks on the line is one entry less.
+  task automatic late_lane(input [1:0] new_width, input integer period, input integer late, input integer lead_blocks,
+                           input bit expect_aligned);
+    integer l;
+    string name;
+    name = $sformatf("late lane x%0d M=%0d lead %0d", lanes_of(new_width), period, lead_blocks);
+    for (l = 0; l < 8; l = l + 1) begin
+      junk[l] = lead_blocks > 0 ? lead_blocks - 1 : 0;
+    end
+    junk[late] = 0;
+    start_test(new_width, period, -3);
+    in_lock[late] = 0;
+    lane_locked[late] = 1'b0;
+    lock_from[late] = 2;
+    repeat (3 * (spacing + 1) * 6) @(posedge clk);
+    if (expect_aligned) begin
+      if (!aligned) fail($sformatf("%s: not aligned", name));
+      if (codewords_read == 0) fail($sformatf("%s: no codeword read", name));
+      expect_counts(name, 0, 0, 0);
+    end else begin
+      if (aligned || codewords_read != 0) fail($sformatf("%s: aligned over the skew limit", name));
+      if (skew_refusals < 3) fail($sformatf("%s: %0d refusals", name, skew_refusals));
+    end
+    $display("%s: %0d codewords, %0d refusals", name, codewords_read, skew_refusals);
+  endtask
+
+  // markers amount entries apart on two lanes, every lane sending in the same cycles
+  task automatic skew_boundary(input [1:0] new_width, input integer period, input integer amount, input bit expect_aligned);
+    string name;
+    name = $sformatf("x%0d M=%0d skew %0d", lanes_of(new_width), period, amount);
+    set_skew(period % lanes_of(new_width), (period + 1) % lanes_of(new_width), amount);
+    start_test(new_width, period, -3);
+    repeat (3 * (80 * period / lanes_of(new_width) + 1) * 5) @(posedge clk);
+    if (expect_aligned) begin
+      if (!aligned || codewords_read == 0) fail($sformatf("%s: not aligned", name));
+      expect_counts(name, 0, 0, 0);
+    end else begin
+      if (aligned || codewords_read != 0) fail($sformatf("%s: aligned", name));
+      if (skew_refusals < 3) fail($sformatf("%s: %0d refusals", name, skew_refusals));
+    end
+  endtask
+
+  // lane 4's next marker has a seed that disagrees; lane 2's lock-lost entry ends the alignment
+  // offset cycles after that marker's entry is made
+  task automatic stale_restart(input integer offset, input string name);
+    integer l;
+    integer next_cycle;
+    for (l = 0; l < 8; l = l + 1) begin
+      junk[l] = 0;
+    end
+    start_test(2'b10, 4, -3);
+    repeat (400) @(posedge clk);
+    if (!aligned) fail($sformatf("%s: not aligned", name));
+    next_cycle = marker_cycle[4] + 3 * (spacing + 1);
+    stale_marker[4] = marker_index[4] + 1;
+    lock_lost_cycle[2] = next_cycle + offset;
+    wait (cycle == next_cycle + 4);
+    if (dut.lane_started[4]) fail($sformatf("%s: lane 4 restarted on its marker", name));
+    repeat (700) @(posedge clk);
+    if (!aligned) fail($sformatf("%s: not realigned", name));
+    if (align_losses != 1 || overruns != 0) fail($sformatf("%s: %0d losses, %0d overruns", name, align_losses, overruns));
+  endtask
+
   integer l;
   integer previous_read;
+  integer previous_refusals;
 
   initial begin
     rst_n = 0;
@@ -548,7 +640,10 @@ module deskew_tb;
     if (codewords_read <= previous_read) fail("marker: no codewords after realignment");
     $display("marker: realigned, %0d codewords", codewords_read);
 
-    // marker period shorter than the lanes' (marker early) and longer (data in the marker place)
+    // marker period shorter than the lanes' (marker early) and longer (data in the marker place).
+    // With the wrong period a tag mismatch can end the alignment just after some lanes' markers,
+    // and those lanes restart from them while the rest wait a whole line period, which is over the
+    // skew limit at M = 3 and 5. Such refusals are allowed there, but never at the right period.
     start_test(2'b10, 4, 38);
     repeat (400) @(posedge clk);
     marker_period = 3;
@@ -558,14 +653,21 @@ module deskew_tb;
     repeat (400) @(posedge clk);
     if (!aligned) fail("period 3: not realigned");
     previous_read = align_losses;
+    previous_refusals = skew_refusals;
+    repeat (300) @(posedge clk);
+    if (!aligned || align_losses != previous_read || skew_refusals != previous_refusals) fail("period 4 after 3: alignment not kept");
     marker_period = 5;
     repeat (300) @(posedge clk);
     if (align_losses == previous_read) fail("period 5: no loss");
     marker_period = 4;
     repeat (400) @(posedge clk);
     if (!aligned) fail("period 5: not realigned");
-    if (skew_refusals != 0 || overruns != 0) fail("period: refusals or overruns");
-    $display("period: %0d losses", align_losses);
+    previous_read = align_losses;
+    previous_refusals = skew_refusals;
+    repeat (300) @(posedge clk);
+    if (!aligned || align_losses != previous_read || skew_refusals != previous_refusals) fail("period 4 after 5: alignment not kept");
+    if (overruns != 0) fail("period: overruns");
+    $display("period: %0d losses, %0d refusals", align_losses, skew_refusals);
 
     // syndrome tag mismatch on lane 5
     start_test(2'b10, 4, 38);
@@ -672,6 +774,45 @@ module deskew_tb;
     counter_clear = 0;
     @(posedge clk);
     expect_counts("clear", 0, 0, 0);
+
+    // a lane that locks one marker after the others is refused until all start on one marker
+    late_lane(2'b10, 2, 7, 0, 1);
+    late_lane(2'b10, 3, 0, 0, 1);
+    late_lane(2'b10, 4, 3, 14, 1);
+    late_lane(2'b10, 5, 5, 24, 1);
+    late_lane(2'b10, 6, 6, 31, 0);
+    late_lane(2'b01, 2, 1, 0, 1);
+    late_lane(2'b01, 3, 2, 0, 1);
+    late_lane(2'b01, 4, 3, 30, 1);
+    late_lane(2'b01, 5, 0, 44, 1);
+    late_lane(2'b01, 6, 1, 58, 1);
+
+    // skew limit of 5M - 1 rows below M = 7 and 32 rows from there: the lead lane may have written
+    // one row less than the limit when the last lane's marker comes
+    for (l = 2; l <= 7; l = l + 1) begin
+      skew_boundary(2'b10, l, l < 7 ? 5 * l - 1 : 32, 1);
+      skew_boundary(2'b10, l, l < 7 ? 5 * l : 33, 0);
+      skew_boundary(2'b01, l, l < 7 ? 10 * l - 2 : 64, 1);
+      skew_boundary(2'b01, l, l < 7 ? 10 * l - 1 : 65, 0);
+    end
+    $display("skew boundaries checked at M = 2 to 7");
+
+    // a marker whose AM0 matched but whose seed disagreed starts no lane
+    for (l = 0; l < 8; l = l + 1) begin
+      junk[l] = 0;
+    end
+    start_test(2'b10, 4, 38);
+    for (l = 0; l < 8; l = l + 1) begin
+      stale_marker[l] = 1;
+    end
+    repeat (60) @(posedge clk);
+    if (aligned || dut.lane_started != 0) fail("stale seed: a lane started");
+    repeat (200) @(posedge clk);
+    if (!aligned) fail("stale seed: not aligned on the next markers");
+    expect_counts("stale seed", 0, 0, 0);
+    stale_restart(-1, "stale seed in the restart cycle");
+    stale_restart(1, "stale seed before the restart");
+    $display("stale seed: no start on first or restart");
 
     if (errors == 0) begin
       $display("BENCH PASS");
