@@ -1704,7 +1704,13 @@ bad codeword only ``ll_cw_end`` and ``ll_cw_bad`` are checked, since its data is
      - x8
      - A spread of 29 blocks aligns. One lane then falls 7 blocks and 13 bits further behind,
        which gives a break beat, and every alignment after it is refused and counted until the
-       lane catches up by 30 blocks and the top realigns.
+       lane catches up by 30 blocks and the top realigns. MARKER_PERIOD then changes from 25 to
+       8 while the transmitter's new markers lie off the old schedule: each lane meets a marker
+       whose seed disagrees, leaves LOCK and relocks, and no codeword is delivered with wrong
+       data and a good verdict. Last, all lane resets are asserted together for 50 ns and one
+       lane is released 13 to 300 ns after the others, at x8 with M = 2 and at x4 with M = 3: the
+       top never aligns lanes a marker period apart, and every codeword after the realignment is
+       good.
    * - lane_loss
      - x8, x1
      - A bit slip on lane 3 in mid-traffic (SLIPS, HEADER_ERRORS and LOCK_LOSSES read back), rxclk5
@@ -1718,7 +1724,9 @@ bad codeword only ``ll_cw_end`` and ``ll_cw_bad`` are checked, since its data is
        with a frame during the reset and a frame on the first and on the fourth edge after it
        (lane 0's SLIPS, taken by a snapshot before and after, is unchanged), all resets together
        from a random point, and ``rst_rx_n`` released at eight points of the ``core_clk``
-       period.
+       period. A power-up with ``rst_ring_n`` released last, after counted codewords (CODEWORDS
+       read exactly, no lane lock loss), and a COUNTER_CLEAR met by a ring reset on four
+       ``ring_clk`` edges around its landing (no clear or exactly one).
    * - ring
      - x8
      - Reset values, each register, write-only and read-only registers, unknown addresses,
@@ -1738,6 +1746,17 @@ bus) divided by the core cycles of the measurement window. The sign-off configur
 holds both figures as goals. No run of the top-level testbench is built to overrun, and the runs
 that read OVERRUNS expect 0. The overrun is exercised only by the unit testbench of
 ``top_deskew`` in ``tests/unit/top``.
+
+The unit testbenches in ``tests/unit/top`` take one unit each. The one of ``top_deskew`` also
+starts a lane one marker late at M = 2 to 6 at x8 and x4, steps the skew across the limit at
+M = 2 to 7, offers marker entries whose seed disagreed at a first start and at a restart, and
+checks at every readout that all lanes started on one marker. The ones of ``rxpcs_snapshot``,
+``top_ring`` and ``lane_ring`` assert a ring reset of 160 to 200 ns on each ``ring_clk`` edge
+from three before to twelve after a COUNTER_CLEAR or relock write, with events counted through
+it, and reset the counter domain across the handshake. They also write two clears with the
+counter clock stopped and start from eight random power-up states with ``rst_ring_n`` released
+last. A write must give one clear or relock, or none where the reset cancels it, and none while
+the ring reset is held.
 
 .. list-table::
    :header-rows: 1
@@ -1770,7 +1789,8 @@ from the model (``tests/unit/lane/lane_vectors.py``, run by ``tests/gen_cases.py
 ``tests/cases/lane``). It compares every elastic buffer and syndrome entry with the model and
 checks the syndrome beats, the lane's outputs in each reset, the ring node, snapshots to a stopped
 rxclk, a lane disable and a relock request. The lane's sign-off configuration runs it as an extra
-bench, in seven runs, beside the twelve runs of the top's testbench.
+bench, in eight runs, beside the twelve runs of the top's testbench. Its eighth run writes a
+relock with ``rst_ring_n`` asserted around the frame's last byte.
 
 .. list-table::
    :header-rows: 1
@@ -1805,5 +1825,7 @@ are listed as known survivors.
   there, and the testbench does not reach inside the design to preset a counter.
 
 A scan shift simulation passes a pattern through each chain, and a short four-state simulation
-checks that no control output is unknown after reset. Figures that rest on the abstract SRAM
+checks that no control output is unknown after reset. It releases ``rst_ring_n`` last, reads
+every counter of the top node and of lane 0 through snapshots, and requires ``ring_out_data`` to
+be known whenever ``ring_out_valid`` is 1. Figures that rest on the abstract SRAM
 model are marked as estimates wherever they are reported.
