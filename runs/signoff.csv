@@ -16,16 +16,16 @@ rxpcs,timed_endpoints,42006
 rxpcs,wire_length_um,695619
 rxpcs_lane,bench_latency_cycles,44
 rxpcs_lane,bench_payload_blocks_per_cycle,2.9586
-rxpcs_lane,cell_area_um2,2402.2
+rxpcs_lane,cell_area_um2,2411.74
 rxpcs_lane,core_area_um2,3809.75
 rxpcs_lane,die_area_um2,3959.79
 rxpcs_lane,excepted_endpoints,1172
 rxpcs_lane,exceptions,22
-rxpcs_lane,hold_slack_ns,0.007619
+rxpcs_lane,hold_slack_ns,0.007632
 rxpcs_lane,max_delays_ns,3.482
 rxpcs_lane,period_ns,1
-rxpcs_lane,power_mw,3.36961
-rxpcs_lane,setup_slack_ns,0.184538
-rxpcs_lane,synth_cells,15583
-rxpcs_lane,timed_endpoints,11312
-rxpcs_lane,wire_length_um,70264.7
+rxpcs_lane,power_mw,3.3705
+rxpcs_lane,setup_slack_ns,0.18929
+rxpcs_lane,synth_cells,15564
+rxpcs_lane,timed_endpoints,11320
+rxpcs_lane,wire_length_um,70130.9

@@ -14,29 +14,38 @@ The picture is drawn from the finished GDS of run top-close-5 (`make top-image`,
 flow/layout_image.py). The routed lane partition of run lane-route-2 is in
 `doc/images/rxpcs_lane_routed.png` (`make lane-image`).
 
-**Status: both levels signed off from the working build folder of earlier sessions; a release run
-from a clean checkout is under way.** The top's whole `signoff run` gave SIGNOFF PASS on the
-layout of run top-close-5 (run top-signoff-6, 29 checks passed), and the project's own checks
-passed on it (run top-own-4, the core_clk tree at 599.2 ps of insertion and 91.1 ps of skew across
-the hierarchy at SS against 600 and 100). That layout came from a working build folder filled over
-several sessions with earlier versions of several flow scripts, and the machine it lay on has been
-replaced, so it cannot be rebuilt as it was. The lane has since been rebuilt by the committed flow
-in a clean clone and signed off again (run lane-signoff-3: SIGNOFF PASS, the same layout as the
-lane of run release-1, so its stages repeat at their pinned thread counts); its figures are now
-those of `runs/signoff.csv`. The top's eco stages, each of which routes only what it changed with
-every other wire held in place (`flow/held_route.tcl`), no longer name cells or nets read on one
-layout: the eco stage, which routed the whole top again (112 minutes in run top-route-4), now
-routes only its changed nets too, and the mend stage finds the clock-branch cells to give a faster
-Vt and the nets to buffer by rules from the layout it is given (specification, clocking). Release
-runs release-2 to release-4 (`make signoff` in a clean clone, build folder empty) each ended with
-the session before the top's sign-off; run release-4 found why the top's route and eco stage
-leave their last violations in one strip west of the notch (hold cells on scan links between
-registers of different clock taps fill its rows), and the scan chains of the top are now
-stitched by clock group (`flow/scan_stitch.tcl`), which took the clock tree stage's hold cells
-from 5,569 to 2,169 and the route's violations after its last pass from 155 to 75 (run release-4). Their states are in their run records. The RTL changed after its freeze at commit 3c5c01b for the syndrome
-beats and the snapshot request fix (specification, RTL freeze).
+**Status: the RTL carries three mends (commit 4ec42b4); the lane has been rebuilt from it and
+signed off, and the top has not yet been signed off on it.** The mends: the skew limit is
+min(32, 5M - 1) rows, so lanes a marker period apart are never aligned at small marker periods;
+a lane starts only on a marker entry whose AM0 matched and whose seed agreed; the counter-clear
+handshake of every ring node and the lane's relock handshake are four-phase, so no pattern
+circulates during a ring reset and every flip-flop of them is known after reset (specification,
+Alignment and Overrun and skew limit; interface, Counters and snapshots). Tests of each were seen
+to fail on the RTL before the mends and pass after (the commits of the tests give the lines).
+
+In release run release-5 (`make -j2 signoff` in a clean clone at commit 4ec42b4) the lane gave
+SIGNOFF PASS (setup +189.3 ps at SS, hold +7.6 ps at FF). The top went through its route (97
+violations after the last pass, global route without overflow) and its eco, closing and retouch
+stages, which route only what they change with every other wire held (`flow/held_route.tcl`);
+those routings did not converge (39, 152 and 199 violations after their first routings), and
+the run had not reached the top's sign-off (runs/release-5.rst). The top's figures in the table
+below come from the layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS), which
+were built from the RTL before the mends in a working build folder that is gone with the machine
+it lay on; they describe that layout, not one of the current RTL.
+
+The top's earlier release runs (release-2 to release-4) found why the route and eco stages leave
+their last violations in one strip west of the notch (hold cells on scan links between registers
+of different clock taps), and the scan chains of the top are stitched by clock group
+(`flow/scan_stitch.tcl`). The whole release has not fitted one working session on this machine:
+in run release-5 the lane's stages took 18 minutes and its sign-off about 7, the top's stages to its clock tree 41 minutes,
+its route 1 h 27 min, its eco stage 53 minutes and its closing round 31 minutes, ahead of the
+retouch and mend stages, the finishing stage and the sign-off runs, and a stop ends every run.
 
 ## Targets and results
+
+Rows that name runs top-*, lane-signoff-2, lane-signoff-3 or lane-route-2 were read on layouts of
+the RTL before the mends of commit 4ec42b4; rows that name release-5 on the lane built from the
+current RTL.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -46,7 +55,7 @@ beats and the snapshot request fix (specification, RTL freeze).
 | bench runs | 12, all passing, under 40 s | 12 pass | lane-signoff-2 |
 | coverage | 90% of lines and branches | 99.57% and 99.11% (lane), 99.07% and 98.68% (top) | lane-signoff-2; function checks of the top (`--only`) |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, 25 of 30 by the top's bench alone), 29 of 30 and 20 of 20 (top) | lane-signoff-2; function checks of the top |
-| lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +184.5 ps at SS, hold +7.6 ps at FF, port register skew 9.7 ps, 3.37 mW, IR drop 0.085% (VDD) and 0.080% (VSS) against 0.5%, DRC and LVS clean (lane-signoff-2 on the earlier lane: +156.3 ps, +7.8 ps) | lane-signoff-3 |
+| lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks: setup +189.3 ps at SS, hold +7.6 ps at FF, port register skew 7.5 ps, clock pin slew 25.2 ps, 3.37 mW, IR drop 0.10% against 0.5%, DRC, LVS and routing clean, mutants 27 of 30 and 20 of 20 (lane-signoff-3 on the RTL before the mends: +184.5 ps, +7.6 ps) | release-5 (lane sign-off) |
 | lane partition size | 58% utilization at scan stitching, 2:1 | 57.4%, 44.496 x 88.992 um (3,959.8 um², at most 3,960) | check_floorplan on lane-route-2, lane-signoff-2 |
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 23.3 ps and 228.1 ps at SS, 15.1 ps and 131.4 ps at FF (28.7 / 230.4 and 20.2 / 135.1 ps on the lane of lane-route-2) | finish stage of the lane of release-2 (the layout of lane-signoff-3), extracted |
 | Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the 16 buses, read flat across the hierarchy) | top-own-4 |
