@@ -48,12 +48,57 @@ its cleanup round ended at 176, so the stage kept the first routing (39). Its ex
 violations; its extraction read hold +4.7 ps and one setup miss of -60.5 ps at
 ``u_deskew.lanes_ready``, whose input cone now includes the registered skew limit. The retouch
 stage gave that register 7.4 ps of useful skew (a delay cell on its clock pin) and routed 335
-nets to 199 violations after its first routing.
+nets to 199 violations after its first routing; its first cleanup round went from 1,939 to 329
+violations in nine passes and then stopped on its child process's abnormal exit, so the stage kept
+the 199.
+
+Where the violations lie
+------------------------
+
+Counted in 20 um squares from the stages' router reports (a script outside the flow, reading the
+``bbox`` lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Violations
+     - x 240 to 260, y 100 to 120 um
+     - x 220 to 240, y 100 to 120 um
+     - Kinds
+   * - route
+     - 97
+     - 58
+     - 0 (17 at x 220, y 80; 17 at x 60, y 120)
+     - 30 end-of-line keep-out, 23 metal spacing, 17 shorts
+   * - eco, first routing
+     - 39
+     - 31
+     - 3
+     - 26 metal spacing, 8 shorts
+   * - closing round
+     - 152
+     - 84
+     - 53
+     - 85 metal spacing, 54 shorts
+   * - retouch
+     - 199
+     - 115
+     - 63
+     - 89 metal spacing, 66 shorts, 30 end-of-line keep-out
+
+Stitching the scan chains by clock group did not empty the strip west of the notch that runs
+release-2 to release-4 found: the eco stage's first routing left 34 of its 39 violations there.
+The closing round then moved eight far leaf clock buffers to their sinks' centres, seven of them
+(on the ``leg0`` gates of ``u_assemble1`` to ``u_assemble3``) from and to points within x 232 to
+260, y 110 to 118 um, and its held routing of 434 nets ended at 152, 137 of them in the strip. The retouch stage's shorts include the moved buffers' nets (for example
+``clknet_0_u_pipe5.u_assemble.g_part__0__...`` against a signal net at (228.8, 109.2) um on M3).
+The next run should keep the closing round's leaf moves out of that strip, or route the round's
+nets there with their neighbours, before any later stage is judged.
 
 Open
 ----
 
-The run had not reached the top's mend stage, finishing stage or sign-off when this record was
-written. The top's eco stages do not converge on this layout: each of the three held routings
-ended with more violations than the stage before it left, so the top is not signed off on the
-mended RTL.
+The top is not signed off on the mended RTL. The run had not reached the top's mend stage,
+finishing stage or sign-off when this record was written, and the mend stage cleans only the last
+shorts, not 199 violations.
