@@ -1795,16 +1795,16 @@ relock with ``rst_ring_n`` asserted around the frame's last byte.
 .. list-table::
    :header-rows: 1
 
-   * - Lane check (``build/verif3/lane-function``)
+   * - Lane check (run lane-signoff-4)
      - Result
    * - bench runs of the top's testbench
      - 12 of 12 pass
    * - runs of the lane's own testbench
-     - 7 of 7 pass
+     - 8, used by the coverage and mutant checks (all 17 runs of ``tests/unit/lane/run.sh`` pass)
    * - line coverage
-     - 99.57%
+     - 98.75%
    * - branch coverage
-     - 99.11%
+     - 98.28%
    * - mutants, all modules
      - 27 of 30 caught
    * - mutants, control logic
@@ -1813,7 +1813,7 @@ relock with ``rst_ring_n`` asserted around the frame's last byte.
 Its survivors change nothing that this specification defines at the ports of the block, and they
 are listed as known survivors.
 
-* A lost reset of the seed mismatch event flip-flop (``u_descram.seed_mismatch``, survivor 28).
+* A lost reset of the seed mismatch event flip-flop (``u_descram.seed_mismatch``, survivor 27).
   From the second cycle of an rx reset its inputs are held inactive, and the counter that it feeds
   is held at 0 for the whole reset. The loss could show only with a reset of one rxclk cycle.
 * A register write of the lane's ring node without a held byte (``u_ring.u_node.reg_write``,
@@ -1821,7 +1821,7 @@ are listed as known survivors.
   The write differs only in the first cycle of a ring reset, where the reset of each register
   wins, and after a frame of five bytes, whose effect is not specified.
 * One bit of the saturation compare of SEED_MISMATCHES forced (``u_ring.g_counter[2]``, survivor
-  25). It differs only once the counter is at all ones, after 2^32 seed mismatches. No run gets
+  24). It differs only once the counter is at all ones, after 2^32 seed mismatches. No run gets
   there, and the testbench does not reach inside the design to preset a counter.
 
 A scan shift simulation passes a pattern through each chain, and a short four-state simulation

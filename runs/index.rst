@@ -452,6 +452,20 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - not read
      - release-5
+   * - lane-signoff-4
+     - rxpcs_lane
+     - the lane of release-5 (mended RTL) signed off again with the testbenches of commit b3c0ff1
+       (the lane's eighth bench run, relock under a ring reset), ``--record``: SIGNOFF PASS, 26
+       checks; coverage 98.75% / 98.28%, mutants 27 of 30 and 20 of 20
+     - +189.3 (sign-off)
+     - 0
+     - not read
+     - +7.6 ps at FF (sign-off)
+     - not read
+     - routing 0 violations; lvs clean; drc 0 markers
+     - 14,157 (size check)
+     - 2,411.7 (sign-off)
+     - lane-signoff-4
 
 Function runs of the sign-off command:
 
