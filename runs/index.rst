@@ -438,8 +438,8 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - both
      - ``make -j2 signoff SIGNOFF_OPTIONS=--record`` from a clean clone at commit 4ec42b4 (the RTL
        with the skew limit, start rule and handshake mends): the lane signed off (SIGNOFF PASS);
-       the top through its route, eco, closing and retouch stages, whose held routings did not
-       converge
+       the top through its route, eco, closing, retouch and mend stages, whose held routings did
+       not converge
      - +189.3 (lane, sign-off); -19.6 (top, global route); -12.0 (top, eco stage); -60.5 (top,
        closing round, u_deskew.lanes_ready)
      - -34.7 (global route); -29.7 (eco stage)
@@ -448,7 +448,7 @@ on the kit's typical-only fakeregfile model and is an estimate.
        closing round)
      - 0 (top, global route)
      - lane 0; top: 97 after the route, 39 after the eco stage, 152 after the closing round, 199
-       after the retouch stage's first routing
+       after the retouch stage's first routing, 230 after the mend stage
      - not read
      - not read
      - release-5

@@ -86,6 +86,11 @@ Counted in 20 um squares from the stages' router reports (a script outside the f
      - 115
      - 63
      - 89 metal spacing, 66 shorts, 30 end-of-line keep-out
+   * - mend
+     - 230
+     - 111
+     - 80
+     - 109 shorts, 85 metal spacing, 27 end-of-line keep-out
 
 Stitching the scan chains by clock group did not empty the strip west of the notch that runs
 release-2 to release-4 found: the eco stage's first routing left 34 of its 39 violations there.
@@ -96,9 +101,16 @@ The closing round then moved eight far leaf clock buffers to their sinks' centre
 The next run should keep the closing round's leaf moves out of that strip, or route the round's
 nets there with their neighbours, before any later stage is judged.
 
+The mend stage (retouch stage 3,405 s before it) read setup +8.2 ps at SS and hold +9.8 ps at FF
+at the retouch stage's extraction and core_clk at the top's registers from 416.2 to 601.5 ps at
+SS (``u_deskew.sram_write_address[41]``); its steps to a faster Vt on the latest branches took the
+latest register to 594.6 ps at +4.4 ps of setup before a step that would have left 0.1 ps was
+undone. It routed 128 nets to 230 violations, and its cleanup round stopped on the same abnormal
+exit of its child process, so it kept the 230.
+
 Open
 ----
 
-The top is not signed off on the mended RTL. The run had not reached the top's mend stage,
-finishing stage or sign-off when this record was written, and the mend stage cleans only the last
-shorts, not 199 violations.
+The top is not signed off on the mended RTL: its mend stage left 230 router violations, 191 of
+them in the strip, and the finishing stage and the top's sign-off had not run when this record
+was written.
