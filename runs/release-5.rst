@@ -111,6 +111,8 @@ exit of its child process, so it kept the 230.
 Open
 ----
 
-The top is not signed off on the mended RTL: its mend stage left 230 router violations, 191 of
-them in the strip, and the finishing stage and the top's sign-off had not run when this record
-was written.
+The top is not signed off on the mended RTL. Its mend stage left 230 router violations, 191 of
+them in the strip, and then stopped with an error in its report session, whose rule W.3 step
+found four pieces of even-multiple width on the trunk and no room to lengthen one of them
+(``clock_trunk_eww_net`` on M6 at (234.652, 131.120) to (235.196, 131.184) um). ``make`` stopped
+there, so the finishing stage and the top's sign-off did not run.

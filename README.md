@@ -28,8 +28,9 @@ SIGNOFF PASS (setup +189.3 ps at SS, hold +7.6 ps at FF). The top went through i
 violations after the last pass, global route without overflow) and its eco, closing, retouch and
 mend stages, which route only what they change with every other wire held (`flow/held_route.tcl`);
 those routings did not converge (39, 152 and 199 violations after their first routings, 230
-after the mend stage, most in the strip west of the notch), and the run had not reached the top's
-sign-off (runs/release-5.rst). The top's figures in the table
+after the mend stage, most in the strip west of the notch), and the mend stage then stopped on a
+trunk wire that its rule W.3 step could not lengthen, so the top's sign-off did not run
+(runs/release-5.rst). The top's figures in the table
 below come from the layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS), which
 were built from the RTL before the mends in a working build folder that is gone with the machine
 it lay on; they describe that layout, not one of the current RTL.
