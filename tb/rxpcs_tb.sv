@@ -2022,6 +2022,7 @@ module rxpcs_tb;
     logic [31:0] value;
     logic [31:0] values [8];
     logic [31:0] held_values [8];
+    logic [31:0] lane7_values [8];
     logic [31:0] held;
     longint snap_start;
     longint snap_end;
@@ -2166,7 +2167,12 @@ module rxpcs_tb;
 
     // snapshots to stopped clocks. Every rxclk is held and the vectors wait with them, so the lanes
     // keep their framing and the run needs no vectors for the time-outs. Lane 4 takes the late
-    // acknowledge and lane 2 the exit through a reset of its rx side.
+    // acknowledge and lane 2 the exit through a reset of its rx side. Lane 7 takes a clear alone.
+    snapshot_lanes(8'h80, "lane 7 before its clear");
+    read_counters(8, lane7_values);
+    if (lane7_values[0] == 32'd0 && lane7_values[1] == 32'd0) begin
+      fail("lane 7 HEADER_ERRORS and SLIPS read 0 before its clear, so the clear cannot be seen");
+    end
     wait_lane_word(4, int'(params[P_EVENT]) - 200, "held values");
     snapshot_lanes(8'h14, "lanes 2 and 4 before the clocks stop");
     ring_read(5, LANE_HEADER_ERRORS, held);
@@ -2233,10 +2239,12 @@ module rxpcs_tb;
 
     // both nodes send again. Lane 4's snapshot and clear wait for the stopped clock and take effect
     // in the order written. Lane 2's request is absorbed by a second rx reset and is done when the
-    // reset ends, within the time-out.
+    // reset ends, within the time-out. Lane 7's clear must be held until rxclk7 runs again, here
+    // many ring cycles later in the burst below.
     checks.delete();
     add_check(checks, OP_WRITE, 5, SNAPSHOT, 32'd0, ST_DONE, 32'h0, 32'h0, "lane 4 snapshot after its late acknowledge");
     add_check(checks, OP_WRITE, 5, COUNTER_CLEAR, 32'd0, ST_DONE, 32'h0, 32'h0, "lane 4 clear behind a waiting snapshot");
+    add_check(checks, OP_WRITE, 8, COUNTER_CLEAR, 32'd0, ST_DONE, 32'h0, 32'h0, "lane 7 clear to a stopped rxclk");
     add_check(checks, OP_WRITE, 3, SNAPSHOT, 32'd0, ST_DONE, 32'h0, 32'h0, "lane 2 snapshot after its rx reset");
     add_check(checks, OP_READ, 5, SNAP_STATUS, 32'h0, ST_DONE, 32'hFFFFFFFF, SNAP_BUSY, "lane 4 snapshot sent after its late acknowledge");
     add_check(checks, OP_READ, 3, SNAP_STATUS, 32'h0, ST_DONE, 32'hFFFFFFFF, SNAP_BUSY, "lane 2 snapshot sent after its rx reset");
@@ -2253,9 +2261,12 @@ module rxpcs_tb;
     ring_expect(5, LANE_HEADER_ERRORS, 32'hFFFFFFFF, held + params[P_EVENT + 2], "HEADER_ERRORS of the snapshot before the clear");
     ring_expect(3, SNAP_STATUS, 32'hFFFFFFFF, SNAP_DONE, "snapshot absorbed by an rx reset, reset over");
     ring_expect(3, LANE_HEADER_ERRORS, 32'hFFFFFFFF, 32'd0, "HEADER_ERRORS of a snapshot absorbed by an rx reset");
-    snapshot(5, 300, status);
-    if (status != SNAP_DONE) begin
-      fail($sformatf("snapshot after the clocks returned ends with status %0d", status));
+    snapshot_lanes(8'h90, "lanes 4 and 7 after the clocks returned");
+    read_counters(8, values);
+    for (int i = 0; i < 6; i++) begin
+      if (lane7_values[i] != 32'd0) begin
+        check_range($sformatf("lane 7 holding register %0d after a clear to its stopped rxclk", 8 + i), values[i], 0, 0);
+      end
     end
     ring_expect(5, LANE_HEADER_ERRORS, 32'hFFFFFFFF, 32'd0, "HEADER_ERRORS after the clear");
     disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "clocks back");
