@@ -1761,35 +1761,28 @@ the ring reset is held.
 .. list-table::
    :header-rows: 1
 
-   * - Check (CI function step at commit 329af68)
+   * - Check (CI function step at commit 3a4d0ec)
      - Result
    * - bench runs
-     - 12 of 12 pass, 20.1 s in all
+     - 12 of 12 pass, 17.9 s in all
    * - line coverage
      - 98.72%
    * - branch coverage
      - 98.33%
    * - mutants, all modules
-     - 28 of 30 caught
+     - 29 of 30 caught
    * - mutants, control logic
      - 20 of 20 caught
 
 The latency and throughput figures of the runs are given in sections Latency and Throughput.
 
-One surviving mutant inverts bit 88 of the first weighting step of ``top_synsum``
+The one surviving mutant inverts bit 88 of the first weighting step of ``top_synsum``
 (``u_synsum.u_weight_four.weighted[88]``, bit 8 of S_8). It changes no port behaviour at the
 specified clock rates. Every chunk passes the alpha^(4*66*i) step at every width, and the eight
 positions take each combination of the other two steps twice, so the flipped bits cancel in S_8.
 The flip could show only through the hand-off from an idle cycle, which is never taken, because
 codewords complete at least 23 core cycles apart at x8 while the key equation is busy for 17
 with each. It is listed as a known survivor.
-
-The second survivor holds the ring side of lane 7's clear handshake idle
-(``u_lane7.u_ring.u_snapshot.clear_sent``), so that each COUNTER_CLEAR write gives a request of
-one ``ring_clk`` cycle instead of a level held until the acknowledge. It would lose a clear
-written while lane 7's rxclk is stopped, and a second write during a handshake. No run of the
-top's testbench writes a clear to lane 7 with its rxclk stopped, so the survivor stands as a gap
-in that testbench; the unit bench of ``rxpcs_snapshot`` checks both cases.
 
 The lane's own testbench (``tests/unit/lane/lane_tb.sv``) drives one lane's ports with line words
 from the model (``tests/unit/lane/lane_vectors.py``, run by ``tests/gen_cases.py`` into

@@ -54,9 +54,9 @@ built from the current RTL, and the CI function step on the current RTL and test
 | payload at x8 | at least 2.95 blocks per core cycle | 2.9586 | lane-signoff-4 (bench workload) |
 | latency, from the last block at the pins to the core_clk edge that launches beat 0 of the codeword at the link-layer outputs, whether or not that beat is presented | at most 60 core cycles | 41 to 50 derived at every width, 50 the worst case at x8 (specification, Latency); the bench read 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL, the synthesized and the final netlists | top-signoff-6 (bench and gatesim), top-own-4 |
 | flat timing across the hierarchy, both modes, SS and FF | no negative slack | core_clk setup +8.0 ps at SS, hold +6.9 ps at FF; ring_clk hold +9.2 ps; every rxclk met | top-own-4 |
-| bench runs | 12, all passing, under 40 s | 12 pass, 20.1 s of simulation | lane-signoff-4; CI function step at commit 329af68 |
-| coverage | 90% of lines and branches | 98.75% and 98.28% (lane), 98.72% and 98.33% (top) | lane-signoff-4; CI function step (`--only`) at commit 329af68 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, 83.3% by the top's bench alone), 28 of 30 and 20 of 20 (top) | lane-signoff-4; CI function step at commit 329af68 |
+| bench runs | 12, all passing, under 40 s | 12 pass, 17.9 s of simulation | lane-signoff-4; CI function step at commit 3a4d0ec |
+| coverage | 90% of lines and branches | 98.75% and 98.28% (lane), 98.72% and 98.33% (top) | lane-signoff-4; CI function step (`--only`) at commit 3a4d0ec |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, 83.3% by the top's bench alone), 29 of 30 and 20 of 20 (top) | lane-signoff-4; CI function step at commit 3a4d0ec |
 | lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks: setup +189.3 ps at SS, hold +7.6 ps at FF, port register skew 7.5 ps, clock pin slew 25.2 ps, 3.37 mW, IR drop 0.10% against 0.5%, DRC, LVS and routing clean, mutants 27 of 30 and 20 of 20 (lane-signoff-3 on the RTL before the mends: +184.5 ps, +7.6 ps) | release-5 and lane-signoff-4 (the same lane, the tests of commit b3c0ff1) |
 | lane partition size | 58% utilization at scan stitching, 2:1 | 57.4%, 44.496 x 88.992 um (3,959.8 um², at most 3,960) | check_floorplan on lane-route-2, lane-signoff-2 |
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 23.3 ps and 228.1 ps at SS, 15.1 ps and 131.4 ps at FF (28.7 / 230.4 and 20.2 / 135.1 ps on the lane of lane-route-2) | finish stage of the lane of release-2 (the layout of lane-signoff-3), extracted |
