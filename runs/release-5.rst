@@ -98,15 +98,18 @@ The closing round then moved eight far leaf clock buffers to their sinks' centre
 (on the ``leg0`` gates of ``u_assemble1`` to ``u_assemble3``) from and to points within x 232 to
 260, y 110 to 118 um, and its held routing of 434 nets ended at 152, 137 of them in the strip. The retouch stage's shorts include the moved buffers' nets (for example
 ``clknet_0_u_pipe5.u_assemble.g_part__0__...`` against a signal net at (228.8, 109.2) um on M3).
-The next run should keep the closing round's leaf moves out of that strip, or route the round's
-nets there with their neighbours, before any later stage is judged.
 
-The mend stage (retouch stage 3,405 s before it) read setup +8.2 ps at SS and hold +9.8 ps at FF
-at the retouch stage's extraction and core_clk at the top's registers from 416.2 to 601.5 ps at
-SS (``u_deskew.sram_write_address[41]``); its steps to a faster Vt on the latest branches took the
-latest register to 594.6 ps at +4.4 ps of setup before a step that would have left 0.1 ps was
-undone. It routed 128 nets to 230 violations, and its cleanup round stopped on the same abnormal
-exit of its child process, so it kept the 230.
+A probe tested whether the leaf moves cause the rise: a copy of ``flow/eco_close.tcl`` (outside
+the repository) that finds the eight far leaf nets and moves none of them ran on this run's eco
+stage database, with its output in a folder of its own and 14 threads. It changed 132 cells and
+routed 359 nets (434 with the moves) and ended its first routing at 234 violations (3,600 / 960 /
+720 / 457 / 372 / 347 / 314 / 284 / 272 / 251 / 245 / 243 / 234), 218 of them in the strip (75
+shorts, 104 metal spacing), against 152 with the moves; it was stopped before its cleanup round.
+The leaf moves are therefore not the cause. Each held routing in the strip ends worse than the
+one before it, whatever it changed there: the strip's nets cannot be routed with their
+neighbours' wires fixed. The next run should give the eco stages' routings in the strip the
+neighbouring nets too (or leave the strip's cells out of their repairs, as the retouch stage does
+at the notch's inner corner), and ease the strip's density before the route.
 
 Open
 ----
