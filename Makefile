@@ -410,7 +410,8 @@ build/rxpcs/retouched.odb: build/rxpcs/retouched.hash
 # The mend stage on the retouch stage's database: faster Vt in place on the clock branches above the
 # insertion limit and on two flops' slew, a buffer midway on five long nets, the router's last short
 # routed again with a blockage over the cell's obstruction, and the trunk's M6 piece under rule
-# M6.W.3's length extended (flow/eco_mend.tcl); every other net held.
+# M6.W.3's length extended (flow/eco_mend.tcl); every other net held. Its cleanup rounds free the
+# neighbours of each violation within 2 um as well.
 .PHONY: top-mend
 top-mend: build/rxpcs/mended.odb
 build/rxpcs/mended.hash: flow/eco_mend.tcl flow/held_route.tcl $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/retouched.odb FORCE

@@ -280,10 +280,13 @@ proc mend_slew_nets {block target} {
 
 # Rule W.3 of M4 to M7: pieces shorter than the length given whose width across the layer's
 # direction is an even multiple of the layer's minimum width. Each such piece of a net with a
-# non-default rule is extended on its own track to the length plus two grid steps, on its low side
-# when nothing else on the layer lies there within twice the layer's spacing, else on its high side
-# (a patch on the net's wire);
-# a piece that neither side can take stops the stage. Returns the number of extensions.
+# non-default rule gets a patch on the net's own wire, the first of these whose new area has no other
+# shape on the layer within twice the layer's spacing: an extension on its own track to the length
+# plus two grid steps on its low side, the same on its high side, half of it on each side, or a width
+# of three times the minimum over the piece's length (an odd multiple). In run release-5 the stage
+# stopped on a trunk piece on M6 that none of the first two could take (a signal wire crossed the
+# piece itself); a piece that none of the four can take is now listed and left, for the sign-off
+# command's drc check to judge. Returns the number of pieces mended.
 proc mend_width_extensions {block} {
   set dbu [$block getDefUnits]
   set grid [expr {max(1, round(0.001 * $dbu))}]
@@ -342,35 +345,57 @@ proc mend_width_extensions {block} {
     }
   }
   set count 0
+  set left 0
   foreach piece $pieces {
     lassign $piece net layer horizontal x1 y1 x2 y2 need
     set clearance [expr {2 * [$layer getSpacing]}]
     set chosen ""
-    foreach side {low high} {
-      if {$horizontal} {
-        set box [expr {$side eq "low" ? [list [expr {$x1 - $need}] $y1 $x1 $y2] : [list $x2 $y1 [expr {$x2 + $need}] $y2]}]
-      } else {
-        set box [expr {$side eq "low" ? [list $x1 [expr {$y1 - $need}] $x2 $y1] : [list $x1 $y2 $x2 [expr {$y2 + $need}]]}]
-      }
-      lassign $box bx1 by1 bx2 by2
+    set half [expr {($need + 1) / 2}]
+    set widen [expr {[$layer getWidth] / 2}]
+    # each candidate: its name and its boxes of new area; the patch covers the piece and them
+    if {$horizontal} {
+      set candidates [list \
+        low [list [list [expr {$x1 - $need}] $y1 $x1 $y2]] \
+        high [list [list $x2 $y1 [expr {$x2 + $need}] $y2]] \
+        both [list [list [expr {$x1 - $half}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $half}] $y2]] \
+        wider [list [list $x1 [expr {$y1 - $widen}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $widen}]]]]
+    } else {
+      set candidates [list \
+        low [list [list $x1 [expr {$y1 - $need}] $x2 $y1]] \
+        high [list [list $x1 $y2 $x2 [expr {$y2 + $need}]]] \
+        both [list [list $x1 [expr {$y1 - $half}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $half}]]] \
+        wider [list [list [expr {$x1 - $widen}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $widen}] $y2]]]
+    }
+    foreach {side boxes} $candidates {
       set free 1
-      foreach other $others {
-        lassign $other onet oname ox1 oy1 ox2 oy2
-        if {$onet eq $net || $oname ne [$layer getName]} {
-          continue
-        }
-        if {$ox2 > $bx1 - $clearance && $ox1 < $bx2 + $clearance && $oy2 > $by1 - $clearance && $oy1 < $by2 + $clearance} {
-          set free 0
-          break
+      foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        foreach other $others {
+          lassign $other onet oname ox1 oy1 ox2 oy2
+          if {$onet eq $net || $oname ne [$layer getName]} {
+            continue
+          }
+          if {$ox2 > $bx1 - $clearance && $ox1 < $bx2 + $clearance && $oy2 > $by1 - $clearance && $oy1 < $by2 + $clearance} {
+            set free 0
+            break
+          }
         }
       }
       if {$free} {
-        set chosen $box
+        set chosen [list $x1 $y1 $x2 $y2]
+        foreach box $boxes {
+          lassign $box bx1 by1 bx2 by2
+          set chosen [list [expr {min([lindex $chosen 0], $bx1)}] [expr {min([lindex $chosen 1], $by1)}] \
+            [expr {max([lindex $chosen 2], $bx2)}] [expr {max([lindex $chosen 3], $by2)}]]
+        }
         break
       }
     }
     if {$chosen eq ""} {
-      error "mend: no room to extend [$net getName]'s piece on [$layer getName] at ($x1 $y1 $x2 $y2)"
+      puts [format "mend: no room to mend %s's piece on %s at (%.3f %.3f %.3f %.3f) um; left for the drc check" [$net getName] [$layer getName] \
+        {*}[lmap v [list $x1 $y1 $x2 $y2] {expr {$v / double($dbu)}}]]
+      incr left
+      continue
     }
     lassign $chosen bx1 by1 bx2 by2
     # a patch on the net's own wire (a RECT relative to a point at the piece's centre, as the router
@@ -383,9 +408,12 @@ proc mend_width_extensions {block} {
     $encoder addPoint $cx $cy
     $encoder addRect [expr {min($x1, $bx1) - $cx}] [expr {min($y1, $by1) - $cy}] [expr {max($x2, $bx2) - $cx}] [expr {max($y2, $by2) - $cy}]
     $encoder end
-    puts [format "mend: %s on %s from (%.3f %.3f %.3f %.3f) to (%.3f %.3f %.3f %.3f) um" [$net getName] [$layer getName] \
-      {*}[lmap v [list $x1 $y1 $x2 $y2 [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}] [expr {max($x2, $bx2)}] [expr {max($y2, $by2)}]] {expr {$v / double($dbu)}}]]
+    puts [format "mend: %s on %s from (%.3f %.3f %.3f %.3f) to (%.3f %.3f %.3f %.3f) um (%s)" [$net getName] [$layer getName] \
+      {*}[lmap v [list $x1 $y1 $x2 $y2 [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}] [expr {max($x2, $bx2)}] [expr {max($y2, $by2)}]] {expr {$v / double($dbu)}}] $side]
     incr count
+  }
+  if {$left} {
+    puts "mend: $left pieces under rule W.3's length left unmended"
   }
   return $count
 }
@@ -490,9 +518,17 @@ if {[info exists ::env(MEND_ROUTE)]} {
     set result mend_routed
     set drc $out/mend_drc.rpt
   } else {
-    # the nets named in the last round's violations, and from the second round those with a wire on
-    # M1 to M4 within 0.2 um of one, within guides over their own wires, as in the retouch stage's
-    # cleanup rounds
+    # The nets named in the last round's violations, and every net of at most 40 pins with a wire on
+    # M1 to M5 within 2 um of one, within guides over their own wires. In run release-5 the first
+    # routing left 230 violations, 191 of them in the strip between lanes 4 and 5 and the srams west
+    # of the notch, most on the gated clock nets there, whose double spacing from the tree builder
+    # found no room between held wires; a round of the named nets alone stood at 342 after eight
+    # passes and reached its time limit. Probes of one round on that database (a script outside the
+    # flow, 8 and 7 threads) freed the named nets and their neighbours within 0.5 um (1,274 nets) or
+    # 2 um (2,862): the first stood at 107 after eight passes, the second came to 13 after twelve
+    # (31 minutes).
+    # A clock net freed so, other than the trunk's (its own rule), is routed with the default spacing:
+    # it runs within one gate's leaf tree, and the extraction that follows times it as routed.
     set report $::env(MEND_REPORT)
     set changed [held_route_marker_nets $block $report -1 40]
     set stream [open $report]
@@ -502,9 +538,31 @@ if {[info exists ::env(MEND_ROUTE)]} {
     foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
       lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
     }
-    if {$round > 1} {
-      set changed [dict merge $changed [held_route_footprint_nets $block $boxes [expr {$dbu / 5}] {1 2 3 4} 40]]
+    set near [held_route_footprint_nets $block $boxes [expr {2 * $dbu}] {1 2 3 4 5} 40]
+    # nets with a pin on a lane or an sram keep their wires unless a violation names them: the
+    # second probe's round freed four lane output nets near the violations, and each came back with
+    # a spacing marker on M3 at the lane's edge (its pins lie on M3 within the obstruction's top edge)
+    set kept 0
+    foreach name [dict keys $near] {
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          dict unset near $name
+          incr kept
+          break
+        }
+      }
     }
+    puts "mend ($round): $kept nets near the violations with a pin on a macro are held"
+    set changed [dict merge $changed $near]
+    set plain {}
+    foreach name [dict keys $changed] {
+      set rule [[$block findNet $name] getNonDefaultRule]
+      if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+        [$block findNet $name] setNonDefaultRule NULL
+        lappend plain $name
+      }
+    }
+    puts "mend ($round): [llength $plain] clock nets routed with the default spacing: $plain"
     set result mend_clean$round
     set drc $out/mend_drc$round.rpt
     held_route_wire_guides $block [dict keys $changed]
@@ -764,14 +822,15 @@ save_checkpoint mend_placed
 set session [list openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script]]
 exec env MEND_ROUTE=placed {*}$session >@ stdout 2>@ stderr
 
-# cleanup rounds, as in the retouch stage: at most three, each stopped after 20 minutes, ended when
-# a round leaves no fewer violations than the one before it, whose database is then kept
+# cleanup rounds: at most three, each stopped after 45 minutes (a round frees some thousands of nets,
+# and the probe's took 31 minutes at 7 threads), ended when a round leaves no fewer violations than
+# the one before it, whose database is then kept
 set name mend_routed
 set report $out/mend_drc.rpt
 set count [mend_violations $report]
 puts "mend: $count violations after the first routing"
 for {set round 1} {$round <= 3 && $count > 0} {incr round} {
-  if {[catch {exec timeout 1200 env MEND_ROUTE=$round MEND_FROM=$name MEND_REPORT=$report {*}$session >@ stdout 2>@ stderr} message]} {
+  if {[catch {exec timeout 2700 env MEND_ROUTE=$round MEND_FROM=$name MEND_REPORT=$report {*}$session >@ stdout 2>@ stderr} message]} {
     puts "mend: cleanup round $round stopped ($message); the stage keeps the database before it"
     break
   }
