@@ -111,11 +111,149 @@ neighbours' wires fixed. The next run should give the eco stages' routings in th
 neighbouring nets too (or leave the strip's cells out of their repairs, as the retouch stage does
 at the notch's inner corner), and ease the strip's density before the route.
 
+End of the first part
+---------------------
+
+The top's mend stage left 230 router violations, 191 of them in the strip, and then stopped with an
+error in its report session, whose rule W.3 step found four pieces of even-multiple width on the
+trunk and no room to lengthen one of them (``clock_trunk_eww_net`` on M6 at (234.652, 131.120) to
+(235.196, 131.184) um). ``make`` stopped there, so the finishing stage and the top's sign-off did
+not run.
+
+Second part
+-----------
+
+The machine and the run's build folder were kept into the next working session. Read on the mend
+stage's last database: a signal wire (``net17013``) crossed the trunk piece that the W.3 step could
+not lengthen, on the same M6 track. Two probes of one cleanup round on that database (a script
+outside the flow; named nets and their neighbours freed, clock nets among them routed with the
+default spacing; 8 and 7 threads): neighbours within 0.5 um (1,274 nets) stood at 107 violations
+after eight passes, neighbours within 2 um (2,862 nets) came to 13 after twelve (31 minutes), six of
+them M3 spacing markers at lane 4's top edge on lane output nets freed as neighbours.
+
+Commit 798511a changed the mend stage alone: its cleanup rounds free the named nets and every net of
+at most 40 pins with a wire on M1 to M5 within 2 um of a violation, hold the nets with a pin on a
+lane or an SRAM unless a violation names them, route freed clock nets with a rule of the tree
+builder at the default spacing, and get 45 minutes each; the W.3 step tries each end, both ends and
+a width of three times the minimum, and lists a piece that none of these can take instead of
+stopping. The clone pulled it and ``make -j2 signoff SIGNOFF_OPTIONS=--record`` ran again; every
+stage hash but the mend stage's was unchanged, so the top went on from the retouch stage's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What happened
+   * - lane sign-off (beside the mend stage)
+     - SIGNOFF PASS, 26 checks, the figures of run lane-signoff-4
+   * - mend stage, edits and first routing
+     - the same as in the first part: 19 cells given a faster Vt (latest top register 601.5 to
+       584.6 ps at SS), 4 buffers on slew, 128 nets routed, 3,198 / 1,426 / ... / 247 / 230
+       violations; the run repeats at a fixed thread count
+   * - cleanup round 1
+     - 150 named nets and 2,495 neighbours (228 with a macro pin held), 11 gated clock nets at the
+       default spacing; 10,547 / 3,433 / 2,575 / 1,005 / 684 / 511 / 375 / 320 / 217 / 212 / 152 /
+       131 / 92
+   * - cleanup round 2
+     - 1,775 nets; 9,975 / 3,875 / 3,155 / 1,743 / 1,304 / 1,190 / 947 / 908 / 811 / 718 / 528 /
+       328, then stopped at its 45-minute limit; the stage kept round 1 (92)
+   * - report session
+     - W.3: one piece (``clock_trunk_west_3_net`` on M6) lengthened at both ends; extraction: setup
+       -20.5 ps at SS (2 endpoints), hold +7.1 ps at FF
+   * - stage times
+     - mend 7,377 s, finish 297 s
+
+The top's sign-off (sign-off command 1.6d, 27 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rxpcs (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+   * - bench, gatesim, equiv, rtl, crossings, coverage, mutants
+     - 24 of 24 bench runs on the RTL and on the synthesized and final netlists; lines 98.72%,
+       branches 98.33%; mutants 29 of 30 and 20 of 20
+   * - slack (failed)
+     - setup -20.5 ps at SS in func mode, 2 of 20,463 endpoints (``u_synsum.grant[7]`` through
+       ``place13737``, a BUFx5 of 36 loads, to ``u_synsum.selected_syndromes[30]``); shift mode
+       +556.8 ps; hold +7.1 ps at FF in both modes
+   * - electrical (failed)
+     - slew: 23 pins over 320 ps at SS, 9 at TT, 6 at FF; worst ``ring_clk_e/A`` 406.2 ps at SS
+       (the ring clock's strip line: ``ring_clk_west_2`` drives two BUFx12 108 um each way), then
+       ``u_synsum`` gates behind ``place13736`` to ``place13739`` (347.0 ps) and ``u_assemble1``
+       and ``u_assemble2`` register inputs
+   * - routing (failed), lvs (failed), drc (failed)
+     - 88 router violations, 19 shorts, 8 markers of M4.S.2, all but a few at x 229.4 to 230.3 um,
+       y 97 to 117 um
+   * - clocks
+     - clock pin slew 47.2 ps, skew 90.5 ps, port register skew 35.2 ps
+   * - ir, power
+     - 1.52% of drop; 107.4 mW at TT on the workload
+
+The project's own checks (``make signoff-own``, after the sign-off) all passed but one:
+``timing_func_slow`` failed with the same figure (setup -20.5 ps at SS, 2 endpoints of core_clk);
+gray_slow and gray_fast, power (101.9 mW at SS with the SRAMs), latency, the clock trees and flat
+timing of both modes at both other corners, vt_share, scan (both levels), fourstate (RTL and
+netlist) and both floorplan checks passed.
+
+The figures went to the clone's ``runs/signoff.csv``; the repository's rows of the top were not
+replaced, since they record the last layout that signed off (run top-signoff-6).
+
+Where the violations lie
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Of round 1's 92 violations, 75 lie in x 220 to 240, y 100 to 120 um, and most of those in one
+column, x 229.4 to 230.3 um, from y 97 to 117 um, on M2 and M4 (shorts and end-of-line keep-outs)
+and on V3 and V4. The column lies just east of the top's M3 supply pair at x 229.2 to 229.5 um
+(one of the pairs every 5.4 um, with via stacks to M6 whose M4 pads stand every 5.4 um in y).
+Cell area read in 5 um squares of the retouch stage's database (tap and fill cells left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x 220-225
+     - 225-230
+     - 230-235
+     - 235-240
+     - 240-245
+   * - 110-115
+     - 78%
+     - 56%
+     - 95%
+     - 94%
+     - 100%
+   * - 100-105
+     - 75%
+     - 75%
+     - 89%
+     - 92%
+     - 99%
+   * - 95-100
+     - 80%
+     - 50%
+     - 78%
+     - 82%
+     - 91%
+
+Cells with their centres in x 227 to 233 um belong mostly to ``u_pipe5`` (212), ``u_synsum`` (178)
+and ``u_deskew`` (92). The squares east of the column hold 89 to 100% cell area, which no held
+routing of the eco stages has room for. Freeing the neighbours took the violations from 230 to 92,
+and the stage's extraction then read setup -20.5 ps at SS where its edit session had read +4.4 ps
+(on the retouch stage's extraction with its own changes); which of the 2,645 nets routed again cost
+that was not read.
+
 Open
 ----
 
-The top is not signed off on the mended RTL. Its mend stage left 230 router violations, 191 of
-them in the strip, and then stopped with an error in its report session, whose rule W.3 step
-found four pieces of even-multiple width on the trunk and no room to lengthen one of them
-(``clock_trunk_eww_net`` on M6 at (234.652, 131.120) to (235.196, 131.184) um). ``make`` stopped
-there, so the finishing stage and the top's sign-off did not run.
+The top is not signed off on the mended RTL. The eco stages cannot empty the strip, whose cell area
+reaches 89 to 100% of the 5 um squares at x 230 to 245 um; the next release needs that area eased at
+placement (the receiving registers of ``u_pipe5`` and the cells beside them, before the clock tree
+stage adds its hold cells), judged by the cell area in those squares and by the route's first
+passes there. The ring clock's strip line needs a buffer between ``ring_clk_west_2`` and each of
+``ring_clk_e`` and ``ring_clk_w`` (or its wires on M6 and M7), which is a clock tree stage change.

@@ -26,14 +26,22 @@ to fail on the RTL before the mends and pass after (the commits of the tests giv
 In release run release-5 (`make -j2 signoff` in a clean clone at commit 4ec42b4) the lane gave
 SIGNOFF PASS (setup +189.3 ps at SS, hold +7.6 ps at FF). The top went through its route (97
 violations after the last pass, global route without overflow) and its eco, closing, retouch and
-mend stages, which route only what they change with every other wire held (`flow/held_route.tcl`);
-those routings did not converge (39, 152 and 199 violations after their first routings, 230
-after the mend stage, most in the strip west of the notch), and the mend stage then stopped on a
-trunk wire that its rule W.3 step could not lengthen, so the top's sign-off did not run
-(runs/release-5.rst). The top's figures in the table
-below come from the layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS), which
-were built from the RTL before the mends in a working build folder that is gone with the machine
-it lay on; they describe that layout, not one of the current RTL.
+mend stages, which route only what they change with every other wire held (`flow/held_route.tcl`).
+Those routings did not converge in the strip between lanes 4 and 5 and the SRAMs west of the notch
+(39, 152, 199 and 230 violations), and the mend stage then stopped on a trunk wire that its rule
+W.3 step could not lengthen. With commit 798511a the mend stage's cleanup rounds free every net
+within 2 um of a violation and its W.3 step lists a piece that it cannot mend; the run went on
+from the retouch stage's database. Its first round took the violations from 230 to 92, the top
+finished, and **the top's sign-off failed**: SIGNOFF FAIL, 23 checks passed (bench and gate-level
+simulation, equivalence, crossings, coverage, mutants 29 of 30, clocks, IR drop 1.52%, hold +7.1 ps
+at FF), and routing (88 router violations), lvs (19 shorts), drc (8 markers of M4.S.2), slack
+(setup -20.5 ps at SS on 2 endpoints in `u_synsum`) and electrical (23 pins over the slew limit at
+SS, the worst on the ring clock's strip line) failed. Most of the violations lie in one column at
+x 229 to 230 um, beside squares whose cells cover 89 to 100% of the area; the next release has to
+ease that area at placement (runs/release-5.rst). The top's figures in the table below come from
+the layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS), which were built from
+the RTL before the mends in a working build folder that is gone with the machine it lay on; they
+describe that layout, not one of the current RTL.
 
 The top's earlier release runs (release-2 to release-4) found why the route and eco stages leave
 their last violations in one strip west of the notch (hold cells on scan links between registers
