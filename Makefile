@@ -372,11 +372,11 @@ build/rxpcs/final.png: build/rxpcs/final.gds flow/layout_image.py
 	$(KLAYOUT) -r flow/layout_image.py -rd gds=$< -rd image=$@ -rd width=1296 -rd notch="270 104.976 432 174.96" \
 	  -rd lefs=build/rxpcs_lane/views/rxpcs_lane.lef,$(SRAM_LEF)
 
-# The top finishes from its last eco stage, the mend stage (below), which follows the eco stage, the
-# closing round and the retouch stage (run top-close-5). The lane routes clean and was signed off as routed, so it
+# The top finishes from its last eco stage, the ease stage (below), which follows the eco stage, the
+# closing round, the retouch stage and the mend stage. The lane routes clean and was signed off as routed, so it
 # finishes from its routed database.
 $(eval $(call finish_level,lane,rxpcs_lane,,routed))
-$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,mended))
+$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,eased))
 
 # The top's closing eco round repairs the eco stage's database with every net extracted (tie nets,
 # far leaf clock sinks, the electrical and timing repair) and routes again what it touched. Its
@@ -420,3 +420,17 @@ build/rxpcs/mended.odb: build/rxpcs/mended.hash
 	@$(call run,rxpcs,mend,$(OPENROAD_ROUTE) flow/eco_mend.tcl,$(ROUTE_THREADS))
 	@cat build/rxpcs/mend_after_slack.txt
 	@grep "Number of violations" build/rxpcs/mend.log | tail -1
+
+# The ease stage on the mend stage's database: the cells stacked against a supply stripe where the
+# mend stage's last router report crowds, moved out of a band beside it; a buffer midway on each side
+# of the ring clock's strip line and on other nets over the slew target; faster Vt in place on the
+# worst setup paths, before routing and again on its own extraction (flow/eco_ease.tcl); every
+# other net held, and cleanup rounds as in the mend stage.
+.PHONY: top-ease
+top-ease: build/rxpcs/eased.odb
+build/rxpcs/eased.hash: flow/eco_ease.tcl flow/held_route.tcl $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/mended.odb FORCE
+	@$(stamp)
+build/rxpcs/eased.odb: build/rxpcs/eased.hash
+	@$(call run,rxpcs,ease,$(OPENROAD_ROUTE) flow/eco_ease.tcl,$(ROUTE_THREADS))
+	@cat build/rxpcs/ease_after_slack.txt
+	@grep "Number of violations" build/rxpcs/ease.log | tail -1
