@@ -35,7 +35,8 @@
 # Sessions: this one edits, places and names the nets to route again (ease_placed.odb,
 # ease_nets.txt); EASE_ROUTE=placed routes them, its global route the first of its session;
 # EASE_ROUTE=<n> runs cleanup rounds as the mend stage does; EASE_REPORT_FROM checks antennas,
-# extracts, takes the setup step again, reports, and writes eased.odb.
+# extracts, takes the setup step again and reports; EASE_APPLY_FROM writes eased.odb from the
+# routed database with those swaps.
 source flow/common.tcl
 source flow/stage_report.tcl
 source flow/held_route.tcl
@@ -436,6 +437,36 @@ if {[info exists ::env(EASE_ROUTE)]} {
   exit
 }
 
+# ---- the writing session: extraction drops the router's patches (the M2 end caps) from the
+# database that it reads, so the stage's database is written from the routed one, read afresh, with
+# the report session's swaps (of the same pins, so that no wire changes) applied to it
+if {[info exists ::env(EASE_APPLY_FROM)]} {
+  load_checkpoint $::env(EASE_APPLY_FROM)
+  set block [ord::get_db_block]
+  set stream [open $out/ease_swaps.txt]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  set count 0
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ease: $name of the swaps is not in the database"
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+      error "ease: $name is [[$inst getMaster] getName], not $from"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr count
+  }
+  puts "ease: $count swaps applied to the routed database"
+  save_checkpoint eased
+  exit
+}
+
 # ---- the last session: antennas, extraction, the setup step again, and the stage's timing report
 if {[info exists ::env(EASE_REPORT_FROM)]} {
   load_checkpoint $::env(EASE_REPORT_FROM)
@@ -455,7 +486,11 @@ if {[info exists ::env(EASE_REPORT_FROM)]} {
   }
   close $stream
   puts "ease: [llength $swapped] cells given a faster Vt after routing"
-  save_checkpoint eased
+  set stream [open $out/ease_swaps.txt w]
+  foreach entry $swapped {
+    puts $stream [lrange $entry 0 2]
+  }
+  close $stream
   report_stage ease_after
   report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/ease_after_electrical.txt
   exit
@@ -727,3 +762,4 @@ for {set round 1} {$round <= $ease_rounds && $count > 0} {incr round} {
 puts "ease: the stage keeps $name.odb, $count violations ([file tail $report])"
 file copy -force $report $out/ease_final_drc.rpt
 exec env EASE_REPORT_FROM=$name {*}$session >@ stdout 2>@ stderr
+exec env EASE_APPLY_FROM=$name {*}$session >@ stdout 2>@ stderr
