@@ -579,11 +579,19 @@ puts [format "polish: after the edits, worst setup %.1f ps at SS, worst hold %.1
 # data pin, the smallest that brings it to the target with setup at SS above the target there
 set held_cells {}
 set hold_index 0
-set ends [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count $polish_hold_endpoints -endpoint_path_count 1 -slack_max $polish_hold_target]
-foreach path $ends {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  set before_hold [get_property $path slack]
+# the endpoints and their slacks are read first: an edit updates the timing and frees the path objects
+set ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count $polish_hold_endpoints -endpoint_path_count 1 -slack_max $polish_hold_target] {
+  set end_pin [get_property $path endpoint]
+  if {[catch {sta::sta_to_db_pin $end_pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+    puts [format "polish: %s (%.1f ps at FF) is not a cell pin; left" [get_full_name $end_pin] [get_property $path slack]]
+    continue
+  }
+  lappend ends [list $iterm [get_full_name $end_pin] [get_property $path slack]]
+}
+foreach end $ends {
+  lassign $end iterm name before_hold
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set done 0
   set buffer [insert_buffer -buffer_cell [lindex $polish_hold_masters 0] -load_pins [list $pin] -buffer_name polish_hold_$hold_index]
   set buffer_name [get_full_name $buffer]
@@ -597,7 +605,7 @@ foreach path $ends {
     }
   }
   if {$done} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set box [$iterm getBBox]
     [$block findInst $buffer_name] setLocation [$box xMin] [$box yMin]
     lappend held_cells [list $buffer_name $master $name [format "hold %.1f to %.1f ps at FF, setup %.1f ps at SS" $before_hold $hold $setup]]
     puts [format "polish: %s (%s) before %s; hold %.1f -> %.1f ps at FF, setup %.1f ps at SS" $buffer_name $master $name $before_hold $hold $setup]

@@ -1,0 +1,92 @@
+==========
+top-ease-1
+==========
+
+Two eco stages after the mend stage, on the build folder of run release-5 (the top of the RTL with
+the three mends of commit 4ec42b4), which the machine kept: the ease stage (``flow/eco_ease.tcl``)
+on the mend stage's database and the polish stage (``flow/eco_polish.tcl``) on the ease stage's.
+Every earlier stage hash of that folder matched the repository (``sha256sum -c`` on each
+``*.hash``), so the runs went on from ``mended.odb``. Stages ran with ``make
+build/rxpcs/<stage>.odb`` at 14 threads; the sign-off command (1.6d) ran with ``signoff run
+signoff/rxpcs.toml``.
+
+What the mend stage's layout left
+---------------------------------
+
+The top's sign-off on the mend stage's layout (run release-5, second part) failed on routing (88
+router violations), lvs (19 shorts), drc (8 markers of M4.S.2), setup (-20.5 ps at SS) and slew
+(23 pins). Read on the retouch stage's database with a script outside the flow:
+
+- 81 scan flops (SDFHx1) of ``u_pipe5``'s receiving registers stood one in each row from y 95.85
+  to 118.0 um, all at x = 229.500 um, against the east edge of the M3 supply pair at x 229.175 to
+  229.481 um; a second column of 30 stood beside them at x = 230.850 um. Cell area in 0.5 um
+  columns over y 96 to 118 um: 98.8 to 99.6% at x 229.5 to 230.5 um. The flop's CLK, SE, D and SI
+  pins lie in its west half (0.07 to 0.59 um from its west edge) and QN at its east edge, so every
+  row's inputs reached M3 on the few tracks between the pair and the next column; 75 of the 88
+  violations lay in x 229.4 to 230.3 um.
+- The ring clock's strip line: ``ring_clk_west_2`` (BUFx12) drives ``ring_clk_e`` and
+  ``ring_clk_w`` 108 um away on each side over 418 um of wire (M4 107 um, M5 85 um, M6 118 um, M7
+  108 um), unchanged from the route stage; ``ring_clk_e/A`` read 406.2 ps at SS and the mend stage
+  had listed the net as left to the tree (421.2 ps on the retouch stage's extraction).
+
+Ease stage, first run (stopped)
+-------------------------------
+
+The first form of its rule 1 blocked a band of 0.54 um east of the pair over y 96.1 to 118.7 um
+and moved the 133 cells that reached into it in one legalization, every other cell locked. With
+the rows round it full, they moved 16.3 um on the median and up to 22.7 um; the routing of the
+1,021 nets that this touched read 13,889 / 7,267 / 6,491 / 5,511 / 4,801 / 4,360 / 4,212
+violations after its first seven passes, and the run was stopped there.
+
+Ease stage
+----------
+
+The rule now mirrors such cells in place (R0 and MY, MX and R180), so that only QN faces the
+stripe, and moves none: 83 cells mirrored (the 81 flops and two more within one site of the pair's
+side). Its other edits, in ``ease_changes.txt``: a BUFx12 midway on each side of the ring clock's
+strip line (at x 271.9 and 163.9 um), four BUFx4 midway on data nets over 300 ps, ten drivers given
+a faster Vt for slew, three cells on setup before routing (setup -20.5 to +10.6 ps at SS on the
+mend stage's extraction) and two after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Violations after each pass
+   * - first routing, 485 nets
+     - 7,054 / 3,019 / 2,689 / 1,908 / 1,543 / 1,343 / 1,184 / 1,075 / 1,031 / 1,002 / 763 / 571 / 474
+   * - cleanup round 1: 372 named nets and their neighbours within 2 um, 3,682 nets (397 with a
+       macro pin held), 12 gated clock nets at the default spacing
+     - 14,150 / 4,040 / 3,292 / 1,100 / 575 / 404 / 312 / 189 / 160 / 147 / 71 / 40 / 20
+   * - cleanup round 2: 1,340 nets
+     - 9,308 / ... / 302; the stage kept round 1 (20)
+
+At its extraction: setup -4.0 ps at SS, +10.3 ps after the two swaps; hold -1.4 ps at FF (one
+endpoint, ``u_lane3/syn_data[11]`` to ``u_assemble3.syn_data[11]``, a lane output with 16 ps of
+wire); four D pins of ``u_pipe5.u_assemble`` at 340 to 348 ps of slew. The 20 violations: six M2
+shorts between signal nets at y 118 to 122 um, M3 spacing and end-of-line markers against the
+top edges of lanes 3, 4 and 5 (y = 93.312 um), one M3 spacing marker at the notch corner, and a
+few end-of-line markers. Stage time 5,883 s.
+
+The sign-off command on this layout
+-----------------------------------
+
+The finishing stage (309 s) and the sign-off (29 minutes) on the ease stage's layout:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rxpcs (not signed off): 24 passed; failed: routing, drc, lvs, slack, electrical,
+   record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +10.3 ps at SS and hold -1.4 ps at FF (the stage's figures), slew on the four pins above,
+lvs 8 shorts, and drc with 38,929 markers of V1.M2.EN.2 over the whole die (about 110 in each
+5 um square of the windows read), 3,178 of M3.S.6 and 562 of M2.S.6. The stage had extracted
+before it wrote its database, and extraction drops the router's patches (the M2 end caps): the
+mend stage writes its database before extracting, the ease stage's report session did not.
+Commit 36b2f2b makes the report session write its swaps to ``ease_swaps.txt`` and a last session
+write ``eased.odb`` from the routed database, read afresh, with those swaps; the polish stage does
+the same. The ease stage's report and writing sessions were then run alone on the kept database
+(``ease_clean1.odb``, the earlier sessions unchanged) with the script of that commit; they read the
+same figures (setup -4.0 ps, +10.3 ps after the same two swaps), and ``eased.hash`` was written
+for the script of that commit. The record check failed on cell area and wire length against the
+figures recorded for run top-signoff-6.
