@@ -26,22 +26,26 @@ to fail on the RTL before the mends and pass after (the commits of the tests giv
 In release run release-5 (`make -j2 signoff` in a clean clone at commit 4ec42b4) the lane gave
 SIGNOFF PASS (setup +189.3 ps at SS, hold +7.6 ps at FF). The top went through its route (97
 violations after the last pass, global route without overflow) and its eco, closing, retouch and
-mend stages, which route only what they change with every other wire held (`flow/held_route.tcl`).
-Those routings did not converge in the strip between lanes 4 and 5 and the SRAMs west of the notch
-(39, 152, 199 and 230 violations), and the mend stage then stopped on a trunk wire that its rule
-W.3 step could not lengthen. With commit 798511a the mend stage's cleanup rounds free every net
-within 2 um of a violation and its W.3 step lists a piece that it cannot mend; the run went on
-from the retouch stage's database. Its first round took the violations from 230 to 92, the top
-finished, and **the top's sign-off failed**: SIGNOFF FAIL, 23 checks passed (bench and gate-level
-simulation, equivalence, crossings, coverage, mutants 29 of 30, clocks, IR drop 1.52%, hold +7.1 ps
-at FF), and routing (88 router violations), lvs (19 shorts), drc (8 markers of M4.S.2), slack
-(setup -20.5 ps at SS on 2 endpoints in `u_synsum`) and electrical (23 pins over the slew limit at
-SS, the worst on the ring clock's strip line) failed. Most of the violations lie in one column at
-x 229 to 230 um, beside squares whose cells cover 89 to 100% of the area; the next release has to
-ease that area at placement (runs/release-5.rst). The top's figures in the table below come from
-the layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS), which were built from
-the RTL before the mends in a working build folder that is gone with the machine it lay on; they
-describe that layout, not one of the current RTL.
+mend stages, which route only what they change with every other wire held (`flow/held_route.tcl`);
+those routings left 39, 152, 199 and 230 violations in the strip between lanes 4 and 5 and the
+SRAMs west of the notch, and the mend stage's cleanup round (commit 798511a) 92. **The top's
+sign-off on that layout failed** (SIGNOFF FAIL, 23 checks passed): 88 router violations, 19 shorts,
+8 markers of M4.S.2, setup -20.5 ps at SS and 23 pins over the slew limit (runs/release-5.rst).
+
+On that build folder, run top-ease-1 read the cause of most of the violations: 81 scan flops of
+`u_pipe5`'s receiving registers stacked one a row against the east edge of an M3 supply pair at
+x 229.5 um, with their four inputs in the half toward the pair. The ease stage (commit 80f0b4c,
+`make top-ease`) mirrors such cells in place (83), buffers the ring clock's strip line on both
+sides and four data nets, swaps Vt on the worst setup paths, and routes what it changed; it left
+20 router violations, setup +10.3 ps at SS, hold -1.4 ps at FF on one endpoint and 4 pins over the
+slew limit. Its first form saved its database after extraction, which drops the router's M2 end
+caps, and the sign-off on that layout read 38,929 markers of V1.M2.EN.2; the stage now writes its
+database from the routed one. The polish stage (`make top-polish`) takes up the hold miss, the slew
+and the last violations; its first routing of 88 nets left 133 violations, more than it was given
+(runs/top-ease-1.rst). **The top is not signed off on the current RTL.** The top's figures in the
+table below come from the layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS),
+which were built from the RTL before the mends in a working build folder that is gone with the
+machine it lay on; they describe that layout, not one of the current RTL.
 
 The top's earlier release runs (release-2 to release-4) found why the route and eco stages leave
 their last violations in one strip west of the notch (hold cells on scan links between registers
@@ -139,7 +143,9 @@ floorplan and scan targets. It prints `N passed, N failed` and takes about 20 mi
 | `make top-eco` | repair of the routed top with extracted parasitics, and a route of the nets that it changed and of those that the detailed route left with violations, every other wire held, with cleanup rounds; the closing round starts from it |
 | `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, far leaf clock buffers moved to their sinks' centre, electrical, setup and hold repair with placement estimates on the changed nets, and a route of what it touched with every other wire held |
 | `make top-retouch` | the retouch stage on the closing round's database: repair with every net extracted (the notch's inner corner kept out, a delay cell at two early-clocked registers), a route of what it changed with every other wire held, cleanup rounds, each in an OpenROAD session of its own |
-| `make top-mend` | the mend stage on the retouch stage's database: a faster Vt in place on the cells of the core_clk branches whose registers come after 592 ps at SS and on drivers of nets over 300 ps of slew, else a buffer midway on such a net, the last shorts routed again with a blockage over the cell obstruction that they met, the trunk's short double-width pieces lengthened past rule W.3's length, cleanup rounds (`mend_changes.txt` lists what it changed); the top finishes from it |
+| `make top-mend` | the mend stage on the retouch stage's database: a faster Vt in place on the cells of the core_clk branches whose registers come after 592 ps at SS and on drivers of nets over 300 ps of slew, else a buffer midway on such a net, the last shorts routed again with a blockage over the cell obstruction that they met, the trunk's short double-width pieces lengthened past rule W.3's length, cleanup rounds (`mend_changes.txt` lists what it changed) |
+| `make top-ease` | the ease stage on the mend stage's database: cells against a supply stripe's side where the mend stage's last router report crowds, with their inputs toward it, mirrored in place; a buffer midway on each side of a strip clock line and on nets over 300 ps of slew (else a faster Vt on the driver); faster Vt on the worst setup paths before routing and again on its own extraction; a route of what it changed with every other wire held and cleanup rounds; the database written from the routed one with those swaps (`ease_changes.txt`) |
+| `make top-polish` | the polish stage on the ease stage's database: the slew rule again, a hold cell before each endpoint under +3 ps at FF, the ease stage's last violations routed again alone with a blockage beside a macro's edge where a spacing marker met it, setup swaps after routing (`polish_changes.txt`); the top finishes from it |
 | `make signoff SIGNOFF_OPTIONS=--record` | the same, renewing `runs/signoff.csv` from the run's figures |
 
 The kit's technology LEF defines no OVERLAP layer, so the top's LEF carries its L outline as
