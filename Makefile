@@ -372,11 +372,12 @@ build/rxpcs/final.png: build/rxpcs/final.gds flow/layout_image.py
 	$(KLAYOUT) -r flow/layout_image.py -rd gds=$< -rd image=$@ -rd width=1296 -rd notch="270 104.976 432 174.96" \
 	  -rd lefs=build/rxpcs_lane/views/rxpcs_lane.lef,$(SRAM_LEF)
 
-# The top finishes from its last eco stage, the polish stage (below), which follows the eco stage,
-# the closing round and the retouch, mend and ease stages. The lane routes clean and was signed off as routed, so it
+# The top finishes from the ease stage (below), which follows the eco stage, the closing round and
+# the retouch and mend stages. The polish stage after it is not in the chain: on the layout of run
+# top-ease-1 it left 133 router violations where it was given 20, and slew up to 443.7 ps. The lane routes clean and was signed off as routed, so it
 # finishes from its routed database.
 $(eval $(call finish_level,lane,rxpcs_lane,,routed))
-$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,polished))
+$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,eased))
 
 # The top's closing eco round repairs the eco stage's database with every net extracted (tie nets,
 # far leaf clock sinks, the electrical and timing repair) and routes again what it touched. Its
@@ -438,7 +439,8 @@ build/rxpcs/eased.odb: build/rxpcs/eased.hash
 # The polish stage on the ease stage's database: a buffer midway on nets over the slew target, a
 # hold cell in front of each endpoint below +3 ps at FF, the nets that the ease stage's last router
 # report names routed again alone (a blockage beside a macro's edge where a spacing marker meets it),
-# faster Vt in place on the worst setup paths after routing (flow/eco_polish.tcl).
+# faster Vt in place on the worst setup paths after routing (flow/eco_polish.tcl). Run on its own;
+# the top does not finish from it (see above).
 .PHONY: top-polish
 top-polish: build/rxpcs/polished.odb
 build/rxpcs/polished.hash: flow/eco_polish.tcl flow/held_route.tcl $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/eased.odb FORCE

@@ -452,6 +452,20 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - not read
      - release-5
+   * - top-ease-1
+     - rxpcs
+     - the ease and polish stages on the mend stage's database of release-5: cells against a
+       crowded supply stripe mirrored in place, the ring clock's strip line buffered, Vt swaps on
+       setup; then hold cells, slew buffers and the last violations routed alone
+     - +10.3 (ease stage, extraction and sign-off)
+     - 0
+     - +778.3 (ease stage, extraction)
+     - -1.4 ps at FF (ease stage, extraction and sign-off)
+     - not read
+     - 20 after the ease stage (88 before it); 133 after the polish stage's first routing
+     - not read
+     - 10,291 (sign-off on the ease stage's layout)
+     - top-ease-1
    * - lane-signoff-4
      - rxpcs_lane
      - the lane of release-5 (mended RTL) signed off again with the testbenches of commit b3c0ff1

@@ -90,3 +90,19 @@ the same. The ease stage's report and writing sessions were then run alone on th
 same figures (setup -4.0 ps, +10.3 ps after the same two swaps), and ``eased.hash`` was written
 for the script of that commit. The record check failed on cell area and wire length against the
 figures recorded for run top-signoff-6.
+
+Polish stage
+------------
+
+On the ease stage's database, as written by commit 80f0b4c (stage time 2,246 s): nine drivers
+given a faster Vt and six BUFx4 midway for slew (15 nets over 300 ps on the ease stage's
+extraction), four hold cells (an HB2xp67 before ``u_assemble3.syn_data[11]``, -1.4 to +13.5 ps at
+FF; three HB1xp67 before ``u_synsum.g_hold`` registers at +0.3 to +1.1 ps), one M3 blockage beside
+lane 4's top edge (the three other lane-edge markers had a lane pin within the box, and one net had
+a pin on the lane). Its first routing of 88 nets: 2,698 / 1,110 / 889 / 546 / 417 / 350 / 306 /
+240 / 221 / 201 / 170 / 153 / 133, 39 of them at x 260 to 270 um, y 90 to 100 um, beside the new
+buffers on lane 4's output nets; a round of the 124 named nets alone went to 290, and the stage kept
+the first routing (133). At its extraction: setup +10.0 ps at SS, hold +4.4 ps at FF, and 15 pins
+over 320 ps of slew, the worst ``u_deskew._6550_/C`` at 443.7 ps. The stage left more violations
+than it was given and raised the worst slew, so the top does not finish from it: the Makefile
+finishes from the ease stage, and the polish stage stays a target of its own.
