@@ -462,7 +462,8 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - +778.3 (ease stage, extraction)
      - -1.4 ps at FF (ease stage, extraction and sign-off)
      - not read
-     - 20 after the ease stage (88 before it); 133 after the polish stage's first routing
+     - 20 after the ease stage (88 before it), 8 shorts, drc 0 markers (sign-off on its layout:
+       SIGNOFF FAIL, 25 checks passed); 133 after the polish stage's first routing
      - not read
      - 10,291 (sign-off on the ease stage's layout)
      - top-ease-1

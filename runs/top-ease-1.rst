@@ -106,3 +106,46 @@ the first routing (133). At its extraction: setup +10.0 ps at SS, hold +4.4 ps a
 over 320 ps of slew, the worst ``u_deskew._6550_/C`` at 443.7 ps. The stage left more violations
 than it was given and raised the worst slew, so the top does not finish from it: the Makefile
 finishes from the ease stage, and the polish stage stays a target of its own.
+
+The sign-off command on the ease stage's layout, written from the routed database
+--------------------------------------------------------------------------------
+
+With the Makefile finishing from the ease stage (commit 8c1e979), ``make build/rxpcs/final.gds``
+(finish 309 s) and ``signoff run signoff/rxpcs.toml`` (24 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rxpcs (not signed off): 25 passed; failed: routing, lvs, slack, electrical,
+   record; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+   * - routing (failed), lvs (failed)
+     - 35 entries in the router's rules (20 violations of the stage, each end-of-line keep-out
+       counted three times): 9 M2 shorts and 15 M2 end-of-line keep-outs at y 99 to 122 um
+       (gated leaf clock nets of ``u_assemble0``, ``u_assemble1`` and ``u_pipe5`` among them),
+       M3 spacing and end-of-line markers against the top edges of lanes 3, 4 and 5 at
+       y = 93.319 um; lvs 8 shorts
+   * - slack (failed)
+     - setup +10.3 ps at SS in both modes; hold -1.4 ps at FF in both modes, one of 20,420
+       endpoints (``u_lane3/syn_data[11]`` to ``u_assemble3.syn_data[11]``)
+   * - electrical (failed)
+     - slew: 4 pins over 320 ps at SS, the worst ``u_pipe5.u_assemble.syn_data[112]/D`` at
+       348.3 ps; the ring clock's strip line is no longer among them
+   * - drc
+     - passed: 0 markers judged (86,240 in rules that stock blocks break too, not judged)
+   * - clocks
+     - passed: clock pin slew 44.5 ps, skew 103.3 ps, port register skew 40.9 ps, core_clk
+       latency 551.1 ps and ring_clk 339.9 ps at SS
+   * - ir, power
+     - 1.52% of drop (10.6 mV); 107.5 mW at TT on the workload
+   * - bench, gatesim, equiv, rtl, crossings, coverage, mutants
+     - 24 of 24 bench runs on the RTL and the netlists; lines 98.72%, branches 98.33%; mutants
+       29 of 30 and 20 of 20
+   * - record (failed)
+     - cell area 10,291 um2 and wire length 711,660 um against the figures recorded for run
+       top-signoff-6 (10,598 um2, 695,620 um); ``runs/signoff.csv`` was not renewed, since the
+       layout is not signed off

@@ -35,18 +35,21 @@ sign-off on that layout failed** (SIGNOFF FAIL, 23 checks passed): 88 router vio
 
 On that build folder, run top-ease-1 read the cause of most of the violations: 81 scan flops of
 `u_pipe5`'s receiving registers stacked one a row against the east edge of an M3 supply pair at
-x 229.5 um, with their four inputs in the half toward the pair. The ease stage (commit 80f0b4c,
-`make top-ease`) mirrors such cells in place (83), buffers the ring clock's strip line on both
-sides and four data nets, swaps Vt on the worst setup paths, and routes what it changed; it left
-20 router violations, setup +10.3 ps at SS, hold -1.4 ps at FF on one endpoint and 4 pins over the
-slew limit. Its first form saved its database after extraction, which drops the router's M2 end
-caps, and the sign-off on that layout read 38,929 markers of V1.M2.EN.2; the stage now writes its
-database from the routed one. The polish stage (`make top-polish`) takes up the hold miss, the slew
-and the last violations; its first routing of 88 nets left 133 violations, more than it was given
-(runs/top-ease-1.rst). **The top is not signed off on the current RTL.** The top's figures in the
-table below come from the layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS),
-which were built from the RTL before the mends in a working build folder that is gone with the
-machine it lay on; they describe that layout, not one of the current RTL.
+x 229.5 um, with their four inputs in the half toward the pair. The ease stage (`make top-ease`,
+`flow/eco_ease.tcl`) mirrors such cells in place (83), buffers the ring clock's strip line on both
+sides and four data nets, swaps Vt on the worst setup paths and routes what it changed; the top
+finishes from it. **The top's sign-off on that layout failed** (SIGNOFF FAIL, 25 checks passed,
+among them drc with 0 markers, clocks, IR drop 1.52%, setup +10.3 ps at SS): 20 router violations
+(35 entries of the routing check) with 8 shorts at y 93 to 122 um, hold -1.4 ps at FF on one
+endpoint, 4 pins over the slew limit (348.3 ps at worst), and the record check against the figures
+of run top-signoff-6. The polish stage (`make top-polish`), which takes up that hold miss, the slew
+and the last violations, left 133 violations where it was given 20 and slew up to 443.7 ps, so the
+top does not finish from it (runs/top-ease-1.rst). **The top is not signed off on the current
+RTL**; the strip needs its cells eased at placement (the receiving registers kept off supply
+stripes), which means a new release run. The top's figures in the table below come from the
+layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS), which were built from the
+RTL before the mends in a working build folder that is gone with the machine it lay on; they
+describe that layout, not one of the current RTL.
 
 The top's earlier release runs (release-2 to release-4) found why the route and eco stages leave
 their last violations in one strip west of the notch (hold cells on scan links between registers
