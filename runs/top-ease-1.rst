@@ -149,3 +149,20 @@ With the Makefile finishing from the ease stage (commit 8c1e979), ``make build/r
      - cell area 10,291 um2 and wire length 711,660 um against the figures recorded for run
        top-signoff-6 (10,598 um2, 695,620 um); ``runs/signoff.csv`` was not renewed, since the
        layout is not signed off
+
+The project's own checks on that layout
+---------------------------------------
+
+``make signoff-own`` ran beside the sign-off, and twelve of its lines failed within seconds
+reading the sign-off's netlist while the sign-off was writing it; those twelve were run again
+after the sign-off (``OWN_ONLY``). Results:
+
+- passed: latency, both floorplan checks, scan (both levels), fourstate (RTL and netlist),
+  gray_slow and gray_fast, power, clock_func_fast, clock_shift_slow and clock_shift_fast,
+  timing_func_slow and timing_shift_slow (setup +10.3 ps), vt_share (SLVT 6.1% of the top's
+  cells, 5.9% in all);
+- failed: clock_func_slow (core_clk skew 103.3 ps over the project's 100 ps and insertion 608.4 ps
+  over its 600 ps at SS; the mend stage had brought the latest register under 592 ps, and the
+  ease stage's cleanup round routed 12 gated leaf clock nets again at the default spacing), and
+  timing_func_fast and timing_shift_fast (flat hold -3.0 ps at FF on one endpoint, against
+  -1.4 ps in the sign-off command's timing).
