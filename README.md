@@ -42,7 +42,8 @@ finishes from it. **The top's sign-off on that layout failed** (SIGNOFF FAIL, 25
 among them drc with 0 markers, clocks, IR drop 1.52%, setup +10.3 ps at SS): 20 router violations
 (35 entries of the routing check) with 8 shorts at y 93 to 122 um, hold -1.4 ps at FF on one
 endpoint, 4 pins over the slew limit (348.3 ps at worst), and the record check against the figures
-of run top-signoff-6. The polish stage (`make top-polish`), which takes up that hold miss, the slew
+of run top-signoff-6; the project's own checks failed on core_clk skew (103.3 ps) and insertion
+(608.4 ps) at SS and on flat hold (-3.0 ps at FF). The polish stage (`make top-polish`), which takes up that hold miss, the slew
 and the last violations, left 133 violations where it was given 20 and slew up to 443.7 ps, so the
 top does not finish from it (runs/top-ease-1.rst). **The top is not signed off on the current
 RTL**; the strip needs its cells eased at placement (the receiving registers kept off supply
