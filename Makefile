@@ -372,12 +372,12 @@ build/rxpcs/final.png: build/rxpcs/final.gds flow/layout_image.py
 	$(KLAYOUT) -r flow/layout_image.py -rd gds=$< -rd image=$@ -rd width=1296 -rd notch="270 104.976 432 174.96" \
 	  -rd lefs=build/rxpcs_lane/views/rxpcs_lane.lef,$(SRAM_LEF)
 
-# The top finishes from the ease stage (below), which follows the eco stage, the closing round and
-# the retouch and mend stages. The polish stage after it is not in the chain: on the layout of run
-# top-ease-1 it left 133 router violations where it was given 20, and slew up to 443.7 ps. The lane routes clean and was signed off as routed, so it
-# finishes from its routed database.
+# The top finishes from the trim stage (below), which follows the eco stage, the closing round and
+# the retouch, mend and ease stages. The polish stage is not in the chain: on the layout of run
+# top-ease-1 it left 133 router violations where it was given 20, and slew up to 443.7 ps. The lane
+# routes clean and was signed off as routed, so it finishes from its routed database.
 $(eval $(call finish_level,lane,rxpcs_lane,,routed))
-$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,eased))
+$(eval $(call finish_level,top,rxpcs,build/rxpcs_lane/final.gds,trimmed))
 
 # The top's closing eco round repairs the eco stage's database with every net extracted (tie nets,
 # far leaf clock sinks, the electrical and timing repair) and routes again what it touched. Its
@@ -435,6 +435,21 @@ build/rxpcs/eased.odb: build/rxpcs/eased.hash
 	@$(call run,rxpcs,ease,$(OPENROAD_ROUTE) flow/eco_ease.tcl,$(ROUTE_THREADS))
 	@cat build/rxpcs/ease_after_slack.txt
 	@grep "Number of violations" build/rxpcs/ease.log | tail -1
+
+# The trim stage on the ease stage's database: faster Vt in place on the clock branches over the
+# insertion target, a buffer on each net over the slew limit, a hold cell in front of each endpoint
+# below +0.5 ps at FF, the nets that the router's checker finds in two-party markers on the ease
+# stage's database routed again within guides over their own wires, M2 kept off the first track
+# above the named macros' top edge, cleanup rounds, faster Vt on setup after routing
+# (flow/eco_trim.tcl); every other net held.
+.PHONY: top-trim
+top-trim: build/rxpcs/trimmed.odb
+build/rxpcs/trimmed.hash: flow/eco_trim.tcl flow/held_route.tcl $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/eased.odb FORCE
+	@$(stamp)
+build/rxpcs/trimmed.odb: build/rxpcs/trimmed.hash
+	@$(call run,rxpcs,trim,$(OPENROAD_ROUTE) flow/eco_trim.tcl,$(ROUTE_THREADS))
+	@cat build/rxpcs/trim_after_slack.txt
+	@grep "Number of violations" build/rxpcs/trim.log | tail -1
 
 # The polish stage on the ease stage's database: a buffer midway on nets over the slew target, a
 # hold cell in front of each endpoint below +3 ps at FF, the nets that the ease stage's last router

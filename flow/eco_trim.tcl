@@ -1,0 +1,935 @@
+# Trim stage: the last eco stage, on the ease stage's database. It changes as little as the sign-off
+# command's findings on the ease stage's layout allow, and holds every other wire where it is
+# (flow/held_route.tcl); it lists what it changed in trim_changes.txt. On the release-5 database
+# (run top-ease-1) sign-off left 20 router violations (35 entries), 8 shorts, one hold miss of
+# -1.4 ps at FF, four pins of one net over the slew limit, and the project's clock tree check read
+# core_clk at 608.4 ps of insertion and 103.3 ps of skew at SS. The polish stage's answer to the same
+# findings (six buffers and four hold cells for nets and endpoints within the limits too, and every
+# named net given a new global route) ended at 133 violations; this stage acts only on what is over
+# a limit, and routes again by the nets' own wires wherever a net keeps its pins.
+#
+# 1. core_clk insertion at SS: the mend stage's rule. While the latest top register is over the
+#    target, the cell nearest to it on its branch that has a faster Vt of the same pins takes it (R
+#    to L, L to SL; wires kept), undone if setup or hold slack falls below the lower of its value
+#    before and +2 ps (setup) or the value before (hold).
+# 2. Slew: each net with a pin over the sign-off limit (320 ps) has its driver take a faster Vt where
+#    that suffices, and else a buffer midway to the loads over the limit.
+# 3. Hold at FF: each endpoint below +0.5 ps, after step 1, gets the smallest hold cell in front of
+#    its data pin that brings it to +5 ps with setup at SS above +10 ps.
+# 4. The router's checker over the ease stage's database (trim_check.rpt): every marker that names
+#    two parties (net, cell or obstruction) of a short, cut short, metal spacing, end-of-line
+#    spacing or end-of-line keep-out. Over the whole die of the release-5 database it also gave 86
+#    corner-spacing markers and 746 markers that name one net alone (end-of-line, end-of-line
+#    keep-out, metal spacing, minimum width); sign-off run top-ease-1 listed none of those (its 35
+#    entries are all among the two-party markers), so they are not taken. Of the nets that the
+#    taken markers name, those chosen by trim_marker_nets (signal nets first, clock nets only where
+#    a marker has no signal net) are routed again within guides over their own wires
+#    (held_route_wire_guides), with the nets of the new cells, which get a global route.
+# 5. The lanes' top edge: five of the markers were spacings on M3 between a lane's obstruction,
+#    which covers M1 to M5 up to its top edge, and a top net's V2 landing on an M2 wire on the first
+#    track above that edge (y = 93.33 um, 18 nm above it). For each routing of this stage, M2 is
+#    blocked one pitch deep along the top edge of each macro that a taken marker names, where its
+#    obstruction covers M2 up to that edge and it has no M2 pin; the lanes' pins are on M3 and M5,
+#    so none is reached through that track.
+# 6. Cleanup rounds, each on the best database so far: the nets that its router report names, chosen
+#    as in (4) with 40 pins at most, from the second round also the signal nets with a wire on M1 to
+#    M4 within 0.2 um of a marker, and from the third round nets of any size, within guides over
+#    their own wires; the best database is kept.
+# 7. Setup at SS after routing: the ease stage's rule (3) on the stage's own extraction, target +3 ps.
+#
+# Sessions: TRIM_CHECK runs the router's checker on the ease stage's database; the first session
+# edits, places and names the nets to route again (trim_placed.odb, trim_nets.txt, trim_named.txt);
+# TRIM_ROUTE=placed routes them; TRIM_ROUTE=<n> runs the cleanup rounds; TRIM_REPORT_FROM checks
+# antennas, extracts, takes the setup step and reports; TRIM_APPLY_FROM writes trimmed.odb from the
+# routed database with those swaps (extraction drops the router's patches from the database that it
+# reads, as found in the ease stage).
+source flow/common.tcl
+source flow/stage_report.tcl
+source flow/held_route.tcl
+
+# the latest core_clk arrival at a top register at SS that the stage leaves (ps): the project's
+# limit of 600 less 8, as in the mend stage
+set trim_insertion_target 592.0
+set trim_clock_swaps 40
+# the sign-off limit on slew (ps); a net over it is mended
+set trim_slew_target 320.0
+set trim_slew_nets 10
+set trim_buffer_master BUFx4_ASAP7_75t_L
+# hold at FF (ps): endpoints below the first are mended to the second
+set trim_hold_select 0.5
+set trim_hold_target 5.0
+set trim_hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set trim_hold_endpoints 10
+# setup at SS (ps) that a hold cell must leave at its endpoint, and the target of the setup step
+set trim_setup_hold_cell 10.0
+set trim_setup_target 3.0
+set trim_setup_swaps 120
+# the marker types taken from the checker's report
+set trim_marker_types {Short {Cut Short} {Metal Spacing} Lef58SpacingEndOfLine Lef58EolKeepOut}
+set trim_max_pins 40
+# cleanup rounds after the first routing, each stopped after 40 minutes; the router's passes
+set trim_rounds 3
+set trim_round_seconds 2400
+set trim_detail_options {-droute_end_iter 30}
+
+proc connections {net} {
+  lsort [concat [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+    [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+proc trim_timing {spef} {
+  global scan_controls clock_wire_layer corners
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach port $scan_controls {
+    unset_case_analysis [get_ports $port]
+  }
+  set_max_transition 320 [current_design]
+  wire_parasitics
+  set_wire_rc -clock -layer $clock_wire_layer
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc trim_layers {} {
+  global routing_layers clock_routing_layers route_adjustments
+  set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+proc trim_violations {report} {
+  set stream [open $report]
+  set count [regexp -all {violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# worst slack of one check at one corner (ps), over every path group, and that path
+proc trim_worst_path {check corner} {
+  set worst 1e9
+  set found ""
+  foreach path [find_timing_paths -path_delay $check -corner $corner -sort_by_slack -group_path_count 1] {
+    if {[get_property $path slack] < $worst} {
+      set worst [get_property $path slack]
+      set found $path
+    }
+  }
+  return [list $worst $found]
+}
+
+proc trim_worst {check corner} {
+  lindex [trim_worst_path $check $corner] 0
+}
+
+# the next faster Vt of a master (R to L, L to SL) if the kit has it with the same size and pins
+proc trim_faster {master} {
+  if {![regexp {^(.*_75t_)(R|L)$} [$master getName] -> stem vt]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster $stem[expr {$vt eq "R" ? "L" : "SL"}]]
+  if {$faster eq "NULL" || ![held_route_same_pins $master $faster]} {
+    return ""
+  }
+  return $faster
+}
+
+# the worst slew (ps) over a net's pins at any corner
+proc trim_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# the nets with a pin over the slew target at any corner, worst first: {net worst {iterm id -> slew}};
+# read from the timer's own slew check with the limit set to the target, then set back to 320 ps
+proc trim_slew_nets {block target} {
+  set_max_transition $target [current_design]
+  set report [with_output_to_variable text {report_check_types -max_slew -violators -digits 1}]
+  set_max_transition 320 [current_design]
+  set nets {}
+  set lines 0
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    incr lines
+    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name limit slew slack]} {
+      error "trim: a slew report line not read: $line"
+    }
+    set pin [sta::find_pin $name]
+    set iterm [expr {$pin eq "" || $pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+    if {$iterm eq "NULL"} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "trim: the slew report names $name, which is neither a cell pin nor a port here"
+      }
+      set net [$bterm getNet]
+      set id bterm
+    } else {
+      set net [$iterm getNet]
+      set id [$iterm getId]
+    }
+    if {$net eq "NULL"} {
+      error "trim: $name has no net"
+    }
+    set key [$net getName]
+    if {![dict exists $nets $key]} {
+      dict set nets $key [list 0.0 {}]
+    }
+    lassign [dict get $nets $key] worst over
+    dict set over $id $slew
+    dict set nets $key [list [expr {max($worst, $slew)}] $over]
+  }
+  puts "trim: [dict size $nets] nets with $lines pins over [format %.0f $target] ps of slew"
+  set list {}
+  dict for {key value} $nets {
+    lappend list [list $key {*}$value]
+  }
+  return [lsort -real -decreasing -index 1 $list]
+}
+
+# the setup step: returns the list of swaps {cell from to reason}
+proc trim_setup_swaps {block target steps} {
+  set swapped {}
+  set refused {}
+  set hold_before [trim_worst min fast]
+  set hold_floor [expr {min($hold_before, 5.0)}]
+  for {set step 0} {$step < $steps} {} {
+    lassign [trim_worst_path max slow] worst path
+    if {$worst >= $target} {
+      break
+    }
+    set chosen ""
+    set chosen_delay -1.0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        if {[catch {sta::sta_to_db_pin $pin} iterm]} {
+          set iterm NULL
+        }
+        if {$iterm ne "NULL" && $iterm ne ""} {
+          set inst [$iterm getInst]
+          set delay [expr {$arrival - $previous}]
+          if {![dict exists $refused [$inst getName]] && [trim_faster [$inst getMaster]] ne "" && $delay > $chosen_delay} {
+            set chosen $inst
+            set chosen_delay $delay
+          }
+        }
+      }
+      set previous $arrival
+    }
+    if {$chosen eq ""} {
+      puts [format "trim: the worst setup path (%.1f ps) has no cell with a faster Vt left" $worst]
+      break
+    }
+    set old [$chosen getMaster]
+    set faster [trim_faster $old]
+    $chosen swapMaster $faster
+    set hold [trim_worst min fast]
+    if {$hold < $hold_floor} {
+      $chosen swapMaster $old
+      dict set refused [$chosen getName] 1
+      puts [format "trim: %s %s -> %s undone (hold %.1f ps)" [$chosen getName] [$old getName] [$faster getName] $hold]
+      continue
+    }
+    incr step
+    set after [trim_worst max slow]
+    lappend swapped [list [$chosen getName] [$old getName] [$faster getName] [format "setup %.1f to %.1f ps at SS" $worst $after]]
+    puts [format "trim: %s %s -> %s; setup %.1f -> %.1f ps at SS, hold %.1f ps at FF" [$chosen getName] [$old getName] \
+      [$faster getName] $worst $after $hold]
+  }
+  return $swapped
+}
+
+# the core_clk arrival at each top register's clock pin at SS (ps), as the project's clock tree check
+# takes it
+proc trim_core_arrivals {} {
+  set all [::clock_arrival::latencies]
+  if {![dict exists $all core_clk]} {
+    error "trim: core_clk reaches no register"
+  }
+  set found {}
+  dict for {pin corners} [dict get $all core_clk] {
+    if {[dict exists $corners slow]} {
+      dict set found [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  if {![dict size $found]} {
+    error "trim: no core_clk arrival at the slow corner"
+  }
+  return $found
+}
+
+proc trim_span {arrivals} {
+  set earliest 1e9
+  set latest -1e9
+  set latest_pin ""
+  dict for {pin time} $arrivals {
+    set earliest [expr {min($earliest, $time)}]
+    if {$time > $latest} {
+      set latest $time
+      set latest_pin $pin
+    }
+  }
+  return [list $earliest $latest $latest_pin]
+}
+
+# the cells that drive a clock pin, from the nearest up to the clock port
+proc trim_clock_path {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set inputs [lmap candidate [$inst getITerms] {
+      expr {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" ? $candidate : [continue]}
+    }]
+    set next "NULL"
+    foreach candidate $inputs {
+      if {[[$candidate getNet] getSigType] eq "CLOCK"} {
+        set next [$candidate getNet]
+        break
+      }
+    }
+    if {$next eq "NULL" && [llength $inputs] == 1} {
+      set next [[lindex $inputs 0] getNet]
+    }
+    set net $next
+  }
+  return $cells
+}
+
+# the notch's blockage widened by one pitch for a route, as in the mend stage
+proc trim_notch_margins {block} {
+  set margins {}
+  set die [$block getDieArea]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7
+        || [$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} {
+      continue
+    }
+    set pitch [$layer getPitch]
+    lappend margins [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [$box yMin] [$box xMin] [$box yMax]]
+    lappend margins [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] [$box xMax] [$box yMin]]
+  }
+  return $margins
+}
+
+# the macros that the checker's taken markers name
+proc trim_marker_macros {block report types} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set macros {}
+  foreach {- type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n} $text] {
+    if {[string trim $type] ni $types || [regexp -all {(net|inst|obstruction):} $sources] < 2} {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {inst:(\S+)} $sources] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        dict set macros [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $macros]
+}
+
+# 5. M2 blocked one pitch deep along the top edge of each macro that a taken marker names, whose
+# obstruction covers M2 up to that edge and that has no pin on M2 (placed R0)
+proc trim_edge_bands {block macros} {
+  set layer [[ord::get_db_tech] findLayer M2]
+  set pitch [$layer getPitch]
+  set bands {}
+  foreach inst $macros {
+    set master [$inst getMaster]
+    set m2_pin 0
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq $layer} {
+            set m2_pin 1
+          }
+        }
+      }
+    }
+    set covered 0
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] eq $layer && [$box yMax] == [$master getHeight]} {
+        set covered 1
+      }
+    }
+    if {$m2_pin || !$covered || [$inst getOrient] ne "R0"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend bands [odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pitch}]]
+  }
+  puts "trim: M2 blocked one pitch deep along the top edge of [llength $bands] macros for this route: [lmap inst $macros {$inst getName}]"
+  return $bands
+}
+
+# a freed clock net other than the trunk's (its own rule) is routed with the default spacing, as in
+# the mend and ease stages' cleanup rounds
+proc trim_plain_clocks {block names} {
+  set plain {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+      $net setNonDefaultRule NULL
+      lappend plain $name
+    }
+  }
+  return $plain
+}
+
+# 4. the nets to route again for a report's markers of the given types (all types where none are
+# given) that name two parties. Of each marker, the signal nets of at most max_pins pins are freed;
+# where that frees none of its parties, its signal nets of any size are; and only a marker with no
+# signal net frees its clock nets, other than those of the trunk's rule. A clock net routed again
+# within the held wires can come out much slower: in the first run of this stage (run top-trim-1)
+# the tap net clock_tap_4_strip_net, named beside a signal net, took 20 ps more wire delay to
+# u_synsum.g_hold[4]'s gate at FF (hold -19.1 ps on 44 endpoints) and 17 ps more at SS
+# (core_clk up to 614.7 ps at u_synsum.g_hold[0]). The markers left out are counted by type.
+proc trim_marker_nets {block report types max_pins} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set names {}
+  set taken 0
+  set left {}
+  foreach {- type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n} $text] {
+    set type [string trim $type]
+    set parties [regexp -all {(net|inst|obstruction):} $sources]
+    if {([llength $types] && $type ni $types) || $parties < 2} {
+      dict incr left "$type, $parties part[expr {$parties == 1 ? "y" : "ies"}]"
+      continue
+    }
+    incr taken
+    set signals {}
+    set clocks {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "trim: the report names $name, which is not in the database"
+      }
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      set rule [$net getNonDefaultRule]
+      if {[$net getSigType] eq "CLOCK"} {
+        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+          lappend clocks [$net getName]
+        }
+      } else {
+        lappend signals $net
+      }
+    }
+    set freed 0
+    foreach net $signals {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= $max_pins} {
+        dict set names [$net getName] 1
+        incr freed
+      }
+    }
+    if {!$freed && [llength $signals]} {
+      foreach net $signals {
+        puts "trim: [$net getName] of over $max_pins pins is freed, the only signal net of a $type marker"
+        dict set names [$net getName] 1
+      }
+    } elseif {![llength $signals]} {
+      foreach name $clocks {
+        dict set names $name 1
+      }
+    }
+  }
+  dict for {key count} $left {
+    puts "trim: $count markers not taken ($key)"
+  }
+  puts "trim: $taken markers taken; [dict size $names] nets named by them"
+  return $names
+}
+
+proc trim_read_names {file} {
+  set names {}
+  set stream [open $file]
+  foreach name [split [string trim [read $stream]] \n] {
+    if {$name ne ""} {
+      dict set names $name 1
+    }
+  }
+  close $stream
+  return $names
+}
+
+proc trim_check_open {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [connections $net]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] nets have no wire after detailed routing: [lrange $open 0 19]"
+  }
+}
+
+# ---- the checker's session
+if {[info exists ::env(TRIM_CHECK)]} {
+  load_checkpoint eased
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  set die [$block getDieArea]
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $out/trim_check.rpt -marker_name trim
+  puts "trim: [trim_violations $out/trim_check.rpt] markers on the ease stage's database (trim_check.rpt)"
+  exit
+}
+
+# ---- routing sessions
+if {[info exists ::env(TRIM_ROUTE)]} {
+  set round $::env(TRIM_ROUTE)
+  load_checkpoint [expr {$round eq "placed" ? "trim_placed" : $::env(TRIM_FROM)}]
+  if {[file exists flow/config/$level.route.tcl]} {
+    source flow/config/$level.route.tcl
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  if {$round eq "placed"} {
+    # the new cells' nets get a global route, the named ones guides over their own wires
+    set changed [trim_read_names $out/trim_nets.txt]
+    set named [trim_read_names $out/trim_named.txt]
+    foreach name [dict keys $changed] {
+      dict unset named $name
+    }
+    set result trim_routed
+    set drc $out/trim_drc.rpt
+  } else {
+    set report $::env(TRIM_REPORT)
+    set changed {}
+    # from the third round, nets of any size: on the release-5 database the two shorts left after
+    # round 1 each lay beside a held net of over 40 pins (an M2 wire of net13325 across the upper
+    # track of an AO221 cell whose inputs it left one track for, and net14885 itself)
+    set limit [expr {$round >= 3 ? 1000000 : $trim_max_pins}]
+    set named [trim_marker_nets $block $report {} $limit]
+    if {$round > 1} {
+      set stream [open $report]
+      set text [read $stream]
+      close $stream
+      set boxes {}
+      foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+      }
+      set named [dict merge $named [held_route_footprint_nets $block $boxes [expr {$dbu / 5}] {1 2 3 4} $limit]]
+    }
+    set result trim_clean$round
+    set drc $out/trim_drc$round.rpt
+  }
+  # guides over the named nets' own wires, kept aside before the wires go
+  held_route_wire_guides $block [dict keys $named]
+  set kept {}
+  foreach name [dict keys $named] {
+    set net [$block findNet $name]
+    dict set kept $name [lmap guide [$net getGuides] {
+      list [$guide getLayer] [[$guide getBox] xMin] [[$guide getBox] yMin] [[$guide getBox] xMax] [[$guide getBox] yMax]
+    }]
+  }
+  set all [dict merge $changed $named]
+  set plain [trim_plain_clocks $block [dict keys $all]]
+  puts "trim ($round): [llength $plain] clock nets routed with the default spacing: $plain"
+  set touched 0
+  foreach name [dict keys $all] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "trim: $name is not in the database"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  foreach name [dict keys $changed] {
+    [$block findNet $name] clearGuides
+  }
+  puts "trim ($round): [dict size $changed] nets with a global route, [dict size $named] within their own wires' guides; $touched had wires"
+  set held [held_route_hold $block $all]
+  held_route_clear_pin_access $block
+  set margins [trim_notch_margins $block]
+  set bands [trim_edge_bands $block [trim_marker_macros $block $out/trim_check.rpt $trim_marker_types]]
+  if {[dict size $changed]} {
+    trim_layers
+    global_route -congestion_report_file $out/trim_congestion.rpt
+    # the global route writes guides for every net that it routes: the named nets get theirs back
+    dict for {name guides} $kept {
+      set net [$block findNet $name]
+      $net clearGuides
+      foreach guide $guides {
+        lassign $guide layer x1 y1 x2 y2
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+      }
+    }
+  }
+  detailed_route -output_drc $drc -verbose 1 {*}$trim_detail_options
+  foreach obstruction [concat $margins $bands] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  held_route_release $held
+  trim_check_open $block
+  save_checkpoint $result
+  exit
+}
+
+# ---- the writing session: the stage's database from the routed one with the report session's swaps
+if {[info exists ::env(TRIM_APPLY_FROM)]} {
+  load_checkpoint $::env(TRIM_APPLY_FROM)
+  set block [ord::get_db_block]
+  set count 0
+  foreach line [split [string trim [read [set stream [open $out/trim_swaps.txt]]]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "trim: $name of the swaps is not in the database"
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+      error "trim: $name is [[$inst getMaster] getName], not $from"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr count
+  }
+  close $stream
+  puts "trim: $count swaps applied to the routed database"
+  save_checkpoint trimmed
+  exit
+}
+
+# ---- the report session: antennas, extraction, the setup step, and the stage's timing report
+if {[info exists ::env(TRIM_REPORT_FROM)]} {
+  load_checkpoint $::env(TRIM_REPORT_FROM)
+  set block [ord::get_db_block]
+  check_antennas -report_file $out/trim_antenna.rpt
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/trim_after.spef
+  trim_timing $out/trim_after.spef
+  puts [format "trim: at the stage's extraction, worst setup %.1f ps at SS, worst hold %.1f ps at FF" \
+    [trim_worst max slow] [trim_worst min fast]]
+  set arrivals [trim_core_arrivals]
+  lassign [trim_span $arrivals] earliest latest latest_pin
+  puts [format "trim: core_clk at the top's registers %.1f to %.1f ps at SS (%s)" $earliest $latest $latest_pin]
+  set swapped [trim_setup_swaps $block $trim_setup_target $trim_setup_swaps]
+  set stream [open $out/trim_changes.txt a]
+  puts $stream "cells given a faster Vt in place after routing: cell, from, to, reason"
+  foreach entry $swapped {
+    puts $stream [join $entry "  "]
+  }
+  close $stream
+  puts "trim: [llength $swapped] cells given a faster Vt after routing"
+  set stream [open $out/trim_swaps.txt w]
+  foreach entry $swapped {
+    puts $stream [lrange $entry 0 2]
+  }
+  close $stream
+  report_stage trim_after
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/trim_after_electrical.txt
+  exit
+}
+
+# ---- the first session: the checker, edits, placement and the nets to route again
+file delete {*}[glob -nocomplain $out/trim_*.odb $out/trim_drc*.rpt $out/trim_after* $out/trim_check.rpt] \
+  $out/trimmed.odb $out/trim_nets.txt $out/trim_named.txt $out/trim_changes.txt $out/trim_swaps.txt
+set session [list openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script]]
+exec env TRIM_CHECK=1 {*}$session >@ stdout 2>@ stderr
+
+load_checkpoint eased
+if {[file exists flow/config/$level.route.tcl]} {
+  source flow/config/$level.route.tcl
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set named [trim_marker_nets $block $out/trim_check.rpt $trim_marker_types $trim_max_pins]
+
+set before {}
+set pins_before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [connections $net]
+  }
+}
+
+trim_timing $out/ease_after.spef
+set setup_before [trim_worst max slow]
+set hold_before [trim_worst min fast]
+puts [format "trim: at the ease stage's extraction, worst setup %.1f ps at SS, worst hold %.1f ps at FF" $setup_before $hold_before]
+set swapped {}
+set buffered {}
+set held_cells {}
+
+# 1. core_clk insertion
+set arrivals [trim_core_arrivals]
+lassign [trim_span $arrivals] earliest latest latest_pin
+puts [format "trim: core_clk at the top's registers %.1f to %.1f ps at SS (%s), target %.1f ps" $earliest $latest $latest_pin $trim_insertion_target]
+set refused {}
+set steps 0
+while {$latest > $trim_insertion_target && $steps < $trim_clock_swaps} {
+  set chosen ""
+  foreach inst [trim_clock_path [sta::sta_to_db_pin [sta::find_pin $latest_pin]]] {
+    if {![dict exists $refused [$inst getName]] && [set faster [trim_faster [$inst getMaster]]] ne ""} {
+      set chosen $inst
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts "trim: no cell on the clock branch of $latest_pin has a faster Vt left"
+    break
+  }
+  set old [$chosen getMaster]
+  $chosen swapMaster $faster
+  set setup [trim_worst max slow]
+  set hold [trim_worst min fast]
+  if {$setup < min($setup_before, 2.0) || $hold < $hold_before} {
+    $chosen swapMaster $old
+    dict set refused [$chosen getName] 1
+    puts [format "trim: %s %s -> %s undone (setup %.1f ps, hold %.1f ps)" [$chosen getName] [$old getName] [$faster getName] $setup $hold]
+    continue
+  }
+  incr steps
+  lappend swapped [list [$chosen getName] [$old getName] [$faster getName] "clock of $latest_pin at [format %.1f $latest] ps"]
+  set arrivals [trim_core_arrivals]
+  lassign [trim_span $arrivals] earliest latest latest_pin
+  puts [format "trim: %s %s -> %s; core_clk %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" \
+    [$chosen getName] [$old getName] [$faster getName] $earliest $latest $setup $hold]
+}
+if {$latest > $trim_insertion_target} {
+  puts [format "trim: core_clk still reaches %s at %.1f ps, over the target" $latest_pin $latest]
+}
+
+# 2. slew
+set index 0
+foreach entry [lrange [trim_slew_nets $block $trim_slew_target] 0 [expr {$trim_slew_nets - 1}]] {
+  lassign $entry net_name worst over
+  set net [$block findNet $net_name]
+  if {[$net getSigType] eq "CLOCK"} {
+    puts [format "trim: clock net %s at %.1f ps of slew is left to the tree" $net_name $worst]
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    puts [format "trim: %s at %.1f ps of slew has no cell driver; left" $net_name $worst]
+    continue
+  }
+  if {![[[$driver getInst] getMaster] isBlock] && [set faster [trim_faster [[$driver getInst] getMaster]]] ne ""} {
+    set inst [$driver getInst]
+    set old [$inst getMaster]
+    $inst swapMaster $faster
+    set after [trim_net_slew $net]
+    if {$after <= $trim_slew_target} {
+      lappend swapped [list [$inst getName] [$old getName] [$faster getName] [format "slew on %s, %.1f to %.1f ps" $net_name $worst $after]]
+      puts [format "trim: %s %s -> %s; slew on %s %.1f -> %.1f ps" [$inst getName] [$old getName] [$faster getName] $net_name $worst $after]
+      continue
+    }
+    $inst swapMaster $old
+  }
+  set taken [lmap iterm $loads {expr {[dict exists $over [$iterm getId]] ? $iterm : [continue]}}]
+  if {![llength $taken]} {
+    puts [format "trim: %s at %.1f ps of slew has no cell load over the target; left" $net_name $worst]
+    continue
+  }
+  set box [$driver getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set lx 0.0
+  set ly 0.0
+  foreach iterm $taken {
+    set box [$iterm getBBox]
+    set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0 / [llength $taken]}]
+    set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0 / [llength $taken]}]
+  }
+  set x [expr {($dx + $lx) / 2.0 / $dbu}]
+  set y [expr {($dy + $ly) / 2.0 / $dbu}]
+  set pins [lmap iterm $taken {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set buffer [insert_buffer -buffer_cell $trim_buffer_master -net [sta::find_net [$net getName]] -load_pins $pins \
+    -location [list $x $y] -buffer_name trim_buffer_$index -net_name trim_net_$index]
+  lappend buffered [list [get_full_name $buffer] $trim_buffer_master $net_name [llength $taken] [llength $loads] $worst]
+  puts [format "trim: %s (%s) at (%.1f, %.1f) um for %d of the %d loads of %s (%.1f ps)" [get_full_name $buffer] \
+    $trim_buffer_master $x $y [llength $taken] [llength $loads] $net_name $worst]
+  incr index
+}
+
+# 3. hold
+set hold_index 0
+set ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count $trim_hold_endpoints -endpoint_path_count 1 -slack_max $trim_hold_select] {
+  set end_pin [get_property $path endpoint]
+  if {[catch {sta::sta_to_db_pin $end_pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+    puts [format "trim: %s (%.1f ps at FF) is not a cell pin; left" [get_full_name $end_pin] [get_property $path slack]]
+    continue
+  }
+  lappend ends [list $iterm [get_full_name $end_pin] [get_property $path slack]]
+}
+foreach end $ends {
+  lassign $end iterm name before_hold
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set done 0
+  set buffer [insert_buffer -buffer_cell [lindex $trim_hold_masters 0] -load_pins [list $pin] -buffer_name trim_hold_$hold_index]
+  set buffer_name [get_full_name $buffer]
+  foreach master $trim_hold_masters {
+    replace_cell $buffer_name $master
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0] slack]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+    if {$hold >= $trim_hold_target && $setup >= $trim_setup_hold_cell} {
+      set done 1
+      break
+    }
+  }
+  if {$done} {
+    set box [$iterm getBBox]
+    [$block findInst $buffer_name] setLocation [$box xMin] [$box yMin]
+    lappend held_cells [list $buffer_name $master $name [format "hold %.1f to %.1f ps at FF, setup %.1f ps at SS" $before_hold $hold $setup]]
+    puts [format "trim: %s (%s) before %s; hold %.1f -> %.1f ps at FF, setup %.1f ps at SS" $buffer_name $master $name $before_hold $hold $setup]
+  } else {
+    if {[$block findInst $buffer_name] eq "NULL"} {
+      error "trim: the hold cell $buffer_name is not in the database"
+    }
+    remove_buffers [list $buffer_name]
+    puts [format "trim: no hold cell mends %s (%.1f ps at FF); left" $name $before_hold]
+  }
+  incr hold_index
+}
+puts [format "trim: after the edits, worst setup %.1f ps at SS, worst hold %.1f ps at FF" [trim_worst max slow] [trim_worst min fast]]
+
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set stream [open $out/trim_changes.txt w]
+puts $stream "cells given a faster Vt in place: cell, from, to, reason"
+foreach entry $swapped {
+  puts $stream [join $entry "  "]
+}
+puts $stream "buffers midway: buffer, master, net, loads taken, loads, worst slew (ps) before"
+foreach entry $buffered {
+  puts $stream [join $entry "  "]
+}
+puts $stream "hold cells: cell, master, endpoint, result"
+foreach entry $held_cells {
+  puts $stream [join $entry "  "]
+}
+close $stream
+puts "trim: [llength $swapped] cells given a faster Vt, [llength $buffered] buffers, [llength $held_cells] hold cells; trim_changes.txt"
+
+# nets with a global route: those whose pins changed, those of the new cells, and those with a wire
+# on M1 or M2 over a new cell (grown by two M2 pitches)
+set changed {}
+set footprints {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      dict set changed [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [connections $net])} {
+    dict set changed [$net getName] 1
+  }
+}
+set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
+if {[llength $footprints]} {
+  set named [dict merge $named [held_route_footprint_nets $block $footprints [expr {2 * $pitch}] {1 2} $trim_max_pins]]
+}
+puts "trim: [llength $footprints] cells added, [dict size $changed] nets with a global route, [dict size $named] more within their own wires' guides"
+set stream [open $out/trim_nets.txt w]
+puts $stream [join [lsort [dict keys $changed]] \n]
+close $stream
+set stream [open $out/trim_named.txt w]
+puts $stream [join [lsort [dict keys $named]] \n]
+close $stream
+save_checkpoint trim_placed
+if {[info exists ::env(TRIM_PLACE_ONLY)]} {
+  exit
+}
+exec env TRIM_ROUTE=placed {*}$session >@ stdout 2>@ stderr
+
+# cleanup rounds, each on the best database so far and its report, since each round frees more than
+# the one before it; the best database is kept
+set name trim_routed
+set report $out/trim_drc.rpt
+set count [trim_violations $report]
+puts "trim: $count violations after the first routing"
+for {set round 1} {$round <= $trim_rounds && $count > 0} {incr round} {
+  if {[catch {exec timeout $trim_round_seconds env TRIM_ROUTE=$round TRIM_FROM=$name TRIM_REPORT=$report {*}$session >@ stdout 2>@ stderr} message]} {
+    puts "trim: round $round stopped ($message); the next goes on from the best database so far"
+    continue
+  }
+  set next [trim_violations $out/trim_drc$round.rpt]
+  puts "trim: $next violations after round $round"
+  if {$next >= $count} {
+    continue
+  }
+  set name trim_clean$round
+  set report $out/trim_drc$round.rpt
+  set count $next
+}
+puts "trim: the stage keeps $name.odb, $count violations ([file tail $report])"
+file copy -force $report $out/trim_final_drc.rpt
+exec env TRIM_REPORT_FROM=$name {*}$session >@ stdout 2>@ stderr
+exec env TRIM_APPLY_FROM=$name {*}$session >@ stdout 2>@ stderr
