@@ -33,9 +33,15 @@
 #    so none is reached through that track.
 # 6. Cleanup rounds, each on the best database so far: the nets that its router report names, chosen
 #    as in (4) with 40 pins at most, from the second round also the signal nets with a wire on M1 to
-#    M4 within 0.2 um of a marker, and from the third round nets of any size, within guides over
-#    their own wires; the best database is kept.
+#    M4 within 0.2 um of a marker (1 um in the fourth round), and from the third round nets of any
+#    size, within guides over their own wires; a fifth round takes the first round's rule again.
+#    The best database is kept.
 # 7. Setup at SS after routing: the ease stage's rule (3) on the stage's own extraction, target +3 ps.
+# 8. Hold at FF after routing: while the worst endpoint is below +1 ps, a cell on its data path
+#    takes a slower Vt of the same pins (SL to L, L to R; wires kept), the one nearest the endpoint
+#    that raises that endpoint's slack while the worst setup slack at SS stays at or above the lower
+#    of its value before and the setup target. In the second run of this stage the routing left one
+#    endpoint at -2.3 ps whose path already held the kit's largest hold cell.
 #
 # Sessions: TRIM_CHECK runs the router's checker on the ease stage's database; the first session
 # edits, places and names the nets to route again (trim_placed.odb, trim_nets.txt, trim_named.txt);
@@ -64,11 +70,15 @@ set trim_hold_endpoints 10
 set trim_setup_hold_cell 10.0
 set trim_setup_target 3.0
 set trim_setup_swaps 120
+# hold at FF (ps) that the stage's extraction is brought to by slower Vt in place, and at most
+# this many such steps
+set trim_hold_floor 1.0
+set trim_hold_swaps 20
 # the marker types taken from the checker's report
 set trim_marker_types {Short {Cut Short} {Metal Spacing} Lef58SpacingEndOfLine Lef58EolKeepOut}
 set trim_max_pins 40
 # cleanup rounds after the first routing, each stopped after 40 minutes; the router's passes
-set trim_rounds 3
+set trim_rounds 5
 set trim_round_seconds 2400
 set trim_detail_options {-droute_end_iter 30}
 
@@ -135,6 +145,68 @@ proc trim_faster {master} {
     return ""
   }
   return $faster
+}
+
+# the next slower Vt of a master (SL to L, L to R) if the kit has it with the same size and pins
+proc trim_slower {master} {
+  if {![regexp {^(.*_75t_)(SL|L)$} [$master getName] -> stem vt]} {
+    return ""
+  }
+  set slower [[ord::get_db] findMaster $stem[expr {$vt eq "SL" ? "L" : "R"}]]
+  if {$slower eq "NULL" || ![held_route_same_pins $master $slower]} {
+    return ""
+  }
+  return $slower
+}
+
+# 8. the hold step after routing: returns the list of swaps {cell from to reason}
+proc trim_hold_swaps {block floor steps setup_target} {
+  set swapped {}
+  set refused {}
+  set setup_floor [expr {min([trim_worst max slow], $setup_target)}]
+  for {set step 0} {$step < $steps} {} {
+    lassign [trim_worst_path min fast] worst path
+    if {$worst >= $floor} {
+      break
+    }
+    set end_pin [get_property $path endpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [catch {sta::sta_to_db_pin $pin} iterm]
+          || $iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![dict exists $refused [$inst getName]] && [trim_slower [$inst getMaster]] ne ""} {
+        set cells [linsert $cells 0 $inst]
+      }
+    }
+    set done 0
+    foreach inst $cells {
+      set old [$inst getMaster]
+      set slower [trim_slower $old]
+      $inst swapMaster $slower
+      set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $end_pin] 0] slack]
+      set setup [trim_worst max slow]
+      if {$hold > $worst && $setup >= $setup_floor} {
+        lappend swapped [list [$inst getName] [$old getName] [$slower getName] \
+          [format "hold at %s %.1f to %.1f ps at FF, worst setup %.1f ps at SS" [get_full_name $end_pin] $worst $hold $setup]]
+        puts [format "trim: %s %s -> %s; hold at %s %.1f -> %.1f ps at FF, worst setup %.1f ps at SS" [$inst getName] \
+          [$old getName] [$slower getName] [get_full_name $end_pin] $worst $hold $setup]
+        set done 1
+        break
+      }
+      $inst swapMaster $old
+      dict set refused [$inst getName] 1
+    }
+    if {!$done} {
+      puts [format "trim: no cell on the worst hold path to %s (%.1f ps) takes a slower Vt; left" [get_full_name $end_pin] $worst]
+      break
+    }
+    incr step
+  }
+  return $swapped
 }
 
 # the worst slew (ps) over a net's pins at any corner
@@ -541,9 +613,11 @@ if {[info exists ::env(TRIM_ROUTE)]} {
     # from the third round, nets of any size: on the release-5 database the two shorts left after
     # round 1 each lay beside a held net of over 40 pins (an M2 wire of net13325 across the upper
     # track of an AO221 cell whose inputs it left one track for, and net14885 itself)
-    set limit [expr {$round >= 3 ? 1000000 : $trim_max_pins}]
+    # the rules go round after the fourth round: the fifth frees what the first did
+    set phase [expr {($round - 1) % 4 + 1}]
+    set limit [expr {$phase >= 3 ? 1000000 : $trim_max_pins}]
     set named [trim_marker_nets $block $report {} $limit]
-    if {$round > 1} {
+    if {$phase > 1} {
       set stream [open $report]
       set text [read $stream]
       close $stream
@@ -551,7 +625,8 @@ if {[info exists ::env(TRIM_ROUTE)]} {
       foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
         lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
       }
-      set named [dict merge $named [held_route_footprint_nets $block $boxes [expr {$dbu / 5}] {1 2 3 4} $limit]]
+      set radius [expr {$phase >= 4 ? $dbu : $dbu / 5}]
+      set named [dict merge $named [held_route_footprint_nets $block $boxes $radius {1 2 3 4} $limit]]
     }
     set result trim_clean$round
     set drc $out/trim_drc$round.rpt
@@ -651,13 +726,19 @@ if {[info exists ::env(TRIM_REPORT_FROM)]} {
   lassign [trim_span $arrivals] earliest latest latest_pin
   puts [format "trim: core_clk at the top's registers %.1f to %.1f ps at SS (%s)" $earliest $latest $latest_pin]
   set swapped [trim_setup_swaps $block $trim_setup_target $trim_setup_swaps]
+  set slowed [trim_hold_swaps $block $trim_hold_floor $trim_hold_swaps $trim_setup_target]
   set stream [open $out/trim_changes.txt a]
   puts $stream "cells given a faster Vt in place after routing: cell, from, to, reason"
   foreach entry $swapped {
     puts $stream [join $entry "  "]
   }
+  puts $stream "cells given a slower Vt in place after routing: cell, from, to, reason"
+  foreach entry $slowed {
+    puts $stream [join $entry "  "]
+  }
   close $stream
-  puts "trim: [llength $swapped] cells given a faster Vt after routing"
+  puts "trim: [llength $swapped] cells given a faster Vt and [llength $slowed] a slower one after routing"
+  set swapped [concat $swapped $slowed]
   set stream [open $out/trim_swaps.txt w]
   foreach entry $swapped {
     puts $stream [lrange $entry 0 2]
