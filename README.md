@@ -149,7 +149,8 @@ floorplan and scan targets. It prints `N passed, N failed` and takes about 20 mi
 | `make top-close` | the closing eco round on the eco stage's database, every net extracted: a tie cell beside each cell or SRAM that a tie net reaches, far leaf clock buffers moved to their sinks' centre, electrical, setup and hold repair with placement estimates on the changed nets, and a route of what it touched with every other wire held |
 | `make top-retouch` | the retouch stage on the closing round's database: repair with every net extracted (the notch's inner corner kept out, a delay cell at two early-clocked registers), a route of what it changed with every other wire held, cleanup rounds, each in an OpenROAD session of its own |
 | `make top-mend` | the mend stage on the retouch stage's database: a faster Vt in place on the cells of the core_clk branches whose registers come after 592 ps at SS and on drivers of nets over 300 ps of slew, else a buffer midway on such a net, the last shorts routed again with a blockage over the cell obstruction that they met, the trunk's short double-width pieces lengthened past rule W.3's length, cleanup rounds (`mend_changes.txt` lists what it changed) |
-| `make top-ease` | the ease stage on the mend stage's database: cells against a supply stripe's side where the mend stage's last router report crowds, with their inputs toward it, mirrored in place; a buffer midway on each side of a strip clock line and on nets over 300 ps of slew (else a faster Vt on the driver); faster Vt on the worst setup paths before routing and again on its own extraction; a route of what it changed with every other wire held and cleanup rounds; the database written from the routed one with those swaps (`ease_changes.txt`); the top finishes from it |
+| `make top-ease` | the ease stage on the mend stage's database: cells against a supply stripe's side where the mend stage's last router report crowds, with their inputs toward it, mirrored in place; a buffer midway on each side of a strip clock line and on nets over 300 ps of slew (else a faster Vt on the driver); faster Vt on the worst setup paths before routing and again on its own extraction; a route of what it changed with every other wire held and cleanup rounds; the database written from the routed one with those swaps (`ease_changes.txt`) |
+| `make top-trim` | the trim stage on the ease stage's database, acting only on what is over a limit: a faster Vt in place on the latest core_clk branches, a buffer on each net over 320 ps of slew, a hold cell before each endpoint under +0.5 ps at FF; the nets named by the router checker's two-party markers (signal nets first, clock nets only where a marker names no signal net) and the new cells' nets routed with every other wire held, M2 kept off the first track above the named lanes' top edge; five cleanup rounds from the best database; setup (faster Vt) and hold (slower Vt) steps in place after routing (`trim_changes.txt`); the top finishes from it |
 | `make top-polish` | the polish stage on the ease stage's database: the slew rule again, a hold cell before each endpoint under +3 ps at FF, the ease stage's last violations routed again alone with a blockage beside a macro's edge where a spacing marker met it, setup swaps after routing (`polish_changes.txt`); not in the top's chain, since on the layout of run top-ease-1 it left more violations than it was given |
 | `make signoff SIGNOFF_OPTIONS=--record` | the same, renewing `runs/signoff.csv` from the run's figures |
 
