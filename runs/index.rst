@@ -467,6 +467,21 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - not read
      - 10,291 (sign-off on the ease stage's layout)
      - top-ease-1
+   * - top-trim-1
+     - rxpcs
+     - the trim stage on the ease stage's database of release-5: clock Vt steps, one slew buffer,
+       two hold cells, the router checker's two-party markers routed again with every other wire
+       held, five cleanup rounds, setup and hold steps in place; then finishing and sign-off
+     - +9.3 (stage extraction and sign-off)
+     - 0
+     - +778.3 (stage extraction)
+     - +2.7 ps at FF (stage extraction and sign-off)
+     - not read
+     - router 0 after round 5; sign-off on its layout: SIGNOFF FAIL, 26 checks passed, routing 6
+       entries and 3 shorts (held leaf clock nets), 8 pins over the slew limit, drc 0 markers
+     - not read
+     - 10,291 (sign-off)
+     - top-trim-1
    * - lane-signoff-4
      - rxpcs_lane
      - the lane of release-5 (mended RTL) signed off again with the testbenches of commit b3c0ff1

@@ -108,3 +108,39 @@ and ``5`` from ``trim_clean2``, then ``TRIM_REPORT_FROM`` and ``TRIM_APPLY_FROM`
 ``trim_clean5``), in the order in which the stage's main session runs them; the stage was not run
 again from its start by ``make`` with that script. Rounds 1 to 3 are the same under both forms of
 the script. The build folder's stage hash was then written by ``make`` for the committed script.
+
+The stage's extraction of ``trimmed.odb`` (``trim_after_*``): setup +9.3 ps at SS, hold +2.7 ps at
+FF (three cells given a slower Vt: the INVx1 and the launching SDFHx1 of the -2.3 ps path, -2.3 to
++8.4 ps, and an INVx1 before ``u_synsum.g_hold[4].syndromes[11]``, +0.7 to +2.7 ps), core_clk up
+to 597.7 ps at SS on the top's registers, and eight pins over 320 ps of slew: five loads of
+``net13299`` (a BUFx2 driving six pins, 332.1 to 360.5 ps, which no earlier stage had over the
+limit) and three D pins of ``u_pipe5``'s receiving registers at 320.6 to 321.5 ps. The stage has no
+slew step after routing.
+
+Sign-off on the trim stage's layout
+-----------------------------------
+
+``make top-final`` (finishing stage, 6 minutes), then ``signoff run signoff/rxpcs.toml --record``
+(command 1.6d, 1,579 s): **SIGNOFF FAIL**, 26 checks passed; failed: routing, lvs, electrical. The
+figures that ``--record`` wrote to ``runs/signoff.csv`` were not kept, since the run did not pass.
+
+- Passed: slack (setup +9.3 ps at SS, hold +2.7 ps at FF, both modes; 42,052 endpoints), clocks
+  (core_clk mean arrival 551.1 ps at SS), drc (0 markers on the deck's windows), ir (1.52%), power
+  (107.46 mW), bench (24 items), coverage (98.72% / 98.33%), mutants (96.7% and 100%), gatesim,
+  rtl, equiv, crossings, placement, grid, macros, parasitics, corners, sdc, constrained, exceptions.
+- routing: 6 entries, all between a clock net that the stage held and a signal net that it routed
+  again, which its own router reported clean (0 violations after round 5): three end-of-line
+  keep-outs of ``clknet_0_u_pipe5.u_assemble.g_part__2__...`` against ``net14926`` at (229.608,
+  117.13) um, and shorts on M2 of ``clknet_1_0__leaf_u_assemble1.g_part__3__...`` with ``_42938_``
+  and ``lane_blk_data[372]`` at (230.3 to 230.5, 99.243) um and of
+  ``clknet_1_0__leaf_u_assemble1.g_part__2__...`` with ``lane_syn_data[217]`` at (230.553,
+  109.197) um, beside the column of flops that the ease stage mirrored at x 229.5 to 230.9 um.
+- lvs: the same shorts.
+- electrical: the eight pins above (360.5 ps at worst).
+
+So the rule that holds a clock net beside a signal net leaves the leaf clock nets whose held
+wires cross the mirrored flops' pins, which the router does not report while they are held; the
+first run, which freed such nets, was never signed off. Not tried, for a next run of the stage:
+free leaf clock nets (every load a register's clock pin) of a marker beside signal nets and hold
+only the nets above the clock gates (taps, pad cells), as the first run's tap net showed; and a
+slew step after routing (a faster driver in place, else a buffer routed in a further round).

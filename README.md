@@ -10,8 +10,8 @@ or x1. A register ring on its own 100 MHz clock carries configuration and counte
 
 ![The routed top: the L with the eight lane partitions along the south edge, the SRAMs and decoder in the west leg, the notch empty](doc/images/rxpcs_routed.png)
 
-The picture is drawn from the finished GDS of run top-ease-1, the top of the current RTL after
-its ease stage, which is not signed off (`make top-image`, flow/layout_image.py, a generated
+The picture is drawn from the finished GDS of run top-trim-1, the top of the current RTL after
+its trim stage, which is not signed off (`make top-image`, flow/layout_image.py, a generated
 file). The routed lane partition of run lane-route-2 is in
 `doc/images/rxpcs_lane_routed.png` (`make lane-image`).
 
@@ -37,20 +37,29 @@ On that build folder, run top-ease-1 read the cause of most of the violations: 8
 `u_pipe5`'s receiving registers stacked one a row against the east edge of an M3 supply pair at
 x 229.5 um, with their four inputs in the half toward the pair. The ease stage (`make top-ease`,
 `flow/eco_ease.tcl`) mirrors such cells in place (83), buffers the ring clock's strip line on both
-sides and four data nets, swaps Vt on the worst setup paths and routes what it changed; the top
-finishes from it. **The top's sign-off on that layout failed** (SIGNOFF FAIL, 25 checks passed,
+sides and four data nets, swaps Vt on the worst setup paths and routes what it changed. **The
+top's sign-off on that layout failed** (SIGNOFF FAIL, 25 checks passed,
 among them drc with 0 markers, clocks, IR drop 1.52%, setup +10.3 ps at SS): 20 router violations
 (35 entries of the routing check) with 8 shorts at y 93 to 122 um, hold -1.4 ps at FF on one
 endpoint, 4 pins over the slew limit (348.3 ps at worst), and the record check against the figures
 of run top-signoff-6; the project's own checks failed on core_clk skew (103.3 ps) and insertion
-(608.4 ps) at SS and on flat hold (-3.0 ps at FF). The polish stage (`make top-polish`), which takes up that hold miss, the slew
-and the last violations, left 133 violations where it was given 20 and slew up to 443.7 ps, so the
-top does not finish from it (runs/top-ease-1.rst). **The top is not signed off on the current
-RTL**; the strip needs its cells eased at placement (the receiving registers kept off supply
-stripes), which means a new release run. The top's figures in the table below come from the
-layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS), which were built from the
-RTL before the mends in a working build folder that is gone with the machine it lay on; they
-describe that layout, not one of the current RTL.
+(608.4 ps) at SS and on flat hold (-3.0 ps at FF). The polish stage (`make top-polish`) left 133
+violations where it was given 20, so the top does not finish from it (runs/top-ease-1.rst).
+
+The trim stage (`make top-trim`, `flow/eco_trim.tcl`, run top-trim-1) acts only on what is over a
+limit on the ease stage's layout: 40 clock cells one Vt step faster on the latest core_clk branches,
+one buffer on the one net over the slew limit, two hold cells, the nets named by the router
+checker's two-party markers routed again with every other wire held, five cleanup rounds, and
+setup and hold steps in place after routing; the top finishes from it. Its router left 0
+violations. **The top's sign-off on that layout failed** (SIGNOFF FAIL, 26 checks passed, among
+them slack with setup +9.3 ps at SS and hold +2.7 ps at FF, drc, clocks, IR drop 1.52% and
+mutants): 6 routing entries and their 3 shorts, all between leaf clock nets that the stage held and
+signal nets that it routed beside the flops that the ease stage mirrored, and 8 pins over the slew
+limit (360.5 ps at worst, on a net that the stage routed again). The record gives the next step
+(runs/top-trim-1.rst). **The top is not signed off on the current RTL.** The top's figures in the
+table below come from the layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS),
+which were built from the RTL before the mends in a working build folder that is gone with the
+machine it lay on; they describe that layout, not one of the current RTL.
 
 The top's earlier release runs (release-2 to release-4) found why the route and eco stages leave
 their last violations in one strip west of the notch (hold cells on scan links between registers
