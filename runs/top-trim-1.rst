@@ -144,3 +144,10 @@ first run, which freed such nets, was never signed off. Not tried, for a next ru
 free leaf clock nets (every load a register's clock pin) of a marker beside signal nets and hold
 only the nets above the clock gates (taps, pad cells), as the first run's tap net showed; and a
 slew step after routing (a faster driver in place, else a buffer routed in a further round).
+
+The project's own checks on that layout (``make signoff-own`` after the sign-off run, 16 lines):
+every line exit status 0. core_clk across the hierarchy 597.7 ps of insertion and 92.5 ps of skew
+at SS in func (limits 600 and 100; 608.4 and 103.3 ps on the ease stage's layout), 392.6 and
+72.7 ps at FF; flat timing core_clk setup +9.3 ps at SS and hold +2.7 ps at FF; Gray buses pass;
+latency 43 (x8 skewed), 42 (x4), 42 (x1) cycles; power 101.92 mW at SS with the SRAMs at 3 mW
+each (an estimate); four-state, scan (29 chains), floorplan and Vt share (5.9% SLVT) pass.

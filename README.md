@@ -55,7 +55,9 @@ violations. **The top's sign-off on that layout failed** (SIGNOFF FAIL, 26 check
 them slack with setup +9.3 ps at SS and hold +2.7 ps at FF, drc, clocks, IR drop 1.52% and
 mutants): 6 routing entries and their 3 shorts, all between leaf clock nets that the stage held and
 signal nets that it routed beside the flops that the ease stage mirrored, and 8 pins over the slew
-limit (360.5 ps at worst, on a net that the stage routed again). The record gives the next step
+limit (360.5 ps at worst, on a net that the stage routed again). The project's own checks on it
+all passed (core_clk 597.7 ps of insertion and 92.5 ps of skew at SS, flat setup +9.3 ps and hold
++2.7 ps). The record gives the next step
 (runs/top-trim-1.rst). **The top is not signed off on the current RTL.** The top's figures in the
 table below come from the layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS),
 which were built from the RTL before the mends in a working build folder that is gone with the
