@@ -138,12 +138,24 @@ figures that ``--record`` wrote to ``runs/signoff.csv`` were not kept, since the
 - lvs: the same shorts.
 - electrical: the eight pins above (360.5 ps at worst).
 
+A probe outside the flow (a copy of the stage's script whose marker rule also frees a clock net
+whose every load is a register, run as one cleanup round on ``trimmed.odb`` with the sign-off
+run's six entries as its report, 8 threads) routed the six nets that it freed, among them the two
+leaf nets of ``u_assemble1``, to 0 violations in seven passes. The router's checker over x 220 to
+240, y 95 to 122 um then found the three shorts gone and the three end-of-line keep-outs of
+``clknet_0_u_pipe5.u_assemble.g_part__2__...`` (which drives buffers, so it stayed held) against
+``net14926`` still there, as on ``trimmed.odb``; it also lists one keep-out of a leaf net of
+``u_synsum.g_hold[5]`` on both databases that the sign-off run did not. Its timing was not read,
+and it was not signed off.
+
 So the rule that holds a clock net beside a signal net leaves the leaf clock nets whose held
 wires cross the mirrored flops' pins, which the router does not report while they are held; the
-first run, which freed such nets, was never signed off. Not tried, for a next run of the stage:
-free leaf clock nets (every load a register's clock pin) of a marker beside signal nets and hold
-only the nets above the clock gates (taps, pad cells), as the first run's tap net showed; and a
-slew step after routing (a faster driver in place, else a buffer routed in a further round).
+first run, which freed such nets, was never signed off; a held net's end-of-line keep-out is not
+seen either. Not tried in the flow, for a next run of the stage: free the clock nets below the
+clock gates (the gates' outputs and the buffers' nets down to the registers) that a marker names,
+beside signal nets too, and hold only the nets above the gates (taps, pad cells), as the first
+run's tap net showed; and a slew step after routing (a faster driver in place, else a buffer
+routed in a further round).
 
 The project's own checks on that layout (``make signoff-own`` after the sign-off run, 16 lines):
 every line exit status 0. core_clk across the hierarchy 597.7 ps of insertion and 92.5 ps of skew
