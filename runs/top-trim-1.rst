@@ -155,7 +155,12 @@ seen either. Not tried in the flow, for a next run of the stage: free the clock 
 clock gates (the gates' outputs and the buffers' nets down to the registers) that a marker names,
 beside signal nets too, and hold only the nets above the gates (taps, pad cells), as the first
 run's tap net showed; and a slew step after routing (a faster driver in place, else a buffer
-routed in a further round).
+routed in a further round). An OpenSTA session on ``trimmed.odb`` and the stage's extraction (a
+probe, not part of the flow) read the slew pins' causes: the three ``u_pipe5`` D pins are loads of
+``lane_syn_data[217]`` (lane 5's output, five pins, routed again by the stage beside the mirrored
+flops), 320.6 to 321.5 ps, so only a buffer mends them; on ``net13299``, ``u_deskew._6542_/C``
+read 360.5 ps, 339.9 ps with the BUFx2 driver at SL in place, and 298.8 ps with a BUFx4 in its
+place (other pins, so its net must be routed again).
 
 The project's own checks on that layout (``make signoff-own`` after the sign-off run, 16 lines):
 every line exit status 0. core_clk across the hierarchy 597.7 ps of insertion and 92.5 ps of skew
