@@ -547,10 +547,16 @@ blocks, and can meet a new marker with its scrambler out of step. From that entr
 entries are neither counted nor stored. When each active lane has started, the top is aligned and
 raises ``ll_aligned``.
 
-A lane starts on its marker entry alone and does not wait for ``lane_locked``. That level crosses
-to ``core_clk`` on a synchronizer of its own, so it cannot be relied on in the cycle of the lane's
-first marker entry. For the same reason only a fall of ``lane_locked`` or ``lane_clock_ok`` of a
-started lane ends the alignment, and a level that is still low does not.
+A lane starts on such a marker entry only while its ``lane_clock_ok`` is high, and does not wait
+for ``lane_locked``. That level crosses to ``core_clk`` on a synchronizer of its own, so it cannot
+be relied on in the cycle of the lane's first marker entry. ``lane_clock_ok`` is high long before
+a lane's first marker entry after a reset. After rxclk stops, it rises again only after four
+toggle edges (section Clock monitor), later than any entry that was still in the lane's rx
+pipeline when the clock stopped reaches the top; such an entry is followed by the blocks after the
+lost stretch, and where that stretch is a whole number of marker periods nothing in the lane marks
+it. A pause that keeps ``lane_clock_ok`` high is shorter than the shortest marker period, so it
+cannot lose a whole period. Only a fall of ``lane_locked`` or ``lane_clock_ok`` of a started lane
+ends the alignment, and a level that is still low does not.
 
 If a started lane gets further ahead of the base row than the skew limit (section Overrun and skew
 limit) before all active lanes have started, the alignment is refused. All that was written is

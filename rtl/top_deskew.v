@@ -177,9 +177,11 @@ module top_deskew (
       // locked to an old spacing puts marker entries on data blocks and runs a stale scrambler
       wire        marker_found = marker_entry && blk_data[64*l+3] && blk_data[64*l+4];
 
-      // a marker entry shows marker lock before lane_locked does, so it starts the lane alone.
-      // in a restart, a locked lane that has seen no block since its marker restarts from it
-      assign lane_start[l] = active[l] && enable_ok && (restart ? (lane_ok && (marker_found || (fresh && !entry))) : (!started && marker_found));
+      // a marker entry shows marker lock before lane_locked does, so a first start waits only for
+      // lane_clock_ok: an entry left in the rx pipeline by a stopped rxclk reaches the top before
+      // that level rises again. in a restart, a locked lane that has seen no block since its
+      // marker restarts from it
+      assign lane_start[l] = active[l] && enable_ok && (restart ? (lane_ok && (marker_found || (fresh && !entry))) : (!started && marker_found && lane_clock_ok[l]));
       assign lane_started[l] = started;
       assign lane_overrun[l] = data_entry && ahead[6];
       assign lane_write[l] = data_entry && !ahead[6];
