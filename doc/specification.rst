@@ -1718,11 +1718,16 @@ bad codeword only ``ll_cw_end`` and ``ll_cw_bad`` are checked, since its data is
        top never aligns lanes a marker period apart, and every codeword after the realignment is
        good.
    * - lane_loss
-     - x8, x1
-     - A bit slip on lane 3 in mid-traffic (SLIPS, HEADER_ERRORS and LOCK_LOSSES read back), rxclk5
-       stopped, all rxclks stopped, pauses of five rxclk cycles that keep ``lane_clock_ok``, the
-       clock monitor's fall with every rxclk stopped and its rise after exactly four toggle edges,
-       a change to x1 and the single lane's clock stopped.
+     - x8, x4, x1
+     - At x8 with M = 19: a bit slip on lane 3 in mid-traffic (SLIPS, HEADER_ERRORS and LOCK_LOSSES
+       read back), rxclk5 stopped, all rxclks stopped, pauses of five rxclk cycles that keep
+       ``lane_clock_ok``, the clock monitor's fall with every rxclk stopped and its rise after
+       exactly four toggle edges. Then, at x8 and after changes to x4 and x1 with M = 2, one
+       lane's rxclk stopped while the entry of a marker is still in its rx pipeline, for the
+       fewest whole marker periods that make whole words (one period at x8, 32 at x4 and x1),
+       while the line runs on: three seed mismatches and one reload are counted, the top
+       realigns, and every codeword that ends with ``ll_cw_bad`` = 0 carries the line's payload.
+       At x1 the single lane's clock is also stopped briefly.
    * - resets
      - x8
      - ``rst_rx3_n`` and ``rst_rx6_n`` alone at their minimum length in mid-traffic, ``rst_core_n``

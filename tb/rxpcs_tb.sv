@@ -343,6 +343,9 @@ module rxpcs_tb;
   int current_codeword = 0;
   bit current_tainted = 1'b0;
   bit current_bad = 1'b0;
+  bit current_unknown = 1'b0;
+  logic [63:0] current_first_block = 64'd0;
+  int unknown_since_sync = 0;
   bit current_mismatch = 1'b0;
   string current_message = "";
   int current_kept = 0;
@@ -461,9 +464,14 @@ module rxpcs_tb;
         fail("codeword delivered before ll_aligned was asserted");
       end
       n = tag_index;
+
+      // a codeword that cannot be identified passes only if it ends bad, as its data is then free
       if (n < 0) begin
-        fail($sformatf("first codeword after alignment has no index in its first block (%h)", first_block));
-        n = last_codeword + 1;
+        current_unknown = 1'b1;
+        current_first_block = first_block;
+        current_kept = 0;
+        in_codeword = 1'b1;
+        return;
       end
     end else begin
       n = last_codeword + 1;
@@ -478,14 +486,17 @@ module rxpcs_tb;
     current_codeword = n;
     current_bad = beat_mem[(n - codeword_base)*BEATS][265];
     current_tainted = codeword_tainted(n);
-    if (need_sync && !beat_mem[(n - codeword_base)*BEATS][267]) begin
-      fail($sformatf("codeword %0d delivered first after alignment, but no marker precedes it", n));
+    if (need_sync && n - unknown_since_sync >= codeword_base
+        && !beat_mem[(n - unknown_since_sync - codeword_base)*BEATS][267]) begin
+      fail($sformatf("codeword %0d delivered first after alignment, but no marker precedes codeword %0d", n,
+                     n - unknown_since_sync));
     end
     if (!need_sync && !current_bad && !current_tainted && tag_index != n) begin
       fail($sformatf("expected codeword %0d, its first block is %h (codeword lost or out of order)", n, first_block));
     end
     if (need_sync) begin
       sync_codeword = n;
+      unknown_since_sync = 0;
       run_length = 0;
     end
     expected_beats.delete();
@@ -510,6 +521,20 @@ module rxpcs_tb;
   function automatic void codeword_beat();
     string difference;
     current_kept += $countones({ll_pay_keep, ll_ctl_keep});
+    if (current_unknown) begin
+      if (ll_cw_end) begin
+        if (!ll_cw_bad) begin
+          fail($sformatf("a codeword after alignment ended with ll_cw_bad 0, but its first block %h carries no codeword index",
+                         current_first_block));
+        end
+        bad_codewords_seen++;
+        delivered_codewords++;
+        unknown_since_sync++;
+        current_unknown = 1'b0;
+        in_codeword = 1'b0;
+      end
+      return;
+    end
     if (!current_bad) begin
       if (expected_beats.size() == 0) begin
         difference = "beat after the expected end of the codeword";
@@ -568,6 +593,8 @@ module rxpcs_tb;
     if (!rst_core_n) begin
       core_reset_negedges++;
       in_codeword = 1'b0;
+      current_unknown = 1'b0;
+      unknown_since_sync = 0;
       need_sync = 1'b1;
       rose_since_sync = 1'b0;
       pending_breaks = 0;
@@ -647,6 +674,7 @@ module rxpcs_tb;
         pending_breaks--;
       end
       need_sync = 1'b1;
+      unknown_since_sync = 0;
       rose_since_sync = 1'b0;
       return;
     end
@@ -856,12 +884,14 @@ module rxpcs_tb;
   endtask
 
   // bring-up and checks shared by the runs
+  function automatic logic [1:0] width_code(int lanes);
+    return lanes == 8 ? WIDTH_X8 : lanes == 4 ? WIDTH_X4 : WIDTH_X1;
+  endfunction
+
   task automatic set_width(int lanes, int period);
-    logic [1:0] code;
-    code = lanes == 8 ? WIDTH_X8 : lanes == 4 ? WIDTH_X4 : WIDTH_X1;
-    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, code, 1'b0});
+    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, width_code(lanes), 1'b0});
     ring_write(0, TOP_MARKER_PERIOD, 32'(period));
-    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, code, 1'b1});
+    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, width_code(lanes), 1'b1});
     width = lanes;
     marker_period = period;
   endtask
@@ -1375,6 +1405,12 @@ module rxpcs_tb;
         end
         watchdog_ps = 60_000_000;
       end
+      "lane_loss": begin
+        for (int l = 0; l < LANES; l++) begin
+          lane_period_ps[l] = 2482;
+        end
+        watchdog_ps = 80_000_000;
+      end
       // equal periods where a long run at a short marker spacing would let the lanes drift apart
       default: begin
         for (int l = 0; l < LANES; l++) begin
@@ -1621,6 +1657,133 @@ module rxpcs_tb;
     end
   endtask
 
+  // the receiver is disabled, given the width and marker period of the next segment of the
+  // vectors, and enabled where that segment begins, with no reset
+  task automatic change_width(int stage, string what);
+    int breaks;
+    int lanes;
+    int period;
+    lanes = int'(params[P_LIST + 3 * stage + 1]);
+    period = int'(params[P_LIST + 3 * stage + 2]);
+    wait_lane_word(0, stage_word(stage) - 400, what);
+    disturb_begin(breaks);
+    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, width_code(width), 1'b0});
+    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, width_code(lanes), 1'b0});
+    ring_write(0, TOP_MARKER_PERIOD, 32'(period));
+    wait_lane_word(0, stage_word(stage), what);
+    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, width_code(lanes), 1'b1});
+    width = lanes;
+    marker_period = period;
+    disturb_end(breaks, 1'b1, 3, 6_000_000, what);
+  endtask
+
+  function automatic bit line_bit(int lane, longint position);
+    return line_mem[lane*LANE_WORDS + int'(position / 64)][position % 64];
+  endfunction
+
+  function automatic logic [66:0] line_block_at(int lane, longint start);
+    logic [66:0] block;
+    for (int i = 0; i < 67; i++) begin
+      block[i] = line_bit(lane, start + i);
+    end
+    return block;
+  endfunction
+
+  // SEED_MISMATCHES, RELOADS and LOCK_LOSSES of one lane, from a new snapshot
+  task automatic read_seed_counters(input int lane, input string what, output logic [31:0] values [3]);
+    logic [47:0] frames [$];
+    logic [47:0] replies [$];
+    snapshot_lanes(8'(1 << lane), what);
+    frames.push_back(ring_frame(OP_READ, lane + 1, LANE_SEED_MISMATCHES, 32'd0));
+    frames.push_back(ring_frame(OP_READ, lane + 1, LANE_RELOADS, 32'd0));
+    frames.push_back(ring_frame(OP_READ, lane + 1, LANE_LOCK_LOSSES, 32'd0));
+    ring_burst(frames, replies);
+    for (int i = 0; i < 3; i++) begin
+      values[i] = 32'hFFFFFFFF;
+      if (i < replies.size()) begin
+        if (replies[i][45:44] != ST_DONE) begin
+          fail($sformatf("%s: lane %0d register %h: status %b", what, lane, replies[i][39:32], replies[i][45:44]));
+        end
+        values[i] = replies[i][31:0];
+      end
+    end
+  endtask
+
+  // the rxclk of one lane stops on the falling edge after its pins took the last bit of an AM1 block,
+  // while the marker entry is still in the lane's rx pipeline, and runs again after the fewest whole
+  // marker periods that are whole words. The lane resumes framed and in LOCK with its scrambler
+  // those periods behind the line, so the top must not start it on the entry left in the pipeline,
+  // but on a later marker once three seed mismatches have reloaded the scrambler.
+  task automatic stop_after_marker(int stage, string what);
+    int lane;
+    int blocks;
+    int periods;
+    int words;
+    int last_word;
+    int breaks;
+    longint period_bits;
+    longint first_end;
+    longint end_bit;
+    longint limit;
+    logic [66:0] am0;
+    logic [66:0] am1;
+    logic [31:0] counts_before [3];
+    logic [31:0] counts_after [3];
+    lane = int'(params[P_EVENT + 2 * stage + 1]);
+    first_end = longint'(params[P_EVENT + 2 * stage + 2]);
+    what = $sformatf("%s M = %0d, rxclk%0d stopped after a marker", what, marker_period, lane);
+
+    // 67 is odd, so only a multiple of 64 blocks is a whole number of words
+    blocks = 80 * marker_period / width + 2;
+    periods = 1;
+    while ((blocks * periods) % 64 != 0) begin
+      periods *= 2;
+    end
+    period_bits = longint'(blocks) * 67;
+    words = int'(periods * period_bits / 64);
+    note($sformatf("%s: %0d marker periods of %0d blocks, %0d words", what, periods, blocks, words));
+
+    read_seed_counters(lane, what, counts_before);
+
+    // the next marker of the lane that the bench can still meet
+    end_bit = first_end;
+    if (end_bit < longint'(lane_index[lane] + 4) * 64) begin
+      end_bit += ((longint'(lane_index[lane] + 4) * 64 - end_bit + period_bits - 1) / period_bits) * period_bits;
+    end
+    last_word = int'((end_bit - 1) / 64);
+    if (last_word + words + 12 * period_bits / 64 >= words_per_lane) begin
+      fail($sformatf("%s: the marker ending at bit %0d leaves too few words", what, end_bit));
+      return;
+    end
+    am0 = line_block_at(lane, end_bit - 134);
+    am1 = line_block_at(lane, end_bit - 67);
+    if (am0 != {64'hC1A5_96F0_2D3B_E780 | 64'(lane), 3'b010} || am1[66:61] != {3'(lane), ~3'(lane)}
+        || am1[2:0] != 3'b010) begin
+      fail($sformatf("%s: no marker ends at line bit %0d (AM0 %h, AM1 %h)", what, end_bit, am0, am1));
+      return;
+    end
+
+    disturb_begin(breaks);
+    wait (lane_index[lane] > last_word);
+    stop_lanes(8'(1 << lane));
+    if (lane_index[lane] != last_word + 1 || capture_ps[lane*LANE_WORDS + last_word] == 0) begin
+      fail($sformatf("%s: stopped at word %0d, not right after word %0d", what, lane_index[lane], last_word));
+    end
+    wait (lane_index[lane] >= last_word + 1 + words);
+    start_lanes(8'(1 << lane));
+    limit = 16 * period_bits * lane_period_ps[lane] / 64 + 2_000_000;
+    disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), limit, what);
+    if (capture_ps[lane*LANE_WORDS + last_word + 1 + words] == 0) begin
+      fail($sformatf("%s: word %0d, the first after the lost periods, was not sampled", what, last_word + 1 + words));
+    end
+
+    // the stop lost no lock; three seeds disagreed with the stale scrambler and reloaded it
+    read_seed_counters(lane, what, counts_after);
+    check_range($sformatf("%s: lane %0d SEED_MISMATCHES added", what, lane), counts_after[0] - counts_before[0], 3, 3);
+    check_range($sformatf("%s: lane %0d RELOADS added", what, lane), counts_after[1] - counts_before[1], 1, 1);
+    check_range($sformatf("%s: lane %0d LOCK_LOSSES added", what, lane), counts_after[2] - counts_before[2], 0, 0);
+  endtask
+
   task automatic run_lane_loss();
     int breaks;
     logic [31:0] slips [8];
@@ -1693,23 +1856,23 @@ module rxpcs_tb;
     hold_when_stopped = 1'b0;
     disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "rxclks back after toggle bursts");
 
-    // x1, then its only lane's clock stopped
-    wait_lane_word(0, int'(params[P_SWITCH_WORD]) - 400, "change to x1");
-    disturb_begin(breaks);
-    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, WIDTH_X8, 1'b0});
-    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, WIDTH_X1, 1'b0});
-    ring_write(0, TOP_MARKER_PERIOD, params[P_MARKER_PERIOD_B]);
-    wait_lane_word(0, int'(params[P_SWITCH_WORD]), "change to x1");
-    ring_write(0, TOP_CONTROL, {16'd0, 8'hFF, 5'd0, WIDTH_X1, 1'b1});
-    width = 1;
-    marker_period = int'(params[P_MARKER_PERIOD_B]);
-    disturb_end(breaks, 1'b1, 3, 5_000_000, "x1 after the width change");
+    // one rxclk stopped for a marker period right after a marker
+    stop_after_marker(0, "x8");
+
+    // x4 at M = 2, one rxclk stopped for whole marker periods after a marker
+    change_width(0, "x4 after the width change");
+    stop_after_marker(1, "x4");
+
+    // x1 at M = 2, its only lane's clock stopped briefly, then for whole marker periods
+    change_width(1, "x1 after the width change");
 
     disturb_begin(breaks);
     stop_lanes(8'h01);
     wait_ps(200_000);
     start_lanes(8'h01);
     disturb_end(breaks, 1'b1, 3, 5_000_000, "x1 with rxclk0 stopped");
+
+    stop_after_marker(2, "x1");
   endtask
 
   task automatic run_resets();

@@ -121,6 +121,7 @@ class Case:
         self.next_number = 0
         self.states = {}
         self.illegal = [[] for _ in range(LANES)]
+        self.marker_ends = [[] for _ in range(LANES)]
 
     def lead(self, skews, offsets):
         """Idle fill before the first segment: skews in whole blocks plus offsets in bits."""
@@ -159,6 +160,8 @@ class Case:
                     self.codewords[base + block.codeword].starts[lane].append(position)
                 if block.kind == "am0":
                     self.codewords[base + block.codeword].marker_before = True
+                if block.kind == "am1":
+                    self.marker_ends[lane].append(position + BLOCK)
                 if not framing.header_legal(block.line):
                     self.illegal[lane].append(position)
                 pieces.append(framing.line_string(block.line))
@@ -185,6 +188,7 @@ class Case:
                     info.tainted = True
                 moved.append(start + shift if start >= position + delete else start)
             info.starts[lane] = moved
+        self.marker_ends[lane] = [end + shift if end > position + delete else end for end in self.marker_ends[lane]]
 
     def decode(self):
         for info in self.codewords.values():
@@ -709,24 +713,31 @@ def case_skew_limit(seed):
 def case_lane_loss(seed):
     case = Case("lane_loss", seed)
     rng = case.rng
-    first_total = 400
-    second_total = 26
+
+    # x8 at M = 19, where a marker period of a lane (192 blocks) is a whole number of words, then
+    # x4 and x1 at M = 2; each segment has one lane whose rxclk is stopped just after a marker
+    plan = ((8, 19, 630, 5), (4, 2, 178, 2), (1, 2, 114, 0))
     small_lead(case, 8, rng, 3)
-    contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(first_total)]
-    case.segment(contents, 8, 4)
-    contents = [random_content(rng, first_total + n, control_fraction=0.1, structured=True)
-                for n in range(second_total)]
-    case.segment(contents, 1, 2, seeds=[case.states[0]])
+    number = 0
+    for stage, (width, period, count, lane) in enumerate(plan):
+        begin = len(case.texts[lane])
+        contents = [random_content(rng, n, control_fraction=0.1, structured=True)
+                    for n in range(number, number + count)]
+        case.segment(contents, width, period)
+        if stage > 0:
+            word = case.codewords[number].starts[0][0] // 64 - 3
+            case.params[P_LIST + 3 * (stage - 1):P_LIST + 3 * stage] = (word, width, period)
+        case.params[P_EVENT + 2 * stage + 1] = lane
+        case.params[P_EVENT + 2 * stage + 2] = min(end for end in case.marker_ends[lane] if end > begin)
+        number += count
 
     slip_word = 1150
     case.edit(3, slip_word * 64 + 17, delete=1)
     case.params[P_WIDTH] = 8
-    case.params[P_MARKER_PERIOD] = 4
-    case.params[P_WIDTH_B] = 1
-    case.params[P_MARKER_PERIOD_B] = 2
-    case.params[P_SWITCH_WORD] = case.codewords[first_total].starts[0][0] // 64 - 3
+    case.params[P_MARKER_PERIOD] = plan[0][1]
     case.params[P_CODEWORDS] = 6
     case.params[P_EVENT + 0] = slip_word
+    case.params[P_LIST_COUNT] = len(plan) - 1
     return case
 
 
