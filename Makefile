@@ -439,9 +439,10 @@ build/rxpcs/eased.odb: build/rxpcs/eased.hash
 # The trim stage on the ease stage's database: faster Vt in place on the clock branches over the
 # insertion target, a buffer on each net over the slew limit, a hold cell in front of each endpoint
 # below +0.5 ps at FF, the nets that the router's checker finds in two-party markers on the ease
-# stage's database routed again within guides over their own wires, M2 kept off the first track
-# above the named macros' top edge, cleanup rounds, faster Vt on setup after routing
-# (flow/eco_trim.tcl); every other net held.
+# stage's database (clock nets below the clock gates among them) routed again within guides over
+# their own wires, M2 kept off the first track above the named macros' top edge, cleanup rounds,
+# setup and hold steps in place after routing, and a slew step after routing with a routing round
+# of its own for the buffers that it adds (flow/eco_trim.tcl); every other net held.
 .PHONY: top-trim
 top-trim: build/rxpcs/trimmed.odb
 build/rxpcs/trimmed.hash: flow/eco_trim.tcl flow/held_route.tcl $(FINISH) $(COMMON) flow/config/rxpcs.tcl flow/config/rxpcs.route.tcl constraints/rxpcs.func.sdc constraints/rxpcs.sdc build/rxpcs/eased.odb FORCE

@@ -22,8 +22,9 @@
 #    corner-spacing markers and 746 markers that name one net alone (end-of-line, end-of-line
 #    keep-out, metal spacing, minimum width); sign-off run top-ease-1 listed none of those (its 35
 #    entries are all among the two-party markers), so they are not taken. Of the nets that the
-#    taken markers name, those chosen by trim_marker_nets (signal nets first, clock nets only where
-#    a marker has no signal net) are routed again within guides over their own wires
+#    taken markers name, those chosen by trim_marker_nets (signal nets, clock nets below a clock gate
+#    or next to the registers, and the taps only where a marker has no other net) are routed again
+#    within guides over their own wires
 #    (held_route_wire_guides), with the nets of the new cells, which get a global route.
 # 5. The lanes' top edge: five of the markers were spacings on M3 between a lane's obstruction,
 #    which covers M1 to M5 up to its top edge, and a top net's V2 landing on an M2 wire on the first
@@ -42,13 +43,19 @@
 #    that raises that endpoint's slack while the worst setup slack at SS stays at or above the lower
 #    of its value before and the setup target. In the second run of this stage the routing left one
 #    endpoint at -2.3 ps whose path already held the kit's largest hold cell.
+# 9. Slew after routing, on the stage's extraction: each net over 315 ps has its driver take a
+#    faster Vt in place where that suffices (hold at FF kept at or above the lower of its value and
+#    +1 ps). The other nets get a buffer midway to their loads over the target in a session of its
+#    own, which is legalized, routed as in (4) with the nets over the new cells, cleaned up as in
+#    (6) and reported again; the stage keeps that database if it has no more router violations.
 #
 # Sessions: TRIM_CHECK runs the router's checker on the ease stage's database; the first session
 # edits, places and names the nets to route again (trim_placed.odb, trim_nets.txt, trim_named.txt);
 # TRIM_ROUTE=placed routes them; TRIM_ROUTE=<n> runs the cleanup rounds; TRIM_REPORT_FROM checks
-# antennas, extracts, takes the setup step and reports; TRIM_APPLY_FROM writes trimmed.odb from the
-# routed database with those swaps (extraction drops the router's patches from the database that it
-# reads, as found in the ease stage).
+# antennas, extracts, takes the setup, hold and slew steps and reports; TRIM_SLEW_FROM buffers the
+# nets left over the slew target for the slew round (TRIM_TAG=slew with TRIM_ROUTE); TRIM_APPLY_FROM
+# writes trimmed.odb from the routed database with those swaps (extraction drops the router's
+# patches from the database that it reads, as found in the ease stage).
 source flow/common.tcl
 source flow/stage_report.tcl
 source flow/held_route.tcl
@@ -60,6 +67,9 @@ set trim_clock_swaps 40
 # the sign-off limit on slew (ps); a net over it is mended
 set trim_slew_target 320.0
 set trim_slew_nets 10
+# after routing, a net over this (ps) is mended; the stage's extraction read sign-off's slew within
+# 1 ps in run top-trim-1
+set trim_slew_late_target 315.0
 set trim_buffer_master BUFx4_ASAP7_75t_L
 # hold at FF (ps): endpoints below the first are mended to the second
 set trim_hold_select 0.5
@@ -209,6 +219,15 @@ proc trim_hold_swaps {block floor steps setup_target} {
   return $swapped
 }
 
+# the slack (ps) of the worst path of one check at one corner to a pin, empty where none reaches it
+proc trim_slack_to {pin check corner} {
+  set paths [find_timing_paths -path_delay $check -corner $corner -to $pin]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 # the worst slew (ps) over a net's pins at any corner
 proc trim_net_slew {net} {
   set worst 0.0
@@ -267,6 +286,175 @@ proc trim_slew_nets {block target} {
     lappend list [list $key {*}$value]
   }
   return [lsort -real -decreasing -index 1 $list]
+}
+
+# 2. slew: each net with a pin over the target, worst first, up to count nets; its driver takes a
+# faster Vt where that suffices, else a buffer goes midway to its loads over the target. Returns the
+# swaps {cell from to reason} and the buffers.
+proc trim_mend_slew {block target count prefix} {
+  global trim_buffer_master
+  set dbu [$block getDefUnits]
+  set index 0
+  set swapped {}
+  set buffered {}
+  foreach entry [lrange [trim_slew_nets $block $target] 0 [expr {$count - 1}]] {
+    lassign $entry net_name worst over
+    set net [$block findNet $net_name]
+    if {[$net getSigType] eq "CLOCK"} {
+      puts [format "trim: clock net %s at %.1f ps of slew is left to the tree" $net_name $worst]
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts [format "trim: %s at %.1f ps of slew has no cell driver; left" $net_name $worst]
+      continue
+    }
+    if {![[[$driver getInst] getMaster] isBlock] && [set faster [trim_faster [[$driver getInst] getMaster]]] ne ""} {
+      set inst [$driver getInst]
+      set old [$inst getMaster]
+      $inst swapMaster $faster
+      set after [trim_net_slew $net]
+      if {$after <= $target} {
+        lappend swapped [list [$inst getName] [$old getName] [$faster getName] [format "slew on %s, %.1f to %.1f ps" $net_name $worst $after]]
+        puts [format "trim: %s %s -> %s; slew on %s %.1f -> %.1f ps" [$inst getName] [$old getName] [$faster getName] $net_name $worst $after]
+        continue
+      }
+      $inst swapMaster $old
+    }
+    set taken [lmap iterm $loads {expr {[dict exists $over [$iterm getId]] ? $iterm : [continue]}}]
+    if {![llength $taken]} {
+      puts [format "trim: %s at %.1f ps of slew has no cell load over the target; left" $net_name $worst]
+      continue
+    }
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set lx 0.0
+    set ly 0.0
+    foreach iterm $taken {
+      set box [$iterm getBBox]
+      set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0 / [llength $taken]}]
+      set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0 / [llength $taken]}]
+    }
+    set x [expr {($dx + $lx) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly) / 2.0 / $dbu}]
+    set pins [lmap iterm $taken {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set buffer [insert_buffer -buffer_cell $trim_buffer_master -net [sta::find_net [$net getName]] -load_pins $pins \
+      -location [list $x $y] -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index]
+    lappend buffered [list [get_full_name $buffer] $trim_buffer_master $net_name [llength $taken] [llength $loads] $worst]
+    puts [format "trim: %s (%s) at (%.1f, %.1f) um for %d of the %d loads of %s (%.1f ps)" [get_full_name $buffer] \
+      $trim_buffer_master $x $y [llength $taken] [llength $loads] $net_name $worst]
+    incr index
+  }
+  return [list $swapped $buffered]
+}
+
+# the new and resized cells legalized, every other cell where it is
+proc trim_legalize {block before} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
+# the nets to route again, written to PREFIX_nets.txt (a global route: those whose pins changed and
+# those of the new cells) and PREFIX_named.txt (within their own wires' guides: the named ones and
+# those with a wire on M1 or M2 over a new cell, grown by two M2 pitches)
+proc trim_write_nets {block before pins_before named prefix} {
+  global out trim_max_pins
+  set changed {}
+  set footprints {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set changed [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [connections $net])} {
+      dict set changed [$net getName] 1
+    }
+  }
+  set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
+  if {[llength $footprints]} {
+    set named [dict merge $named [held_route_footprint_nets $block $footprints [expr {2 * $pitch}] {1 2} $trim_max_pins]]
+  }
+  puts "trim: [llength $footprints] cells added, [dict size $changed] nets with a global route, [dict size $named] more within their own wires' guides"
+  set stream [open $out/${prefix}_nets.txt w]
+  puts $stream [join [lsort [dict keys $changed]] \n]
+  close $stream
+  set stream [open $out/${prefix}_named.txt w]
+  puts $stream [join [lsort [dict keys $named]] \n]
+  close $stream
+}
+
+# 6. cleanup rounds from a routed database and its report, each on the best database so far, since
+# each round frees more than the one before it; returns the best {name report count}
+proc trim_cleanup {name report tag} {
+  global out session trim_rounds trim_round_seconds
+  set count [trim_violations $report]
+  puts "trim: $count violations after routing $name"
+  for {set round 1} {$round <= $trim_rounds && $count > 0} {incr round} {
+    if {[catch {exec timeout $trim_round_seconds env TRIM_ROUTE=$round TRIM_TAG=$tag TRIM_FROM=$name TRIM_REPORT=$report {*}$session >@ stdout 2>@ stderr} message]} {
+      puts "trim: round $tag$round stopped ($message); the next goes on from the best database so far"
+      continue
+    }
+    set next [trim_violations $out/trim_drc$tag$round.rpt]
+    puts "trim: $next violations after round $tag$round"
+    if {$next >= $count} {
+      continue
+    }
+    set name trim_clean$tag$round
+    set report $out/trim_drc$tag$round.rpt
+    set count $next
+  }
+  puts "trim: best so far $name.odb, $count violations ([file tail $report])"
+  return [list $name $report $count]
+}
+
+# the swaps of a report session {cell from to} applied to a database
+proc trim_apply_swaps {block file} {
+  set count 0
+  set stream [open $file]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "trim: $name of the swaps is not in the database"
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+      error "trim: $name is [[$inst getMaster] getName], not $from"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr count
+  }
+  close $stream
+  puts "trim: $count swaps applied to the routed database"
 }
 
 # the setup step: returns the list of swaps {cell from to reason}
@@ -482,14 +670,59 @@ proc trim_plain_clocks {block names} {
   return $plain
 }
 
+# a clock net whose driver is a clock gate, or a buffer or inverter below one, or whose every load
+# is a register's clock pin
+proc trim_free_clock {net} {
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && (![$master isSequential] || [$master getType] ne "CORE"
+        || [string match ICG* [$master getName]])} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    return 1
+  }
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set name [[$driver getMaster] getName]
+    if {[string match ICG* $name]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $name]} {
+      return 0
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # 4. the nets to route again for a report's markers of the given types (all types where none are
 # given) that name two parties. Of each marker, the signal nets of at most max_pins pins are freed;
-# where that frees none of its parties, its signal nets of any size are; and only a marker with no
-# signal net frees its clock nets, other than those of the trunk's rule. A clock net routed again
-# within the held wires can come out much slower: in the first run of this stage (run top-trim-1)
-# the tap net clock_tap_4_strip_net, named beside a signal net, took 20 ps more wire delay to
-# u_synsum.g_hold[4]'s gate at FF (hold -19.1 ps on 44 endpoints) and 17 ps more at SS
-# (core_clk up to 614.7 ps at u_synsum.g_hold[0]). The markers left out are counted by type.
+# where that frees none of its parties, its signal nets of any size are. Its clock nets below a
+# clock gate or next to the registers (trim_free_clock) are freed too, and those above, the taps and
+# the trunk, only where the marker names no signal net. A held clock net's wires are not reported
+# by the router, so leaf nets held beside freed signal nets were left shorted to them (sign-off of
+# run top-trim-1); a tap net routed again within the held wires, on the other hand, came out 20 ps
+# slower (first run of top-trim-1, hold -19.1 ps on 44 endpoints at FF). The markers left out are
+# counted by type.
 proc trim_marker_nets {block report types max_pins} {
   set stream [open $report]
   set text [read $stream]
@@ -520,7 +753,12 @@ proc trim_marker_nets {block report types max_pins} {
       }
       set rule [$net getNonDefaultRule]
       if {[$net getSigType] eq "CLOCK"} {
-        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+          continue
+        }
+        if {[trim_free_clock $net]} {
+          dict set names [$net getName] 1
+        } else {
           lappend clocks [$net getName]
         }
       } else {
@@ -592,7 +830,9 @@ if {[info exists ::env(TRIM_CHECK)]} {
 # ---- routing sessions
 if {[info exists ::env(TRIM_ROUTE)]} {
   set round $::env(TRIM_ROUTE)
-  load_checkpoint [expr {$round eq "placed" ? "trim_placed" : $::env(TRIM_FROM)}]
+  set tag [expr {[info exists ::env(TRIM_TAG)] ? $::env(TRIM_TAG) : ""}]
+  set prefix [expr {$tag eq "" ? "trim" : "trim_$tag"}]
+  load_checkpoint [expr {$round eq "placed" ? "${prefix}_placed" : $::env(TRIM_FROM)}]
   if {[file exists flow/config/$level.route.tcl]} {
     source flow/config/$level.route.tcl
   }
@@ -600,13 +840,13 @@ if {[info exists ::env(TRIM_ROUTE)]} {
   set dbu [$block getDefUnits]
   if {$round eq "placed"} {
     # the new cells' nets get a global route, the named ones guides over their own wires
-    set changed [trim_read_names $out/trim_nets.txt]
-    set named [trim_read_names $out/trim_named.txt]
+    set changed [trim_read_names $out/${prefix}_nets.txt]
+    set named [trim_read_names $out/${prefix}_named.txt]
     foreach name [dict keys $changed] {
       dict unset named $name
     }
-    set result trim_routed
-    set drc $out/trim_drc.rpt
+    set result ${prefix}_routed
+    set drc $out/[expr {$tag eq "" ? "trim_drc" : "trim_drc_$tag"}].rpt
   } else {
     set report $::env(TRIM_REPORT)
     set changed {}
@@ -628,8 +868,8 @@ if {[info exists ::env(TRIM_ROUTE)]} {
       set radius [expr {$phase >= 4 ? $dbu : $dbu / 5}]
       set named [dict merge $named [held_route_footprint_nets $block $boxes $radius {1 2 3 4} $limit]]
     }
-    set result trim_clean$round
-    set drc $out/trim_drc$round.rpt
+    set result trim_clean$tag$round
+    set drc $out/trim_drc$tag$round.rpt
   }
   # guides over the named nets' own wires, kept aside before the wires go
   held_route_wire_guides $block [dict keys $named]
@@ -688,26 +928,46 @@ if {[info exists ::env(TRIM_ROUTE)]} {
 # ---- the writing session: the stage's database from the routed one with the report session's swaps
 if {[info exists ::env(TRIM_APPLY_FROM)]} {
   load_checkpoint $::env(TRIM_APPLY_FROM)
+  trim_apply_swaps [ord::get_db_block] $out/trim_swaps.txt
+  save_checkpoint trimmed
+  exit
+}
+
+# ---- the slew session: the report session's swaps, then a buffer on each net over the target
+# after routing, placed for the slew round
+if {[info exists ::env(TRIM_SLEW_FROM)]} {
+  load_checkpoint $::env(TRIM_SLEW_FROM)
+  if {[file exists flow/config/$level.route.tcl]} {
+    source flow/config/$level.route.tcl
+  }
   set block [ord::get_db_block]
-  set count 0
-  foreach line [split [string trim [read [set stream [open $out/trim_swaps.txt]]]] \n] {
-    if {$line eq ""} {
-      continue
+  trim_apply_swaps $block $out/trim_swaps.txt
+  set before {}
+  set pins_before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [connections $net]
     }
-    lassign $line name from to
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "trim: $name of the swaps is not in the database"
-    }
-    if {[[$inst getMaster] getName] ne $from} {
-      error "trim: $name is [[$inst getMaster] getName], not $from"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $to]
-    incr count
+  }
+  trim_timing $out/trim_after.spef
+  lassign [trim_mend_slew $block $trim_slew_late_target $trim_slew_nets trim_late] swapped buffered
+  trim_legalize $block $before
+  set stream [open $out/trim_changes.txt a]
+  puts $stream "after routing, cells given a faster Vt in place for slew: cell, from, to, reason"
+  foreach entry $swapped {
+    puts $stream [join $entry "  "]
+  }
+  puts $stream "after routing, buffers midway: buffer, master, net, loads taken, loads, worst slew (ps) before"
+  foreach entry $buffered {
+    puts $stream [join $entry "  "]
   }
   close $stream
-  puts "trim: $count swaps applied to the routed database"
-  save_checkpoint trimmed
+  puts "trim: after routing, [llength $swapped] cells given a faster Vt and [llength $buffered] buffers for slew"
+  trim_write_nets $block $before $pins_before {} trim_slew
+  save_checkpoint trim_slew_placed
   exit
 }
 
@@ -739,6 +999,42 @@ if {[info exists ::env(TRIM_REPORT_FROM)]} {
   close $stream
   puts "trim: [llength $swapped] cells given a faster Vt and [llength $slowed] a slower one after routing"
   set swapped [concat $swapped $slowed]
+
+  # 9. slew after routing: a faster driver in place where that suffices; the other nets are listed
+  # for the slew session
+  set late {}
+  set hold_floor [expr {min([trim_worst min fast], $trim_hold_floor)}]
+  foreach entry [trim_slew_nets $block $trim_slew_late_target] {
+    lassign $entry net_name worst
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && ![[$driver getMaster] isBlock] && [set faster [trim_faster [$driver getMaster]]] ne ""} {
+      set old [$driver getMaster]
+      $driver swapMaster $faster
+      set after [trim_net_slew $net]
+      if {$after <= $trim_slew_late_target && [trim_worst min fast] >= $hold_floor} {
+        lappend swapped [list [$driver getName] [$old getName] [$faster getName] [format "slew on %s, %.1f to %.1f ps" $net_name $worst $after]]
+        puts [format "trim: %s %s -> %s; slew on %s %.1f -> %.1f ps" [$driver getName] [$old getName] [$faster getName] $net_name $worst $after]
+        continue
+      }
+      $driver swapMaster $old
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      puts [format "trim: clock net %s at %.1f ps of slew after routing is left" $net_name $worst]
+      continue
+    }
+    lappend late $net_name
+  }
+  set stream [open $out/trim_slew_left.txt w]
+  puts $stream [join $late \n]
+  close $stream
+  puts "trim: after routing, [llength $late] nets over [format %.0f $trim_slew_late_target] ps of slew need a buffer"
+
   set stream [open $out/trim_swaps.txt w]
   foreach entry $swapped {
     puts $stream [lrange $entry 0 2]
@@ -750,8 +1046,8 @@ if {[info exists ::env(TRIM_REPORT_FROM)]} {
 }
 
 # ---- the first session: the checker, edits, placement and the nets to route again
-file delete {*}[glob -nocomplain $out/trim_*.odb $out/trim_drc*.rpt $out/trim_after* $out/trim_check.rpt] \
-  $out/trimmed.odb $out/trim_nets.txt $out/trim_named.txt $out/trim_changes.txt $out/trim_swaps.txt
+file delete {*}[glob -nocomplain $out/trim_*.odb $out/trim_drc*.rpt $out/trim_after* $out/trim_check.rpt $out/trim_slew*.txt] \
+  $out/trimmed.odb $out/trim_nets.txt $out/trim_named.txt $out/trim_changes.txt $out/trim_swaps.txt $out/trim_swaps_routed.txt
 set session [list openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script]]
 exec env TRIM_CHECK=1 {*}$session >@ stdout 2>@ stderr
 
@@ -822,64 +1118,8 @@ if {$latest > $trim_insertion_target} {
 }
 
 # 2. slew
-set index 0
-foreach entry [lrange [trim_slew_nets $block $trim_slew_target] 0 [expr {$trim_slew_nets - 1}]] {
-  lassign $entry net_name worst over
-  set net [$block findNet $net_name]
-  if {[$net getSigType] eq "CLOCK"} {
-    puts [format "trim: clock net %s at %.1f ps of slew is left to the tree" $net_name $worst]
-    continue
-  }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq ""} {
-    puts [format "trim: %s at %.1f ps of slew has no cell driver; left" $net_name $worst]
-    continue
-  }
-  if {![[[$driver getInst] getMaster] isBlock] && [set faster [trim_faster [[$driver getInst] getMaster]]] ne ""} {
-    set inst [$driver getInst]
-    set old [$inst getMaster]
-    $inst swapMaster $faster
-    set after [trim_net_slew $net]
-    if {$after <= $trim_slew_target} {
-      lappend swapped [list [$inst getName] [$old getName] [$faster getName] [format "slew on %s, %.1f to %.1f ps" $net_name $worst $after]]
-      puts [format "trim: %s %s -> %s; slew on %s %.1f -> %.1f ps" [$inst getName] [$old getName] [$faster getName] $net_name $worst $after]
-      continue
-    }
-    $inst swapMaster $old
-  }
-  set taken [lmap iterm $loads {expr {[dict exists $over [$iterm getId]] ? $iterm : [continue]}}]
-  if {![llength $taken]} {
-    puts [format "trim: %s at %.1f ps of slew has no cell load over the target; left" $net_name $worst]
-    continue
-  }
-  set box [$driver getBBox]
-  set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set lx 0.0
-  set ly 0.0
-  foreach iterm $taken {
-    set box [$iterm getBBox]
-    set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0 / [llength $taken]}]
-    set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0 / [llength $taken]}]
-  }
-  set x [expr {($dx + $lx) / 2.0 / $dbu}]
-  set y [expr {($dy + $ly) / 2.0 / $dbu}]
-  set pins [lmap iterm $taken {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  set buffer [insert_buffer -buffer_cell $trim_buffer_master -net [sta::find_net [$net getName]] -load_pins $pins \
-    -location [list $x $y] -buffer_name trim_buffer_$index -net_name trim_net_$index]
-  lappend buffered [list [get_full_name $buffer] $trim_buffer_master $net_name [llength $taken] [llength $loads] $worst]
-  puts [format "trim: %s (%s) at (%.1f, %.1f) um for %d of the %d loads of %s (%.1f ps)" [get_full_name $buffer] \
-    $trim_buffer_master $x $y [llength $taken] [llength $loads] $net_name $worst]
-  incr index
-}
+lassign [trim_mend_slew $block $trim_slew_target $trim_slew_nets trim] slew_swaps buffered
+set swapped [concat $swapped $slew_swaps]
 
 # 3. hold
 set hold_index 0
@@ -890,18 +1130,24 @@ foreach path [find_timing_paths -path_delay min -corner fast -sort_by_slack -gro
     puts [format "trim: %s (%.1f ps at FF) is not a cell pin; left" [get_full_name $end_pin] [get_property $path slack]]
     continue
   }
-  lappend ends [list $iterm [get_full_name $end_pin] [get_property $path slack]]
+  lappend ends [list $iterm [get_full_name $end_pin] [get_property $path slack] $end_pin]
 }
 foreach end $ends {
-  lassign $end iterm name before_hold
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  lassign $end iterm name before_hold pin
   set done 0
   set buffer [insert_buffer -buffer_cell [lindex $trim_hold_masters 0] -load_pins [list $pin] -buffer_name trim_hold_$hold_index]
   set buffer_name [get_full_name $buffer]
   foreach master $trim_hold_masters {
     replace_cell $buffer_name $master
-    set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0] slack]
-    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+    set hold [trim_slack_to $pin min fast]
+    set setup [trim_slack_to $pin max slow]
+    if {$hold eq ""} {
+      puts "trim: no hold path reaches $name through the hold cell"
+      break
+    }
+    if {$setup eq ""} {
+      set setup 1e9
+    }
     if {$hold >= $trim_hold_target && $setup >= $trim_setup_hold_cell} {
       set done 1
       break
@@ -923,18 +1169,7 @@ foreach end $ends {
 }
 puts [format "trim: after the edits, worst setup %.1f ps at SS, worst hold %.1f ps at FF" [trim_worst max slow] [trim_worst min fast]]
 
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+trim_legalize $block $before
 
 set stream [open $out/trim_changes.txt w]
 puts $stream "cells given a faster Vt in place: cell, from, to, reason"
@@ -952,65 +1187,38 @@ foreach entry $held_cells {
 close $stream
 puts "trim: [llength $swapped] cells given a faster Vt, [llength $buffered] buffers, [llength $held_cells] hold cells; trim_changes.txt"
 
-# nets with a global route: those whose pins changed, those of the new cells, and those with a wire
-# on M1 or M2 over a new cell (grown by two M2 pitches)
-set changed {}
-set footprints {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      dict set changed [[$iterm getNet] getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [connections $net])} {
-    dict set changed [$net getName] 1
-  }
-}
-set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
-if {[llength $footprints]} {
-  set named [dict merge $named [held_route_footprint_nets $block $footprints [expr {2 * $pitch}] {1 2} $trim_max_pins]]
-}
-puts "trim: [llength $footprints] cells added, [dict size $changed] nets with a global route, [dict size $named] more within their own wires' guides"
-set stream [open $out/trim_nets.txt w]
-puts $stream [join [lsort [dict keys $changed]] \n]
-close $stream
-set stream [open $out/trim_named.txt w]
-puts $stream [join [lsort [dict keys $named]] \n]
-close $stream
+trim_write_nets $block $before $pins_before $named trim
 save_checkpoint trim_placed
 if {[info exists ::env(TRIM_PLACE_ONLY)]} {
   exit
 }
 exec env TRIM_ROUTE=placed {*}$session >@ stdout 2>@ stderr
 
-# cleanup rounds, each on the best database so far and its report, since each round frees more than
-# the one before it; the best database is kept
 set name trim_routed
 set report $out/trim_drc.rpt
-set count [trim_violations $report]
-puts "trim: $count violations after the first routing"
-for {set round 1} {$round <= $trim_rounds && $count > 0} {incr round} {
-  if {[catch {exec timeout $trim_round_seconds env TRIM_ROUTE=$round TRIM_FROM=$name TRIM_REPORT=$report {*}$session >@ stdout 2>@ stderr} message]} {
-    puts "trim: round $round stopped ($message); the next goes on from the best database so far"
-    continue
-  }
-  set next [trim_violations $out/trim_drc$round.rpt]
-  puts "trim: $next violations after round $round"
-  if {$next >= $count} {
-    continue
-  }
-  set name trim_clean$round
-  set report $out/trim_drc$round.rpt
-  set count $next
-}
-puts "trim: the stage keeps $name.odb, $count violations ([file tail $report])"
+lassign [trim_cleanup $name $report ""] name report count
 file copy -force $report $out/trim_final_drc.rpt
 exec env TRIM_REPORT_FROM=$name {*}$session >@ stdout 2>@ stderr
+
+# 9. slew after routing: nets still over the target get a buffer in a session of their own, which
+# is routed like the first routing, cleaned up, and reported again; the stage keeps it only if its
+# router leaves no more violations than before
+set late [trim_read_names $out/trim_slew_left.txt]
+if {[dict size $late]} {
+  puts "trim: [dict size $late] nets over [format %.0f $trim_slew_late_target] ps of slew after routing: [dict keys $late]"
+  file copy -force $out/trim_swaps.txt $out/trim_swaps_routed.txt
+  exec env TRIM_SLEW_FROM=$name {*}$session >@ stdout 2>@ stderr
+  exec env TRIM_ROUTE=placed TRIM_TAG=slew {*}$session >@ stdout 2>@ stderr
+  lassign [trim_cleanup trim_slew_routed $out/trim_drc_slew.rpt slew] slew_name slew_report slew_count
+  if {$slew_count <= $count} {
+    set name $slew_name
+    set count $slew_count
+    file copy -force $slew_report $out/trim_final_drc.rpt
+    exec env TRIM_REPORT_FROM=$name {*}$session >@ stdout 2>@ stderr
+  } else {
+    puts "trim: the slew round left $slew_count violations against $count; the stage keeps $name.odb"
+    file copy -force $out/trim_swaps_routed.txt $out/trim_swaps.txt
+  }
+}
+puts "trim: the stage keeps $name.odb, $count violations"
 exec env TRIM_APPLY_FROM=$name {*}$session >@ stdout 2>@ stderr
