@@ -496,6 +496,21 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - 14,157 (size check)
      - 2,411.7 (sign-off)
      - lane-signoff-4
+   * - release-6
+     - both
+     - ``make -j2 signoff SIGNOFF_OPTIONS=--record`` from a clean clone at commit d4e0b6b (scripts of
+       061c779 from the closing round on): the whole chain; lane SIGNOFF PASS; top SIGNOFF FAIL on
+       electrical alone (2 pins of one net, 709 ps at SS), 27 checks passed; own checks all pass
+     - +9.98 (top, sign-off); +189.3 (lane, sign-off)
+     - 0
+     - not read
+     - +9.46 ps at FF (top, sign-off); +7.6 ps (lane)
+     - 0 (top, global route)
+     - top: 42 after the route, 1 after the eco stage, 0 after the retouch, mend, ease and trim
+       stages; routing 0, drc 0 markers at sign-off
+     - 68,449 (synthesized)
+     - 10,262 (sign-off)
+     - release-6
 
 Function runs of the sign-off command:
 

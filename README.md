@@ -10,66 +10,54 @@ or x1. A register ring on its own 100 MHz clock carries configuration and counte
 
 ![The routed top: the L with the eight lane partitions along the south edge, the SRAMs and decoder in the west leg, the notch empty](doc/images/rxpcs_routed.png)
 
-The picture is drawn from the finished GDS of run top-trim-1, the top of the current RTL after
-its trim stage, which is not signed off (`make top-image`, flow/layout_image.py, a generated
-file). The routed lane partition of run lane-route-2 is in
+The picture is drawn from the finished GDS of run release-6, the top of the current RTL, which is
+not signed off (`make top-image`, flow/layout_image.py, a
+generated file). The routed lane partition of run lane-route-2 is in
 `doc/images/rxpcs_lane_routed.png` (`make lane-image`).
 
-**Status: the RTL carries three mends (commit 4ec42b4); the lane has been rebuilt from it and
-signed off, and the top has not yet been signed off on it.** The mends: the skew limit is
+**Status: the RTL carries four mends (commits 4ec42b4 and d4e0b6b); the lane has been rebuilt from
+it and signed off, and the top has not been signed off on it.** The mends: the skew limit is
 min(32, 5M - 1) rows, so lanes a marker period apart are never aligned at small marker periods;
-a lane starts only on a marker entry whose AM0 matched and whose seed agreed; the counter-clear
-handshake of every ring node and the lane's relock handshake are four-phase, so no pattern
-circulates during a ring reset and every flip-flop of them is known after reset (specification,
-Alignment and Overrun and skew limit; interface, Counters and snapshots). Tests of each were seen
-to fail on the RTL before the mends and pass after (the commits of the tests give the lines).
+a lane starts only on a marker entry whose AM0 matched and whose seed agreed, and its first start
+also waits for its `lane_clock_ok`, so an entry left in its rx pipeline by a stopped rxclk never
+starts it; the counter-clear handshake of every ring node and the lane's relock handshake are
+four-phase, so no pattern circulates during a ring reset and every flip-flop of them is known after
+reset (specification, Alignment and Overrun and skew limit; interface, Counters and snapshots).
+Tests of each were seen to fail on the RTL before its mend and pass after (the commits of the tests
+give the lines).
 
-In release run release-5 (`make -j2 signoff` in a clean clone at commit 4ec42b4) the lane gave
-SIGNOFF PASS (setup +189.3 ps at SS, hold +7.6 ps at FF). The top went through its route (97
-violations after the last pass, global route without overflow) and its eco, closing, retouch and
-mend stages, which route only what they change with every other wire held (`flow/held_route.tcl`);
-those routings left 39, 152, 199 and 230 violations in the strip between lanes 4 and 5 and the
-SRAMs west of the notch, and the mend stage's cleanup round (commit 798511a) 92. **The top's
-sign-off on that layout failed** (SIGNOFF FAIL, 23 checks passed): 88 router violations, 19 shorts,
-8 markers of M4.S.2, setup -20.5 ps at SS and 23 pins over the slew limit (runs/release-5.rst).
+Release run release-6 (`make -j2 signoff SIGNOFF_OPTIONS=--record` in a clean clone made at commit
+d4e0b6b, with the scripts of commit 061c779 pulled in before the closing round) ran the whole chain
+within one working session (about 5 h 55 min). The lane gave SIGNOFF PASS (setup +189.3 ps at SS,
+hold +7.6 ps at FF; again with the bench of the start rule's test, run lane-signoff-5). **The
+top's sign-off failed on one check alone** (SIGNOFF FAIL, 27 checks passed): electrical, two pins
+of one net over the 320 ps slew limit (709 ps at SS), the output of a buffer that the trim stage's
+slew step put midway on a net of 45 loads, which moved the slew to its own output. Slack (setup
++9.98 ps at SS, hold +9.46 ps at FF, both modes), routing (0 violations), LVS, DRC, clocks, IR drop
+and power passed, and every line of the project's own checks passed (core_clk 587.4 ps of
+insertion and 76.0 ps of skew at SS, flat setup +10.0 ps and hold +8.8 ps). **The top is not
+signed off on the current RTL**; runs/release-6.rst gives the figures and the next step (split
+that net's loads among buffers by place, as an ECO on the routed database). The picture above is
 
-On that build folder, run top-ease-1 read the cause of most of the violations: 81 scan flops of
-`u_pipe5`'s receiving registers stacked one a row against the east edge of an M3 supply pair at
-x 229.5 um, with their four inputs in the half toward the pair. The ease stage (`make top-ease`,
-`flow/eco_ease.tcl`) mirrors such cells in place (83), buffers the ring clock's strip line on both
-sides and four data nets, swaps Vt on the worst setup paths and routes what it changed. **The
-top's sign-off on that layout failed** (SIGNOFF FAIL, 25 checks passed,
-among them drc with 0 markers, clocks, IR drop 1.52%, setup +10.3 ps at SS): 20 router violations
-(35 entries of the routing check) with 8 shorts at y 93 to 122 um, hold -1.4 ps at FF on one
-endpoint, 4 pins over the slew limit (348.3 ps at worst), and the record check against the figures
-of run top-signoff-6; the project's own checks failed on core_clk skew (103.3 ps) and insertion
-(608.4 ps) at SS and on flat hold (-3.0 ps at FF). The polish stage (`make top-polish`) left 133
-violations where it was given 20, so the top does not finish from it (runs/top-ease-1.rst).
+The last top that finished and passed the sign-off command is of the RTL at commit 5eae198, before
+the mends: runs top-close-5 and top-signoff-6 (SIGNOFF PASS), built in a working build folder that
+is gone with the machine it lay on. The top's figures in the table below come from it.
 
-The trim stage (`make top-trim`, `flow/eco_trim.tcl`, run top-trim-1) acts only on what is over a
-limit on the ease stage's layout: 40 clock cells one Vt step faster on the latest core_clk branches,
-one buffer on the one net over the slew limit, two hold cells, the nets named by the router
-checker's two-party markers routed again with every other wire held, five cleanup rounds, and
-setup and hold steps in place after routing; the top finishes from it. Its router left 0
-violations. **The top's sign-off on that layout failed** (SIGNOFF FAIL, 26 checks passed, among
-them slack with setup +9.3 ps at SS and hold +2.7 ps at FF, drc, clocks, IR drop 1.52% and
-mutants): 6 routing entries and their 3 shorts, all between leaf clock nets that the stage held and
-signal nets that it routed beside the flops that the ease stage mirrored, and 8 pins over the slew
-limit (360.5 ps at worst, on a net that the stage routed again). The project's own checks on it
-all passed (core_clk 597.7 ps of insertion and 92.5 ps of skew at SS, flat setup +9.3 ps and hold
-+2.7 ps). The record gives the next step
-(runs/top-trim-1.rst). **The top is not signed off on the current RTL.** The top's figures in the
-table below come from the layout of run top-close-5 and its sign-off top-signoff-6 (SIGNOFF PASS),
-which were built from the RTL before the mends in a working build folder that is gone with the
-machine it lay on; they describe that layout, not one of the current RTL.
+On the build folder of release run release-5 (RTL at commit 4ec42b4), the ease stage (`make
+top-ease`, run top-ease-1) mirrored in place the scan flops stacked against an M3 supply pair at
+x 229.5 um, where most of the eco stages' violations lay, and the trim stage (`make top-trim`, run
+top-trim-1) acted on what was still over a limit. The top's sign-off on the trim stage's layout
+failed on 6 routing entries, all between leaf clock nets that the stage held and signal nets that
+it routed again, and on 8 pins over the slew limit (360.5 ps at worst); slack (setup +9.3 ps at SS,
+hold +2.7 ps at FF), drc, clocks, IR drop and the project's own checks passed. The trim stage now
+also frees the clock nets below the clock gates that a marker names and has a slew step after
+routing, with a routing round of its own for the buffers that it adds (commit 061c779), and ran so in run
+release-6.
 
-The top's earlier release runs (release-2 to release-4) found why the route and eco stages leave
-their last violations in one strip west of the notch (hold cells on scan links between registers
-of different clock taps), and the scan chains of the top are stitched by clock group
-(`flow/scan_stitch.tcl`). The whole release has not fitted one working session on this machine:
-in run release-5 the lane's stages took 18 minutes and its sign-off about 7, the top's stages to its clock tree 41 minutes,
-its route 1 h 27 min, its eco stage 53 minutes and its closing round 31 minutes, ahead of the
-retouch and mend stages, the finishing stage and the sign-off runs, and a stop ends every run.
+The polish stage (`make top-polish`, `flow/eco_polish.tcl`) is not in the top's chain: its last run
+(run top-ease-1, at commit 80f0b4c) left 133 router violations where it was given 20. The whole
+release has not fitted one working session on this machine; the stage times of run release-6 are
+in its record.
 
 ## Targets and results
 
@@ -118,12 +106,10 @@ committed flow did not rebuild the signed-off layouts: its lane differed from th
 lane-route-2 (built with earlier flow scripts), and the mend stage named cells and nets read on
 the layout of run top-close-4. The lane has since been signed off as the committed flow builds it
 (run lane-signoff-3), and the eco stages find what they change on the layout they are given.
-Release runs release-2 to release-4 (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone;
+Release runs release-2 to release-6 (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone;
 the top's stages at 12 threads and its routing stages at 14) were started on that flow; their
 records give how far each went. The whole release has not fitted one working session on this
-machine: in run release-4 the lane's stages and sign-off took about 25 minutes, the top's stages
-to its clock tree 42 minutes, its route 2 h 9 min and its eco stage 1 h 23 min, ahead of three
-more eco stages, the finishing stage and the sign-off runs, and a stop ends every run.
+machine, and a stop ends every run.
 
 ## Tools
 
