@@ -223,11 +223,13 @@ module rxpcs_lane #(
     end
   end
 
+  // The monitor's core side is cleared by the rx reset alone (its core_clk synchronizer), so
+  // lane_clock_ok keeps its level through rst_core_n alone, while rxclk runs on.
   lane_clock_monitor u_clock_monitor (
     .rx_clk     (rxclk),
     .rx_rst_n   (rx_rst_n),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rx_rst_n),
     .clock_ok   (lane_clock_ok)
   );
 
