@@ -278,7 +278,7 @@ it clears running. Release can come at any time.
      - rx side of lane N and the read sides of its FIFOs on ``core_clk``
      - 40 ns (16 rxclk and 16 ``core_clk`` cycles)
    * - ``rst_core_n``
-     - core logic of the top and the core side of every lane
+     - core logic of the top and the core side of every lane but its clock monitor
      - 16 ns (16 ``core_clk`` cycles)
    * - ``rst_ring_n``
      - ring nodes of the top and of every lane

@@ -550,7 +550,8 @@ raises ``ll_aligned``.
 A lane starts on such a marker entry only while its ``lane_clock_ok`` is high, and does not wait
 for ``lane_locked``. That level crosses to ``core_clk`` on a synchronizer of its own, so it cannot
 be relied on in the cycle of the lane's first marker entry. ``lane_clock_ok`` is high long before
-a lane's first marker entry after a reset. After rxclk stops, it rises again only after four
+a lane's first marker entry after ``rst_rxN_n``, and ``rst_core_n`` alone leaves it as it is, so
+while rxclk runs the top realigns on the next markers after either reset. After rxclk stops, it rises again only after four
 toggle edges (section Clock monitor), later than any entry that was still in the lane's rx
 pipeline when the clock stopped reaches the top; such an entry is followed by the blocks after the
 lost stretch, and where that stretch is a whole number of marker periods nothing in the lane marks
@@ -1076,11 +1077,11 @@ the clocks that it clears running.
    * - ``rst_rxN_n``
      - rx side of lane N (gearbox, syndrome unit, descrambler, FIFO write sides, lane counters,
        clock monitor toggle) and, through a ``core_clk`` synchronizer, the read sides of the
-       FIFOs of lane N
+       FIFOs of lane N and the core side of its clock monitor
      - 16 rxclk cycles and 16 ``core_clk`` cycles, which is 40 ns
    * - ``rst_core_n``
      - top core logic (deskew, block types, decoder, readout, output registers, top counters)
-       and the core side of each lane
+       and the core side of each lane except its clock monitor
      - 16 ``core_clk`` cycles (16 ns)
    * - ``rst_ring_n``
      - ring nodes of the top and of each lane (registers, snapshot state)
@@ -1128,7 +1129,8 @@ Each reset alone does the following.
   assembly at the top, which is never presented, and the next entry starts a new one. The ring,
   the other lanes and the top keep running.
 * ``rst_core_n`` resets the core logic of the top and the core side of each lane. The lanes keep
-  their rx lock, and their FIFOs leave reset empty. The beat senders and the assemblers leave reset
+  their rx lock, and their FIFOs leave reset empty. ``lane_clock_ok`` keeps its level through the
+  reset, so a lane whose rxclk runs can start on the first marker entry after it. The beat senders and the assemblers leave reset
   with no entry open. The top counters and their holding registers return to 0. A top snapshot
   whose request the reset absorbs is done when the reset ends and reads 0, and a top node that
   timed out sends SNAPSHOT again (*okehampton-rxpcs interface*, section Counters and snapshots).
