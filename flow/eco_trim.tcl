@@ -13,7 +13,10 @@
 #    to L, L to SL; wires kept), undone if setup or hold slack falls below the lower of its value
 #    before and +2 ps (setup) or the value before (hold).
 # 2. Slew: each net with a pin over the sign-off limit (320 ps) has its driver take a faster Vt where
-#    that suffices, and else a buffer midway to the loads over the limit.
+#    that suffices. Else its loads over the limit are split by place, again and again at the median
+#    of the longer side, into groups of at most 12 loads within 40 um of half perimeter, and each
+#    group gets a BUFx4 a quarter of the way from its centre to the driver. In run release-6 a
+#    single buffer for all 45 loads of a net only moved the slew (709 ps at SS) to its own output.
 # 3. Hold at FF: each endpoint below +0.5 ps, after step 1, gets the smallest hold cell in front of
 #    its data pin that brings it to +5 ps with setup at SS above +10 ps.
 # 4. The router's checker over the ease stage's database (trim_check.rpt): every marker that names
@@ -45,16 +48,18 @@
 #    endpoint at -2.3 ps whose path already held the kit's largest hold cell.
 # 9. Slew after routing, on the stage's extraction: each net over 315 ps has its driver take a
 #    faster Vt in place where that suffices (hold at FF kept at or above the lower of its value and
-#    +1 ps). The other nets get a buffer midway to their loads over the target in a session of its
-#    own, which is legalized, routed as in (4) with the nets over the new cells, cleaned up as in
-#    (6) and reported again; the stage keeps that database if it has no more router violations.
+#    +1 ps). The other nets get buffers as in (2) in a session of its own, which is legalized,
+#    routed as in (4) with the nets over the new cells, cleaned up as in (6) and reported again, and
+#    the slew is read again on that report's extraction. A second such round takes the nets that the
+#    first left over the target. The stage keeps a round's database if it has no more router
+#    violations than the one before it.
 #
 # Sessions: TRIM_CHECK runs the router's checker on the ease stage's database; the first session
 # edits, places and names the nets to route again (trim_placed.odb, trim_nets.txt, trim_named.txt);
 # TRIM_ROUTE=placed routes them; TRIM_ROUTE=<n> runs the cleanup rounds; TRIM_REPORT_FROM checks
 # antennas, extracts, takes the setup, hold and slew steps and reports; TRIM_SLEW_FROM buffers the
-# nets left over the slew target for the slew round (TRIM_TAG=slew with TRIM_ROUTE); TRIM_APPLY_FROM
-# writes trimmed.odb from the routed database with those swaps (extraction drops the router's
+# nets left over the slew target for a slew round (TRIM_TAG=slew or slew2, then TRIM_ROUTE);
+# TRIM_APPLY_FROM writes trimmed.odb from the routed database with those swaps (extraction drops the router's
 # patches from the database that it reads, as found in the ease stage).
 source flow/common.tcl
 source flow/stage_report.tcl
@@ -71,6 +76,12 @@ set trim_slew_nets 10
 # 1 ps in run top-trim-1
 set trim_slew_late_target 315.0
 set trim_buffer_master BUFx4_ASAP7_75t_L
+# a buffer takes at most this many of a net's loads, within this half perimeter (um): in run
+# release-6 one BUFx4 for 45 loads read 709 ps at SS
+set trim_slew_group_loads 12
+set trim_slew_group_span 40.0
+# slew rounds after routing, each on the nets that the round before it left over the target
+set trim_slew_rounds 2
 # hold at FF (ps): endpoints below the first are mended to the second
 set trim_hold_select 0.5
 set trim_hold_target 5.0
@@ -288,11 +299,35 @@ proc trim_slew_nets {block target} {
   return [lsort -real -decreasing -index 1 $list]
 }
 
+proc trim_pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# loads split in two at the median along the longer side of their box, again and again, until each
+# group has at most max_loads within a half perimeter of max_span (dbu)
+proc trim_split_loads {loads max_loads max_span} {
+  set points [lmap iterm $loads {list $iterm {*}[trim_pin_point $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $max_loads && $width + $height <= $max_span)} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+  set upper [lmap point [lrange $sorted $half end] {lindex $point 0}]
+  return [concat [trim_split_loads $lower $max_loads $max_span] [trim_split_loads $upper $max_loads $max_span]]
+}
+
 # 2. slew: each net with a pin over the target, worst first, up to count nets; its driver takes a
-# faster Vt where that suffices, else a buffer goes midway to its loads over the target. Returns the
-# swaps {cell from to reason} and the buffers.
+# faster Vt where that suffices, else its loads over the target are split by place into groups,
+# each with a buffer a quarter of the way from the group's centre to the driver. Returns the swaps
+# {cell from to reason} and the buffers.
 proc trim_mend_slew {block target count prefix} {
-  global trim_buffer_master
+  global trim_buffer_master trim_slew_group_loads trim_slew_group_span
   set dbu [$block getDefUnits]
   set index 0
   set swapped {}
@@ -334,25 +369,27 @@ proc trim_mend_slew {block target count prefix} {
       puts [format "trim: %s at %.1f ps of slew has no cell load over the target; left" $net_name $worst]
       continue
     }
-    set box [$driver getBBox]
-    set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set lx 0.0
-    set ly 0.0
-    foreach iterm $taken {
-      set box [$iterm getBBox]
-      set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0 / [llength $taken]}]
-      set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0 / [llength $taken]}]
+    lassign [trim_pin_point $driver] dx dy
+    set groups [trim_split_loads $taken $trim_slew_group_loads [expr {$trim_slew_group_span * $dbu}]]
+    puts [format "trim: %s (%.1f ps): %d loads over the target in %d groups" $net_name $worst [llength $taken] [llength $groups]]
+    foreach group $groups {
+      set lx 0.0
+      set ly 0.0
+      foreach iterm $group {
+        lassign [trim_pin_point $iterm] px py
+        set lx [expr {$lx + $px / [llength $group]}]
+        set ly [expr {$ly + $py / [llength $group]}]
+      }
+      set x [expr {($lx + ($dx - $lx) / 4.0) / $dbu}]
+      set y [expr {($ly + ($dy - $ly) / 4.0) / $dbu}]
+      set pins [lmap iterm $group {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      set buffer [insert_buffer -buffer_cell $trim_buffer_master -net [sta::find_net [$net getName]] -load_pins $pins \
+        -location [list $x $y] -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index]
+      lappend buffered [list [get_full_name $buffer] $trim_buffer_master $net_name [llength $group] [llength $loads] $worst]
+      puts [format "trim: %s (%s) at (%.1f, %.1f) um for %d of the %d loads of %s" [get_full_name $buffer] \
+        $trim_buffer_master $x $y [llength $group] [llength $loads] $net_name]
+      incr index
     }
-    set x [expr {($dx + $lx) / 2.0 / $dbu}]
-    set y [expr {($dy + $ly) / 2.0 / $dbu}]
-    set pins [lmap iterm $taken {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    set buffer [insert_buffer -buffer_cell $trim_buffer_master -net [sta::find_net [$net getName]] -load_pins $pins \
-      -location [list $x $y] -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index]
-    lappend buffered [list [get_full_name $buffer] $trim_buffer_master $net_name [llength $taken] [llength $loads] $worst]
-    puts [format "trim: %s (%s) at (%.1f, %.1f) um for %d of the %d loads of %s (%.1f ps)" [get_full_name $buffer] \
-      $trim_buffer_master $x $y [llength $taken] [llength $loads] $net_name $worst]
-    incr index
   }
   return [list $swapped $buffered]
 }
@@ -933,9 +970,10 @@ if {[info exists ::env(TRIM_APPLY_FROM)]} {
   exit
 }
 
-# ---- the slew session: the report session's swaps, then a buffer on each net over the target
-# after routing, placed for the slew round
+# ---- the slew session: the report session's swaps, then buffers on each net over the target
+# after routing, placed for the slew round TRIM_TAG (slew, slew2, ...)
 if {[info exists ::env(TRIM_SLEW_FROM)]} {
+  set tag $::env(TRIM_TAG)
   load_checkpoint $::env(TRIM_SLEW_FROM)
   if {[file exists flow/config/$level.route.tcl]} {
     source flow/config/$level.route.tcl
@@ -953,21 +991,21 @@ if {[info exists ::env(TRIM_SLEW_FROM)]} {
     }
   }
   trim_timing $out/trim_after.spef
-  lassign [trim_mend_slew $block $trim_slew_late_target $trim_slew_nets trim_late] swapped buffered
+  lassign [trim_mend_slew $block $trim_slew_late_target $trim_slew_nets [string map {slew trim_late} $tag]] swapped buffered
   trim_legalize $block $before
   set stream [open $out/trim_changes.txt a]
   puts $stream "after routing, cells given a faster Vt in place for slew: cell, from, to, reason"
   foreach entry $swapped {
     puts $stream [join $entry "  "]
   }
-  puts $stream "after routing, buffers midway: buffer, master, net, loads taken, loads, worst slew (ps) before"
+  puts $stream "after routing, buffers for slew: buffer, master, net, loads taken, loads, worst slew (ps) before"
   foreach entry $buffered {
     puts $stream [join $entry "  "]
   }
   close $stream
   puts "trim: after routing, [llength $swapped] cells given a faster Vt and [llength $buffered] buffers for slew"
-  trim_write_nets $block $before $pins_before {} trim_slew
-  save_checkpoint trim_slew_placed
+  trim_write_nets $block $before $pins_before {} trim_$tag
+  save_checkpoint trim_${tag}_placed
   exit
 }
 
@@ -1176,7 +1214,7 @@ puts $stream "cells given a faster Vt in place: cell, from, to, reason"
 foreach entry $swapped {
   puts $stream [join $entry "  "]
 }
-puts $stream "buffers midway: buffer, master, net, loads taken, loads, worst slew (ps) before"
+puts $stream "buffers for slew: buffer, master, net, loads taken, loads, worst slew (ps) before"
 foreach entry $buffered {
   puts $stream [join $entry "  "]
 }
@@ -1200,25 +1238,32 @@ lassign [trim_cleanup $name $report ""] name report count
 file copy -force $report $out/trim_final_drc.rpt
 exec env TRIM_REPORT_FROM=$name {*}$session >@ stdout 2>@ stderr
 
-# 9. slew after routing: nets still over the target get a buffer in a session of their own, which
-# is routed like the first routing, cleaned up, and reported again; the stage keeps it only if its
-# router leaves no more violations than before
-set late [trim_read_names $out/trim_slew_left.txt]
-if {[dict size $late]} {
-  puts "trim: [dict size $late] nets over [format %.0f $trim_slew_late_target] ps of slew after routing: [dict keys $late]"
-  file copy -force $out/trim_swaps.txt $out/trim_swaps_routed.txt
-  exec env TRIM_SLEW_FROM=$name {*}$session >@ stdout 2>@ stderr
-  exec env TRIM_ROUTE=placed TRIM_TAG=slew {*}$session >@ stdout 2>@ stderr
-  lassign [trim_cleanup trim_slew_routed $out/trim_drc_slew.rpt slew] slew_name slew_report slew_count
-  if {$slew_count <= $count} {
-    set name $slew_name
-    set count $slew_count
-    file copy -force $slew_report $out/trim_final_drc.rpt
-    exec env TRIM_REPORT_FROM=$name {*}$session >@ stdout 2>@ stderr
-  } else {
-    puts "trim: the slew round left $slew_count violations against $count; the stage keeps $name.odb"
-    file copy -force $out/trim_swaps_routed.txt $out/trim_swaps.txt
+# 9. slew after routing: nets still over the target get buffers in a session of their own, which
+# is routed like the first routing, cleaned up, and reported again, whose slew is read again for
+# the next round; the stage keeps a round only if its router leaves no more violations than before
+for {set round 1} {$round <= $trim_slew_rounds} {incr round} {
+  set late [trim_read_names $out/trim_slew_left.txt]
+  if {![dict size $late]} {
+    break
   }
+  set tag [expr {$round == 1 ? "slew" : "slew$round"}]
+  puts "trim: round $tag, [dict size $late] nets over [format %.0f $trim_slew_late_target] ps of slew after routing: [dict keys $late]"
+  file copy -force $out/trim_swaps.txt $out/trim_swaps_routed.txt
+  exec env TRIM_SLEW_FROM=$name TRIM_TAG=$tag {*}$session >@ stdout 2>@ stderr
+  exec env TRIM_ROUTE=placed TRIM_TAG=$tag {*}$session >@ stdout 2>@ stderr
+  lassign [trim_cleanup trim_${tag}_routed $out/trim_drc_$tag.rpt $tag] slew_name slew_report slew_count
+  if {$slew_count > $count} {
+    puts "trim: the slew round $tag left $slew_count violations against $count; the stage keeps $name.odb"
+    file copy -force $out/trim_swaps_routed.txt $out/trim_swaps.txt
+    break
+  }
+  set name $slew_name
+  set count $slew_count
+  file copy -force $slew_report $out/trim_final_drc.rpt
+  exec env TRIM_REPORT_FROM=$name {*}$session >@ stdout 2>@ stderr
+}
+if {[dict size [trim_read_names $out/trim_slew_left.txt]]} {
+  puts "trim: nets still over [format %.0f $trim_slew_late_target] ps of slew: [dict keys [trim_read_names $out/trim_slew_left.txt]]"
 }
 puts "trim: the stage keeps $name.odb, $count violations"
 exec env TRIM_APPLY_FROM=$name {*}$session >@ stdout 2>@ stderr
