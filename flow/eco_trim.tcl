@@ -15,8 +15,8 @@
 # 2. Slew: each net with a pin over the sign-off limit (320 ps) has its driver take a faster Vt where
 #    that suffices. Else its loads over the limit are split by place, again and again at the median
 #    of the longer side, into groups of at most 12 loads within 40 um of half perimeter, and each
-#    group gets a BUFx4 a quarter of the way from its centre to the driver. In run release-6 a
-#    single buffer for all 45 loads of a net only moved the slew (709 ps at SS) to its own output.
+#    group gets a BUFx4 a quarter of the way from its centre to the driver, which then drives that
+#    group alone.
 # 3. Hold at FF: each endpoint below +0.5 ps, after step 1, gets the smallest hold cell in front of
 #    its data pin that brings it to +5 ps with setup at SS above +10 ps.
 # 4. The router's checker over the ease stage's database (trim_check.rpt): every marker that names
@@ -76,8 +76,8 @@ set trim_slew_nets 10
 # 1 ps in run top-trim-1
 set trim_slew_late_target 315.0
 set trim_buffer_master BUFx4_ASAP7_75t_L
-# a buffer takes at most this many of a net's loads, within this half perimeter (um): in run
-# release-6 one BUFx4 for 45 loads read 709 ps at SS
+# each buffer of the slew step drives at most this many of a net's loads, lying within this half
+# perimeter (um); a larger group is split again at the median of its longer side
 set trim_slew_group_loads 12
 set trim_slew_group_span 40.0
 # slew rounds after routing, each on the nets that the round before it left over the target
