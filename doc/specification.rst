@@ -1729,11 +1729,16 @@ bad codeword only ``ll_cw_end`` and ``ll_cw_bad`` are checked, since its data is
        fewest whole marker periods that make whole words (one period at x8, 32 at x4 and x1),
        while the line runs on: three seed mismatches and one reload are counted, the top
        realigns, and every codeword that ends with ``ll_cw_bad`` = 0 carries the line's payload.
-       At x1 the single lane's clock is also stopped briefly.
+       At x8 and x4, ``rst_core_n`` is pulsed at its minimum length three times during the stop:
+       within its first 16 ns, in its middle, and released 1 to 20 ns before the rxclk runs again.
+       At x1 the stop has no core reset, and the single lane's clock is also stopped briefly.
    * - resets
      - x8
      - ``rst_rx3_n`` and ``rst_rx6_n`` alone at their minimum length in mid-traffic, ``rst_core_n``
-       alone (lanes keep their lock, ring registers kept, counters cleared), ``rst_ring_n`` alone
+       alone (lanes keep their lock, ring registers kept, counters cleared), ``rst_core_n`` alone at
+       its minimum length released 11 to 29 ns before the pins take the lanes' next AM1 blocks,
+       in six steps (``ll_aligned`` within 20 ns of the last of those blocks, SKEW_REFUSALS read
+       0), ``rst_ring_n`` alone
        with a frame during the reset and a frame on the first and on the fourth edge after it
        (lane 0's SLIPS, taken by a snapshot before and after, is unchanged), all resets together
        from a random point, and ``rst_rx_n`` released at eight points of the ``core_clk``

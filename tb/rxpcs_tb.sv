@@ -45,6 +45,7 @@ module rxpcs_tb;
   localparam logic [7:0] SNAPSHOT = 8'h04;
   localparam logic [7:0] SNAP_STATUS = 8'h05;
   localparam logic [7:0] COUNTER_CLEAR = 8'h06;
+  localparam logic [7:0] TOP_SKEW_REFUSALS = 8'h0D;
   localparam logic [7:0] LANE_CONTROL = 8'h00;
   localparam logic [7:0] LANE_STATUS = 8'h01;
   localparam logic [7:0] LANE_HEADER_ERRORS = 8'h08;
@@ -317,6 +318,13 @@ module rxpcs_tb;
       @(posedge core_clk);
     end
   endtask
+
+  // time at which the pins of a running lane take a word, counted from its last rising edge
+  function automatic longint capture_time(int lane, int index);
+    int sampled;
+    sampled = capture_ps[lane*LANE_WORDS + lane_index[lane]] == lane_edge_ps[lane] ? lane_index[lane] : lane_index[lane] - 1;
+    return lane_edge_ps[lane] + longint'(index - sampled) * lane_period_ps[lane];
+  endfunction
 
   // monitor tallies since the last core reset
   typedef struct {
@@ -1006,6 +1014,18 @@ module rxpcs_tb;
     rst_rx_n[lane] = 1'b0;
     wait_ps(length);
     rst_rx_n[lane] = 1'b1;
+  endtask
+
+  // rst_core_n at its minimum length, asserted at a given time
+  task automatic pulse_core_reset(longint asserted);
+    if (asserted < $time) begin
+      fail($sformatf("rst_core_n due at %0d ps, already past", asserted));
+    end else begin
+      wait_ps(asserted - $time);
+    end
+    rst_core_n = 1'b0;
+    wait_ps(16 * longint'(core_period_ps));
+    rst_core_n = 1'b1;
   endtask
 
   // every lane's rx reset asserted together for 50 ns; all lanes but late leave it together, and
@@ -1714,7 +1734,7 @@ module rxpcs_tb;
   // marker periods that are whole words. The lane resumes framed and in LOCK with its scrambler
   // those periods behind the line, so the top must not start it on the entry left in the pipeline,
   // but on a later marker once three seed mismatches have reloaded the scrambler.
-  task automatic stop_after_marker(int stage, string what);
+  task automatic stop_after_marker(int stage, string what, bit core_resets);
     int lane;
     int blocks;
     int periods;
@@ -1725,13 +1745,17 @@ module rxpcs_tb;
     longint first_end;
     longint end_bit;
     longint limit;
+    longint stopped;
+    longint restart;
+    longint released;
     logic [66:0] am0;
     logic [66:0] am1;
     logic [31:0] counts_before [3];
     logic [31:0] counts_after [3];
     lane = int'(params[P_EVENT + 2 * stage + 1]);
     first_end = longint'(params[P_EVENT + 2 * stage + 2]);
-    what = $sformatf("%s M = %0d, rxclk%0d stopped after a marker", what, marker_period, lane);
+    what = $sformatf("%s M = %0d, rxclk%0d stopped after a marker%s", what, marker_period, lane,
+                     core_resets ? ", rst_core_n pulsed in the stop" : "");
 
     // 67 is odd, so only a multiple of 64 blocks is a whole number of words
     blocks = 80 * marker_period / width + 2;
@@ -1769,12 +1793,28 @@ module rxpcs_tb;
     if (lane_index[lane] != last_word + 1 || capture_ps[lane*LANE_WORDS + last_word] == 0) begin
       fail($sformatf("%s: stopped at word %0d, not right after word %0d", what, lane_index[lane], last_word));
     end
+
+    // core resets early in the stop, in its middle and just before rxclk runs again. The first
+    // can come before lane_clock_ok falls and so pre-empt the break beat.
+    if (core_resets) begin
+      stopped = capture_ps[lane*LANE_WORDS + last_word] + lane_period_ps[lane];
+      restart = stopped + longint'(words) * lane_period_ps[lane];
+      pulse_core_reset(stopped + random_below(16_000));
+      pulse_core_reset((stopped + restart) / 2 - 8 * longint'(core_period_ps));
+      released = restart - 1_000 - random_below(19_000);
+      pulse_core_reset(released - 16 * longint'(core_period_ps));
+      note($sformatf("%s: rst_core_n released %0d ps before rxclk%0d runs again", what, restart - released, lane));
+    end
+
     wait (lane_index[lane] >= last_word + 1 + words);
     start_lanes(8'(1 << lane));
     limit = 16 * period_bits * lane_period_ps[lane] / 64 + 2_000_000;
-    disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), limit, what);
+    disturb_end(breaks, !core_resets, int'(params[P_CODEWORDS]), limit, what);
     if (capture_ps[lane*LANE_WORDS + last_word + 1 + words] == 0) begin
       fail($sformatf("%s: word %0d, the first after the lost periods, was not sampled", what, last_word + 1 + words));
+    end else if (core_resets && capture_ps[lane*LANE_WORDS + last_word + 1 + words] != restart) begin
+      fail($sformatf("%s: rxclk%0d ran again at %0d ps, not at %0d ps", what, lane,
+                     capture_ps[lane*LANE_WORDS + last_word + 1 + words], restart));
     end
 
     // the stop lost no lock; three seeds disagreed with the stale scrambler and reloaded it
@@ -1857,11 +1897,11 @@ module rxpcs_tb;
     disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "rxclks back after toggle bursts");
 
     // one rxclk stopped for a marker period right after a marker
-    stop_after_marker(0, "x8");
+    stop_after_marker(0, "x8", 1'b1);
 
     // x4 at M = 2, one rxclk stopped for whole marker periods after a marker
     change_width(0, "x4 after the width change");
-    stop_after_marker(1, "x4");
+    stop_after_marker(1, "x4", 1'b1);
 
     // x1 at M = 2, its only lane's clock stopped briefly, then for whole marker periods
     change_width(1, "x1 after the width change");
@@ -1872,7 +1912,7 @@ module rxpcs_tb;
     start_lanes(8'h01);
     disturb_end(breaks, 1'b1, 3, 5_000_000, "x1 with rxclk0 stopped");
 
-    stop_after_marker(2, "x1");
+    stop_after_marker(2, "x1", 1'b0);
   endtask
 
   task automatic run_resets();
@@ -1932,6 +1972,7 @@ module rxpcs_tb;
     disturb_end(breaks, 1'b0, int'(params[P_CODEWORDS]), 2_000_000, "rst_core_n alone");
     ring_expect(0, TOP_MARKER_PERIOD, 32'h00000FFF, 32'(marker_period), "ring registers after rst_core_n");
     check_core_counters("counters after rst_core_n", zero_tally(), zero_tally(), 0, 0, 0);
+    core_reset_before_marker();
 
     // a core reset held over ring frames. A top SNAPSHOT during it reads 3 at once, the holding
     // registers return to 0, and the first SNAPSHOT after it is sent.
@@ -2077,6 +2118,70 @@ module rxpcs_tb;
     end
 
     clear_meets_ring_reset();
+  endtask
+
+  // rst_core_n alone at its minimum length, released 11 to 29 ns before the pins take the AM1
+  // blocks of the lanes' next marker, over six steps. The lanes keep their lock and their clocks,
+  // so the top must start every lane on that marker and count no skew refusal. The block path
+  // brings a marker entry from the pins to ll_aligned in at most 15.5 ns (3 rxclk cycles to the
+  // elastic buffer, 4 core edges of crossing, 2 of lane pipeline, the start and the output
+  // register), and a lane refused there starts a marker period (109 ns) later.
+  task automatic core_reset_before_marker();
+    int breaks;
+    int status;
+    int marker;
+    longint period_bits;
+    longint first;
+    longint last;
+    longint lead;
+    longint released;
+    longint rose;
+    string what;
+    period_bits = longint'(80 * marker_period / width + 2) * 67;
+    for (int k = 0; k < 6; k++) begin
+      disturb_begin(breaks);
+
+      // the first marker whose AM1 blocks all reach the pins at least 60 ns from now
+      marker = 0;
+      first = 0;
+      while (first < $time + 60_000) begin
+        first = 64'h7FFF_FFFF_FFFF_FFFF;
+        last = 0;
+        for (int l = 0; l < LANES; l++) begin
+          longint taken;
+          taken = capture_time(l, int'((longint'(params[P_LANE_A + l]) + marker * period_bits - 1) / 64));
+          first = taken < first ? taken : first;
+          last = taken > last ? taken : last;
+        end
+        marker++;
+      end
+      if (last - first > 18_000) begin
+        fail($sformatf("the AM1 blocks of marker %0d reach the pins over %0d ps, more than 18 ns", marker - 1, last - first));
+      end
+
+      // the earliest lane's lead steps from 11 ns to where the latest lane's reaches 29 ns
+      lead = 11_000 + (18_000 - (last - first)) * k / 5;
+      released = first - lead;
+      what = $sformatf("rst_core_n released %0d to %0d ps before the AM1 blocks of marker %0d", lead, lead + last - first,
+                       marker - 1);
+      pulse_core_reset(released - 16 * longint'(core_period_ps));
+      while (ll_aligned !== 1'b1 && $time < last + 20_000 + core_period_ps) begin
+        @(negedge core_clk);
+      end
+      rose = $time - core_period_ps / 2;
+      if (ll_aligned !== 1'b1 || rose > last + 20_000) begin
+        fail($sformatf("%s: ll_aligned not asserted within 20 ns of the last of them", what));
+      end else begin
+        note($sformatf("%s: ll_aligned %0d ps after the last of them", what, rose - last));
+      end
+      disturb_end(breaks, 1'b0, 4, 2_000_000, what);
+
+      snapshot(0, 300, status);
+      if (status != SNAP_DONE) begin
+        fail($sformatf("%s: core snapshot ends with status %0d", what, status));
+      end
+      ring_expect(0, TOP_SKEW_REFUSALS, 32'hFFFFFFFF, 32'd0, {what, ", SKEW_REFUSALS"});
+    end
   endtask
 
   // a top snapshot whose tallies bracket the copy of the counters closely. at_request is taken as

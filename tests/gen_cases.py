@@ -745,11 +745,15 @@ def case_resets(seed):
     case = Case("resets", seed)
     rng = case.rng
     small_lead(case, 8, rng, 3)
-    contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(1600)]
+    contents = [random_content(rng, n, control_fraction=0.1, structured=True) for n in range(1850)]
     case.segment(contents, 8, 4)
     case.params[P_WIDTH] = 8
     case.params[P_MARKER_PERIOD] = 4
     case.params[P_CODEWORDS] = 6
+
+    # line bit at which each lane's first AM1 block ends; the later ones follow a marker period apart
+    for lane in range(8):
+        case.params[P_LANE_A + lane] = case.marker_ends[lane][0]
     return case
 
 
