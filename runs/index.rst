@@ -511,6 +511,20 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - 68,449 (synthesized)
      - 10,262 (sign-off)
      - release-6
+   * - release-7
+     - both
+     - ``make -j2 signoff SIGNOFF_OPTIONS=--record`` from a clean clone at commit 2402523 on a
+       machine about half as fast: lane rebuilt, SIGNOFF PASS; top stopped in its detailed
+       routing when the session ended, no sign-off
+     - +185.3 (lane, sign-off); top not read
+     - 0 (lane)
+     - not read
+     - +7.95 ps at FF (lane, sign-off)
+     - 0 (top, global route)
+     - lane 0 after its route; top 17,858 at 30% of the second detailed pass
+     - 15,565 (lane, synthesized)
+     - not read
+     - release-7
 
 Function runs of the sign-off command:
 

@@ -10,70 +10,61 @@ or x1. A register ring on its own 100 MHz clock carries configuration and counte
 
 ![The routed top: the L with the eight lane partitions along the south edge, the SRAMs and decoder in the west leg, the notch empty](doc/images/rxpcs_routed.png)
 
-The picture is drawn from the finished GDS of run release-6, the top of the current RTL, which is
-not signed off (`make top-image`, flow/layout_image.py, a
-generated file). The routed lane partition of run lane-route-2 is in
-`doc/images/rxpcs_lane_routed.png` (`make lane-image`).
+The picture is drawn from the finished GDS of run release-6 (`make top-image`, flow/layout_image.py,
+a generated file), a top of the RTL at commit d4e0b6b that did not pass sign-off; the current RTL
+differs from it in the lanes' clock monitor reset. The routed lane partition of run lane-route-2 is
+in `doc/images/rxpcs_lane_routed.png` (`make lane-image`).
 
-**Status: the RTL carries four mends (commits 4ec42b4 and d4e0b6b); the lane has been rebuilt from
-it and signed off, and the top has not been signed off on it.** The mends: the skew limit is
-min(32, 5M - 1) rows, so lanes a marker period apart are never aligned at small marker periods;
-a lane starts only on a marker entry whose AM0 matched and whose seed agreed, and its first start
-also waits for its `lane_clock_ok`, so an entry left in its rx pipeline by a stopped rxclk never
-starts it; the counter-clear handshake of every ring node and the lane's relock handshake are
-four-phase, so no pattern circulates during a ring reset and every flip-flop of them is known after
-reset (specification, Alignment and Overrun and skew limit; interface, Counters and snapshots).
-Tests of each were seen to fail on the RTL before its mend and pass after (the commits of the tests
-give the lines).
+**Status: the top of the current RTL is not signed off.** The RTL carries five mends. The skew
+limit is min(32, 5M - 1) rows, so lanes a marker period apart are never aligned at small marker
+periods, and a lane starts only on a marker entry whose AM0 matched and whose seed agreed (commit
+4ec42b4). A lane's first start also waits for its `lane_clock_ok`, so an entry left in its rx
+pipeline by a stopped rxclk never starts it (commit d4e0b6b). The counter-clear handshake of every
+ring node and the lane's relock handshake are four-phase (commit 4ec42b4). The core side of each
+lane's clock monitor is cleared by the lane's rx reset alone, so `lane_clock_ok` keeps its level
+through `rst_core_n` alone and the top realigns on the next markers after it (commit 2402523). The
+specification states each rule (Alignment, Overrun and skew limit, Resets; interface, Counters and
+snapshots). Tests of each were seen to fail on the RTL before its mend and pass after, and the
+commits of the tests give the lines.
 
-Release run release-6 (`make -j2 signoff SIGNOFF_OPTIONS=--record` in a clean clone made at commit
-d4e0b6b, with the scripts of commit 061c779 pulled in before the closing round) ran the whole chain
-within one working session (about 5 h 55 min). The lane gave SIGNOFF PASS (setup +189.3 ps at SS,
-hold +7.6 ps at FF; again with the bench of the start rule's test, run lane-signoff-5). **The
-top's sign-off failed on one check alone** (SIGNOFF FAIL, 27 checks passed): electrical, two pins
-of one net over the 320 ps slew limit (709 ps at SS), the output of a buffer that the trim stage's
-slew step put midway on a net of 45 loads, which moved the slew to its own output. Slack (setup
-+9.98 ps at SS, hold +9.46 ps at FF, both modes), routing (0 violations), LVS, DRC, clocks, IR drop
-and power passed, and every line of the project's own checks passed (core_clk 587.4 ps of
-insertion and 76.0 ps of skew at SS, flat setup +10.0 ps and hold +8.8 ps). **The top is not
-signed off on the current RTL**; runs/release-6.rst gives the figures and the next step (split
-that net's loads among buffers by place, as an ECO on the routed database). The picture above is
+The lane of the current RTL was rebuilt from a clean clone and signed off in run release-7 (SIGNOFF
+PASS, setup +185.3 ps at SS, hold +7.95 ps at FF). The top of that run did not finish, since its
+detailed routing was still running when the working session ended. Release run release-8 rebuilds
+both levels of the current RTL with the trim stage's slew step of commit 63b244f (a net over the
+slew limit has its loads split by place, each group of at most 12 loads within 40 um driven by a
+BUFx4 of its own); until its record lands, that step has not been run on a top.
 
-The last top that finished and passed the sign-off command is of the RTL at commit 5eae198, before
-the mends: runs top-close-5 and top-signoff-6 (SIGNOFF PASS), built in a working build folder that
-is gone with the machine it lay on. The top's figures in the table below come from it.
+The last top layout that finished is that of run release-6 (RTL at commit d4e0b6b, flow scripts of
+commit 061c779). Its sign-off failed on electrical alone, two pins of one net at 709 ps of slew at
+SS against 320 ps, the output of one buffer that the trim stage's former slew step put in front of
+all 45 loads of that net. Slack (setup +9.98 ps at SS, hold +9.46 ps at FF, both modes), routing,
+LVS, DRC, clocks, IR drop, power and every line of the project's own checks passed there.
 
-On the build folder of release run release-5 (RTL at commit 4ec42b4), the ease stage (`make
-top-ease`, run top-ease-1) mirrored in place the scan flops stacked against an M3 supply pair at
-x 229.5 um, where most of the eco stages' violations lay, and the trim stage (`make top-trim`, run
-top-trim-1) acted on what was still over a limit. The top's sign-off on the trim stage's layout
-failed on 6 routing entries, all between leaf clock nets that the stage held and signal nets that
-it routed again, and on 8 pins over the slew limit (360.5 ps at worst); slack (setup +9.3 ps at SS,
-hold +2.7 ps at FF), drc, clocks, IR drop and the project's own checks passed. The trim stage now
-also frees the clock nets below the clock gates that a marker names and has a slew step after
-routing, with a routing round of its own for the buffers that it adds (commit 061c779), and ran so in run
-release-6.
+The last top that passed the sign-off command is of the RTL at commit 5eae198, before the mends:
+runs top-close-5 and top-signoff-6 (SIGNOFF PASS), built in a working build folder that is gone
+with the machine it lay on. The top's figures in the table below come from it.
 
-The polish stage (`make top-polish`, `flow/eco_polish.tcl`) is not in the top's chain: its last run
-(run top-ease-1, at commit 80f0b4c) left 133 router violations where it was given 20. The whole
-release has not fitted one working session on this machine; the stage times of run release-6 are
-in its record.
+The polish stage (`make top-polish`, `flow/eco_polish.tcl`) is not in the top's chain; it runs at
+commit 80f0b4c, and its last run (top-ease-1) left 133 router violations where it was given 20.
+On a machine like that of run release-6 the whole chain takes about 6 h from a clean clone, and on
+that of run release-7 about twice as long; the stage times are in their records.
 
 ## Targets and results
 
 Rows that name runs top-*, lane-signoff-2, lane-signoff-3 or lane-route-2 were read on layouts of
 the RTL before the mends of commit 4ec42b4; rows that name release-5 or lane-signoff-4 on the lane
-built from the current RTL, and the CI function step on the current RTL and testbenches.
+of the RTL at commit 4ec42b4, rows that name release-7 on the lane of the current RTL, and the CI
+function step on the current RTL and testbenches.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| payload at x8 | at least 2.95 blocks per core cycle | 2.9586 | lane-signoff-4 (bench workload) |
+| payload at x8 | at least 2.95 blocks per core cycle | 2.9586 | CI function step at commit f429e81 (bench workload) |
 | latency, from the last block at the pins to the core_clk edge that launches beat 0 of the codeword at the link-layer outputs, whether or not that beat is presented | at most 60 core cycles | 41 to 50 derived at every width, 50 the worst case at x8 (specification, Latency); the bench read 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL, the synthesized and the final netlists | top-signoff-6 (bench and gatesim), top-own-4 |
 | flat timing across the hierarchy, both modes, SS and FF | no negative slack | core_clk setup +8.0 ps at SS, hold +6.9 ps at FF; ring_clk hold +9.2 ps; every rxclk met | top-own-4 |
-| bench runs | 12, all passing, under 40 s | 12 pass, 17.9 s of simulation | lane-signoff-4; CI function step at commit 3a4d0ec |
-| coverage | 90% of lines and branches | 98.75% and 98.28% (lane), 98.72% and 98.33% (top) | lane-signoff-4; CI function step (`--only`) at commit 3a4d0ec |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, 83.3% by the top's bench alone), 29 of 30 and 20 of 20 (top) | lane-signoff-4; CI function step at commit 3a4d0ec |
-| lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks: setup +189.3 ps at SS, hold +7.6 ps at FF, port register skew 7.5 ps, clock pin slew 25.2 ps, 3.37 mW, IR drop 0.10% against 0.5%, DRC, LVS and routing clean, mutants 27 of 30 and 20 of 20 (lane-signoff-3 on the RTL before the mends: +184.5 ps, +7.6 ps) | release-5 and lane-signoff-4 (the same lane, the tests of commit b3c0ff1) |
+| bench runs | 12, all passing, under 40 s | 12 pass; 24 s together in a Verilator build of the bench at commit f429e81 | CI function step at commit f429e81 |
+| coverage | 90% of lines and branches | 98.8% and 98.3% (lane), 98.72% and 98.33% (top) | release-7 (lane); CI function step at commit f429e81 |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% and 100% (lane, survivors 19, 24 and 27), 28 of 30 and 20 of 20 (top, survivors 1 and 22) | release-7 (lane); CI function step at commit f429e81 |
+| lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks: setup +185.3 ps at SS, hold +7.95 ps at FF, 3.3759 mW, 3,959.8 um² of die, DRC, LVS and routing clean (release-5 on the RTL at commit 4ec42b4: +189.3 ps, +7.6 ps) | release-7 |
 | lane partition size | 58% utilization at scan stitching, 2:1 | 57.4%, 44.496 x 88.992 um (3,959.8 um², at most 3,960) | check_floorplan on lane-route-2, lane-signoff-2 |
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 23.3 ps and 228.1 ps at SS, 15.1 ps and 131.4 ps at FF (28.7 / 230.4 and 20.2 / 135.1 ps on the lane of lane-route-2) | finish stage of the lane of release-2 (the layout of lane-signoff-3), extracted |
 | Gray pointer bus spread and delay | 150 ps, 1.0 ns | 13.8 ps and 105.7 ps at SS, 7.5 ps and 54.6 ps at FF (worst of the 16 buses, read flat across the hierarchy) | top-own-4 |
@@ -106,10 +97,10 @@ committed flow did not rebuild the signed-off layouts: its lane differed from th
 lane-route-2 (built with earlier flow scripts), and the mend stage named cells and nets read on
 the layout of run top-close-4. The lane has since been signed off as the committed flow builds it
 (run lane-signoff-3), and the eco stages find what they change on the layout they are given.
-Release runs release-2 to release-6 (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone;
+Release runs release-2 to release-7 (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone;
 the top's stages at 12 threads and its routing stages at 14) were started on that flow; their
-records give how far each went. The whole release has not fitted one working session on this
-machine, and a stop ends every run.
+records give how far each went. Run release-6 was the first to finish the whole chain within one
+working session, and a stop ends every run.
 
 ## Tools
 
