@@ -32,7 +32,8 @@ The lane's sign-off beside the top's stages (the bench of commit 2402523, withou
 the realignment after ``rst_core_n`` alone): SIGNOFF PASS, 26 checks (``lock`` and ``record`` not
 applicable in the clone): setup +185.3 ps at SS, hold +7.95 ps at FF, 15,565 synthesized cells,
 3.3759 mW, 3,959.8 um2 of die, lines 98.8% and branches 98.3% by the design's own bench, mutants
-83.3% and 100% (survivors 19, 24 and 27 of the first draw), drc on 36 of the deck's 45 windows.
+27 of 30 (survivors 19, 24 and 27; 83.3% by the design's own bench alone) and 20 of 20 in control,
+drc on 36 of the deck's 45 windows.
 
 Top
 ---

@@ -63,7 +63,7 @@ function step on the current RTL and testbenches.
 | flat timing across the hierarchy, both modes, SS and FF | no negative slack | core_clk setup +8.0 ps at SS, hold +6.9 ps at FF; ring_clk hold +9.2 ps; every rxclk met | top-own-4 |
 | bench runs | 12, all passing, under 40 s | 12 pass; 24 s together in a Verilator build of the bench at commit f429e81 | CI function step at commit f429e81 |
 | coverage | 90% of lines and branches | 98.8% and 98.3% (lane), 98.72% and 98.33% (top) | release-7 (lane); CI function step at commit f429e81 |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% and 100% (lane, survivors 19, 24 and 27), 28 of 30 and 20 of 20 (top, survivors 1 and 22) | release-7 (lane); CI function step at commit f429e81 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, survivors 19, 24 and 27; 83.3% by the lane's own bench alone, the figure that binds at a release), 28 of 30 and 20 of 20 (top, survivors 1 and 22) | release-7 (lane); CI function step at commit f429e81 |
 | lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks: setup +185.3 ps at SS, hold +7.95 ps at FF, 3.3759 mW, 3,959.8 um² of die, DRC, LVS and routing clean (release-5 on the RTL at commit 4ec42b4: +189.3 ps, +7.6 ps) | release-7 |
 | lane partition size | 58% utilization at scan stitching, 2:1 | 57.4%, 44.496 x 88.992 um (3,959.8 um², at most 3,960) | check_floorplan on lane-route-2, lane-signoff-2 |
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 23.3 ps and 228.1 ps at SS, 15.1 ps and 131.4 ps at FF (28.7 / 230.4 and 20.2 / 135.1 ps on the lane of lane-route-2) | finish stage of the lane of release-2 (the layout of lane-signoff-3), extracted |
