@@ -1130,11 +1130,14 @@ Each reset alone does the following.
   the other lanes and the top keep running.
 * ``rst_core_n`` resets the core logic of the top and the core side of each lane. The lanes keep
   their rx lock, and their FIFOs leave reset empty. ``lane_clock_ok`` keeps its level through the
-  reset, so a lane whose rxclk runs can start on the first marker entry after it. The beat senders and the assemblers leave reset
-  with no entry open. The top counters and their holding registers return to 0. A top snapshot
-  whose request the reset absorbs is done when the reset ends and reads 0, and a top node that
-  timed out sends SNAPSHOT again (*okehampton-rxpcs interface*, section Counters and snapshots).
-  Ring registers keep their values. The top realigns on the next markers.
+  reset, so a lane whose rxclk runs can start on the first marker entry after it. While the reset
+  is held, STATUS reads every ``lane_locked`` bit as 0, and the ``lane_clock_ok`` bits of lanes 4
+  to 7 too, since the top takes those lanes' levels through two registers of its core logic. The
+  beat senders and the assemblers leave reset with no entry open. The top counters and their
+  holding registers return to 0. A top snapshot whose request the reset absorbs is done when the
+  reset ends and reads 0, and a top node that timed out sends SNAPSHOT again (*okehampton-rxpcs
+  interface*, section Counters and snapshots). Ring registers keep their values. The top realigns
+  on the next markers.
 * ``rst_ring_n`` resets all ring nodes. Registers return to their reset values and the snapshot
   status to idle. Counters keep their values, a frame on the ring is lost, and the reset starts
   no relock and no counter clear. The reset returns the snapshot request number to 0, so if the
@@ -1735,16 +1738,18 @@ bad codeword only ``ll_cw_end`` and ``ll_cw_bad`` are checked, since its data is
    * - resets
      - x8
      - ``rst_rx3_n`` and ``rst_rx6_n`` alone at their minimum length in mid-traffic, ``rst_core_n``
-       alone (lanes keep their lock, ring registers kept, counters cleared), ``rst_core_n`` alone at
-       its minimum length released 11 to 29 ns before the pins take the lanes' next AM1 blocks,
+       alone (lanes keep their lock, ring registers kept, counters cleared), ``rst_core_n`` alone
+       at its minimum length released 11 to 29 ns before the pins take the lanes' next AM1 blocks,
        in six steps (``ll_aligned`` within 20 ns of the last of those blocks, SKEW_REFUSALS read
-       0), ``rst_ring_n`` alone
-       with a frame during the reset and a frame on the first and on the fourth edge after it
-       (lane 0's SLIPS, taken by a snapshot before and after, is unchanged), all resets together
-       from a random point, and ``rst_rx_n`` released at eight points of the ``core_clk``
-       period. A power-up with ``rst_ring_n`` released last, after counted codewords (CODEWORDS
-       read exactly, no lane lock loss), and a COUNTER_CLEAR met by a ring reset on four
-       ``ring_clk`` edges around its landing (no clear or exactly one).
+       0), every rxclk stopped with every ``rst_rxN_n`` held (STATUS reads every ``lane_locked``
+       bit as 0), ``rst_ring_n`` alone with a frame during the reset and a frame on the first and
+       on the fourth edge after it (lane 0's SLIPS, taken by a snapshot before and after, is
+       unchanged), all resets together from a random point, and ``rst_rx_n`` released at eight
+       points of the ``core_clk`` period. A power-up with ``rst_ring_n`` released last, after
+       counted codewords (CODEWORDS read exactly, no lane lock loss), and a COUNTER_CLEAR met by a
+       ring reset on four ``ring_clk`` edges around its landing (no clear or exactly one). While
+       ``rst_core_n`` is held, STATUS reads ``ll_aligned`` and every ``lane_locked`` bit as 0, and
+       the LANE_STATUS of every lane still shows header lock and marker lock.
    * - ring
      - x8
      - Reset values, each register, write-only and read-only registers, unknown addresses,

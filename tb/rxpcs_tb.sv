@@ -1974,11 +1974,30 @@ module rxpcs_tb;
     check_core_counters("counters after rst_core_n", zero_tally(), zero_tally(), 0, 0, 0);
     core_reset_before_marker();
 
+    // every rxclk stopped and every rx reset held: only the core side can clear lane_locked
+    disturb_begin(breaks);
+    stop_lanes(8'hFF);
+    wait_ps(20_000);
+    rst_rx_n = '0;
+    wait_ps(50_000);
+    ring_expect(0, TOP_STATUS, 32'h0000FF00, 32'h00000000, "lane_locked with every rxclk stopped and its rx reset held");
+    rst_rx_n = '1;
+    start_lanes(8'hFF);
+    disturb_end(breaks, 1'b1, int'(params[P_CODEWORDS]), 4_000_000, "all rxclks stopped with their rx resets held");
+
     // a core reset held over ring frames. A top SNAPSHOT during it reads 3 at once, the holding
     // registers return to 0, and the first SNAPSHOT after it is sent.
     disturb_begin(breaks);
     rst_core_n = 1'b0;
     wait_ring(4);
+
+    // lane_locked is held low with each lane's core side, while the rx side keeps its lock
+    ring_expect(0, TOP_STATUS, 32'h0000FF01, 32'h00000000, "STATUS during rst_core_n");
+    read_lane_registers(8'hFF, LANE_STATUS, values);
+    for (int l = 0; l < LANES; l++) begin
+      check_range($sformatf("lane %0d LANE_STATUS locks during rst_core_n", l), values[l] & 32'h3, 3, 3);
+    end
+
     snapshot_refused(0, 8'h08, 32'd0, "top snapshot during rst_core_n");
     rst_core_n = 1'b1;
     wait_ring(10);
