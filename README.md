@@ -61,9 +61,9 @@ function step on the current RTL and testbenches.
 | payload at x8 | at least 2.95 blocks per core cycle | 2.9586 | CI function step at commit f429e81 (bench workload) |
 | latency, from the last block at the pins to the core_clk edge that launches beat 0 of the codeword at the link-layer outputs, whether or not that beat is presented | at most 60 core cycles | 41 to 50 derived at every width, 50 the worst case at x8 (specification, Latency); the bench read 44 (x8), 43 (x8 skewed), 42 (x4), 42 (x1) on the RTL, the synthesized and the final netlists | top-signoff-6 (bench and gatesim), top-own-4 |
 | flat timing across the hierarchy, both modes, SS and FF | no negative slack | core_clk setup +8.0 ps at SS, hold +6.9 ps at FF; ring_clk hold +9.2 ps; every rxclk met | top-own-4 |
-| bench runs | 12, all passing, under 40 s | 12 pass; 24 s together in a Verilator build of the bench at commit f429e81 | CI function step at commit f429e81 |
-| coverage | 90% of lines and branches | 98.8% and 98.3% (lane), 98.72% and 98.33% (top) | release-7 (lane); CI function step at commit f429e81 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, survivors 19, 24 and 27; 83.3% by the lane's own bench alone, the figure that binds at a release), 28 of 30 and 20 of 20 (top, survivors 1 and 22) | release-7 (lane); CI function step at commit f429e81 |
+| bench runs | 12, all passing, under 40 s | 12 pass; 23 s together in a Verilator build of the bench at commit f97c5db | the function run at commit f97c5db |
+| coverage | 90% of lines and branches | 98.8% and 98.3% (lane), 98.72% and 98.33% (top) | release-7 (lane); the function run at commit f97c5db (top) |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 (lane, survivors 19, 24 and 27; 83.3% by the lane's own bench alone, the figure that binds at a release), 29 of 30 and 20 of 20 (top, survivor 1, a known survivor that the specification lists) | release-7 (lane); `signoff run signoff/rxpcs.toml --only lock,design,bench,coverage,mutants` at commit f97c5db (top) |
 | lane partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks: setup +185.3 ps at SS, hold +7.95 ps at FF, 3.3759 mW, 3,959.8 um² of die, DRC, LVS and routing clean (release-5 on the RTL at commit 4ec42b4: +189.3 ps, +7.6 ps) | release-7 |
 | lane partition size | 58% utilization at scan stitching, 2:1 | 57.4%, 44.496 x 88.992 um (3,959.8 um², at most 3,960) | check_floorplan on lane-route-2, lane-signoff-2 |
 | rxclk skew and insertion in a partition | 80 ps, 350 ps | 23.3 ps and 228.1 ps at SS, 15.1 ps and 131.4 ps at FF (28.7 / 230.4 and 20.2 / 135.1 ps on the lane of lane-route-2) | finish stage of the lane of release-2 (the layout of lane-signoff-3), extracted |
