@@ -525,6 +525,21 @@ on the kit's typical-only fakeregfile model and is an estimate.
      - 15,565 (lane, synthesized)
      - not read
      - release-7
+   * - release-8
+     - both
+     - ``make -j2 signoff SIGNOFF_OPTIONS=--record`` from a clean clone at commit 63b244f (tests
+       of f97c5db): lane SIGNOFF PASS; top through the retouch stage with 168 router violations
+       (see the record for the stages after it)
+     - +185.3 (lane, sign-off); -4.9 (top, closing round's extraction)
+     - 0 (lane)
+     - not read
+     - +7.95 ps at FF (lane, sign-off); +2.6 ps (top, closing round)
+     - 0 (top, global route)
+     - top: 65 after the route, 62 after the eco stage, 121 after the closing round, 168 after the
+       retouch stage
+     - 15,565 (lane, synthesized)
+     - not read
+     - release-8
 
 Function runs of the sign-off command:
 

@@ -1,0 +1,70 @@
+=========
+release-8
+=========
+
+A release run on the current RTL, with the trim stage's slew step of commit 63b244f: ``make -j2
+signoff SIGNOFF_OPTIONS=--record`` in a clean clone of the repository at commit 63b244f, with its
+``build/`` an empty folder, on a machine with no earlier build folder (15 cores of an AMD EPYC, 47
+GB). The trim stage's comments (commit b9cf32c) and the testbench's new tests (commits f429e81
+and f97c5db) were pulled into the clone while the lane's stages ran, before any stage that reads
+them. The lane's RTL and flow are those of run release-7, and its stages gave the same results.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stages and their times (s)
+   * - ``rxpcs_lane``
+     - synth 20, floorplan 13, scan 12, pdn 17, global 55, stitch 12, place 25, cts 45, route 738
+       (0 violations), finish 38, views 15 / 15 / 15
+   * - ``rxpcs``
+     - synth 89, floorplan 24, scan 31, pdn 146, global 1,158, stitch 14, place 257, cts 485,
+       route 5,881, eco 3,196, close 1,255, retouch running when this record was written
+
+Lane
+----
+
+The lane's sign-off beside the top's stages: SIGNOFF PASS, 26 checks (``lock`` and ``record`` not
+applicable in the clone): setup +185.3 ps at SS, hold +7.95 ps at FF, 15,565 synthesized cells,
+3.3759 mW, 3,959.8 um2 of die, lines 98.8% and branches 98.3% by the design's own bench, mutants
+27 of 30 (survivors 19, 24 and 27; 83.3% by the design's own bench alone) and 20 of 20 in
+control, drc on 36 of the deck's 45 windows.
+
+Top
+---
+
+The clock tree stage repaired 576 setup endpoints and inserted 2,063 hold buffers (1,765 endpoints
+below the hold margin at first, the worst -67.7 ps at ``u_lane0/scan_in[0]``); core_clk 565.3 ps
+of insertion and 160.8 ps of skew at SS before routing. Global route without overflow (21.11% of
+the tracks, 838,012 um, M2 39.95%), setup -32.3 ps at SS on 11 endpoints and hold -14.0 ps at FF
+on 36. The detailed passes left 23,794 / 4,333 / 3,345 / 320 / 65 violations (run release-6:
+23,725 / 4,203 / 3,391 / 236 / 42). Its extraction read setup -57.2 ps at SS (44 endpoints) and
+hold -48.1 ps at FF (82), against -3.3 and -16.7 ps in run release-6.
+
+The eco stage repaired 41 setup and 236 hold endpoints (248 hold buffers) and routed 1,496 nets
+again: 65 violations after its first routing, 62 after its first cleanup round and 119 after the
+second, so it kept 62 (run release-6: 1). Its extraction read setup -1.9 ps at SS and hold -17.1
+ps at FF. Of the 62, 59 lay at x 220 to 250 um, y 90 to 120 um, the crowded place beside the
+supply pair at x 229.5 um that the ease stage works on. The closing round (26 tie cells, 9 leaf
+buffers moved, 310 nets routed) left 121 violations after its first routing, 40 of them naming
+one leaf clock net, ``clknet_0_u_pipe5.u_assemble.g_part__1__.u_gate.u_icg_4_leg0_1_net``, and
+since that is over the 50 up to which the stage routes its small nets again, it kept them: setup
+-4.9 ps at SS, hold +2.6 ps at FF. The retouch stage left 168 after its first routing, and its
+first cleanup round was stopped at its limit of 20 minutes, so the stage kept those 168.
+
+Cause of the crowding
+---------------------
+
+The place of the violations is where the clock tree stage put its hold buffers. Of its 2,063
+hold buffers (read from ``cts.odb`` by their names), 814 lie within x 220 to 260 um, y 80 to 140
+um, and 1,131 within x 200 to 260 um; run release-6 inserted 10 at that stage, with 1,932
+endpoints below the margin and RSZ-0064 on some of them. The last path of the repair runs from a
+syndrome assembler's register (``u_assemble0.syn_data[95]``, clock at 277.8 ps at FF) to a
+register of the syndrome sums (``u_synsum.g_hold[0].syndromes[95]``, clock at 322.7 ps), so the
+hold buffers make up a skew of 45 ps between the gated branches of those two groups. core_clk had
+160.8 ps of skew at SS after the tree here, against 138.9 ps in run release-6. The next run should
+balance those branches in the tree, or leave their hold to the repair after routing, before it
+adds buffers to that place.

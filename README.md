@@ -27,12 +27,17 @@ specification states each rule (Alignment, Overrun and skew limit, Resets; inter
 snapshots). Tests of each were seen to fail on the RTL before its mend and pass after, and the
 commits of the tests give the lines.
 
-The lane of the current RTL was rebuilt from a clean clone and signed off in run release-7 (SIGNOFF
-PASS, setup +185.3 ps at SS, hold +7.95 ps at FF). The top of that run did not finish, since its
-detailed routing was still running when the working session ended. Release run release-8 rebuilds
-both levels of the current RTL with the trim stage's slew step of commit 63b244f (a net over the
-slew limit has its loads split by place, each group of at most 12 loads within 40 um driven by a
-BUFx4 of its own); until its record lands, that step has not been run on a top.
+The lane of the current RTL was rebuilt from a clean clone and signed off in runs release-7 and
+release-8 (SIGNOFF PASS, setup +185.3 ps at SS, hold +7.95 ps at FF, the same layout in both).
+The top of run release-7 did not finish, since its detailed routing was still running when the
+working session ended. Release run release-8 took the top of the current RTL through routing and
+the eco, closing and retouch stages, but its router violations stood at 65 after the route and at 62,
+121 and 168 after those stages (run release-6: 42, 1, 0 and 0), nearly all at x 220 to 250 um, y
+90 to 120 um. The clock tree stage of that run had repaired 1,765 endpoints below the hold margin
+with 2,063 hold buffers, 814 of them within x 220 to 260 um, y 80 to 140 um (run release-6: 10
+hold buffers in all at that stage). Its record gives how far the rest of the chain went and
+whether the trim stage's slew step of commit 63b244f (a net over the slew limit has its loads split by place,
+each group of at most 12 loads within 40 um driven by a BUFx4 of its own) was run on the top.
 
 The last top layout that finished is that of run release-6 (RTL at commit d4e0b6b, flow scripts of
 commit 061c779). Its sign-off failed on electrical alone, two pins of one net at 709 ps of slew at
