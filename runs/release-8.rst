@@ -65,6 +65,14 @@ endpoints below the margin and RSZ-0064 on some of them. The last path of the re
 syndrome assembler's register (``u_assemble0.syn_data[95]``, clock at 277.8 ps at FF) to a
 register of the syndrome sums (``u_synsum.g_hold[0].syndromes[95]``, clock at 322.7 ps), so the
 hold buffers make up a skew of 45 ps between the gated branches of those two groups. core_clk had
-160.8 ps of skew at SS after the tree here, against 138.9 ps in run release-6. The next run should
-balance those branches in the tree, or leave their hold to the repair after routing, before it
-adds buffers to that place.
+160.8 ps of skew at SS after the tree here, against 138.9 ps in run release-6.
+
+Most of those buffers stand in chains before the SRAMs' write pins. Of the pins that the last
+buffer of a chain in x 220 to 260 um, y 80 to 140 um drives, 173 are pins of ``u_sram5``,
+``u_sram6`` and ``u_sram7`` (63, 61 and 49), 45 are registers of ``u_synsum.g_hold``, and the rest
+are a few registers each of ``u_deskew``, the assemblers and the lane pipelines. The SRAM model
+asks for about 50 ps of hold at each input, and the receiving regions of lanes 5 to 7 lie between
+those SRAMs and the lanes' top edge, so the chains fill the rows that the receiving registers
+already hold at 80 to 104%. The next layout needs room for those chains there (or SRAM clock pins
+hung on earlier leaves, which gives the write pins their hold from the tree) before it adds the
+buffers; this run's stages after the tree can only route around them.
