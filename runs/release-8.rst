@@ -72,7 +72,7 @@ buffer of a chain in x 220 to 260 um, y 80 to 140 um drives, 173 are pins of ``u
 ``u_sram6`` and ``u_sram7`` (63, 61 and 49), 45 are registers of ``u_synsum.g_hold``, and the rest
 are a few registers each of ``u_deskew``, the assemblers and the lane pipelines. The SRAM model
 asks for about 50 ps of hold at each input, and the receiving regions of lanes 5 to 7 lie between
-those SRAMs and the lanes' top edge, so the chains fill the rows that the receiving registers
-already hold at 80 to 104%. The next layout needs room for those chains there (or SRAM clock pins
+those SRAMs and the lanes' top edge, so the chains go into the rows that the receiving registers
+already crowd (their density there was not read in this run). The next layout needs room for those chains there (or SRAM clock pins
 hung on earlier leaves, which gives the write pins their hold from the tree) before it adds the
 buffers; this run's stages after the tree can only route around them.
