@@ -73,6 +73,16 @@ buffer of a chain in x 220 to 260 um, y 80 to 140 um drives, 173 are pins of ``u
 are a few registers each of ``u_deskew``, the assemblers and the lane pipelines. The SRAM model
 asks for about 50 ps of hold at each input, and the receiving regions of lanes 5 to 7 lie between
 those SRAMs and the lanes' top edge, so the chains go into the rows that the receiving registers
-already crowd (their density there was not read in this run). The next layout needs room for those chains there (or SRAM clock pins
-hung on earlier leaves, which gives the write pins their hold from the tree) before it adds the
-buffers; this run's stages after the tree can only route around them.
+already crowd (their density there was not read in this run). Run release-6 needed the same hold
+at those pins, and how many buffers its later stages put there was not read, since its build
+folder is gone, so the difference between the two runs is not explained by this alone.
+
+A write pin's hold comes from the SRAM branch of the clock trunk, which is brought to the latest gate
+stage's mean register arrival: at FF ``u_sram6.u_macro/wclk`` came at 199.5 ps, the launching registers of
+``u_deskew.sram_write_data`` at 163 to 172 ps, and the model's hold time is 50 ps, so each write
+path needs about 70 ps of data delay, two HB4 cells. The write paths had 585.8 ps of setup slack at
+SS and the read paths 607.3 ps. An earlier write clock would give that hold from the tree, but the
+project's clock tree check counts the SRAMs' clock pins in the core_clk skew limit of 100 ps (76.0
+ps at SS in run release-6), so it has room for about 20 ps of lead. The other way is room for the
+chains beside the SRAMs' pin edges in the receiving regions of lanes 5 to 7. Neither was tried in
+this run.
