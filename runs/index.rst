@@ -528,15 +528,15 @@ on the kit's typical-only fakeregfile model and is an estimate.
    * - release-8
      - both
      - ``make -j2 signoff SIGNOFF_OPTIONS=--record`` from a clean clone at commit 63b244f (tests
-       of f97c5db): lane SIGNOFF PASS; top through the retouch stage with 168 router violations
-       (see the record for the stages after it)
+       of f97c5db): lane SIGNOFF PASS; top stopped in the mend stage, its router violations
+       rising at every stage after the eco stage; no top sign-off
      - +185.3 (lane, sign-off); -4.9 (top, closing round's extraction)
      - 0 (lane)
      - not read
      - +7.95 ps at FF (lane, sign-off); +2.6 ps (top, closing round)
      - 0 (top, global route)
      - top: 65 after the route, 62 after the eco stage, 121 after the closing round, 168 after the
-       retouch stage
+       retouch stage, 259 after the mend stage's first routing
      - 15,565 (lane, synthesized)
      - not read
      - release-8

@@ -22,7 +22,7 @@ Stages
        (0 violations), finish 38, views 15 / 15 / 15
    * - ``rxpcs``
      - synth 89, floorplan 24, scan 31, pdn 146, global 1,158, stitch 14, place 257, cts 485,
-       route 5,881, eco 3,196, close 1,255, retouch running when this record was written
+       route 5,881, eco 3,196, close 1,255, retouch 2,734, mend stopped after about 25 minutes
 
 Lane
 ----
@@ -53,7 +53,12 @@ buffers moved, 310 nets routed) left 121 violations after its first routing, 40 
 one leaf clock net, ``clknet_0_u_pipe5.u_assemble.g_part__1__.u_gate.u_icg_4_leg0_1_net``, and
 since that is over the 50 up to which the stage routes its small nets again, it kept them: setup
 -4.9 ps at SS, hold +2.6 ps at FF. The retouch stage left 168 after its first routing, and its
-first cleanup round was stopped at its limit of 20 minutes, so the stage kept those 168.
+first cleanup round was stopped at its limit of 20 minutes, so the stage kept those 168. The mend
+stage left 259 after its first routing, and its first cleanup round routed 2,548 nets again (268 nets
+near the markers with a pin on a macro held) and began at 11,353. The run was stopped there, since the
+count had risen at every stage since the eco stage and the stages after the mend stage act on a
+few dozen markers. The trim stage and its slew step were not reached, and there is no top
+sign-off from this run.
 
 Cause of the crowding
 ---------------------
@@ -67,22 +72,24 @@ register of the syndrome sums (``u_synsum.g_hold[0].syndromes[95]``, clock at 32
 hold buffers make up a skew of 45 ps between the gated branches of those two groups. core_clk had
 160.8 ps of skew at SS after the tree here, against 138.9 ps in run release-6.
 
-Most of those buffers stand in chains before the SRAMs' write pins. Of the pins that the last
-buffer of a chain in x 220 to 260 um, y 80 to 140 um drives, 173 are pins of ``u_sram5``,
-``u_sram6`` and ``u_sram7`` (63, 61 and 49), 45 are registers of ``u_synsum.g_hold``, and the rest
-are a few registers each of ``u_deskew``, the assemblers and the lane pipelines. The SRAM model
-asks for about 50 ps of hold at each input, and the receiving regions of lanes 5 to 7 lie between
-those SRAMs and the lanes' top edge, so the chains go into the rows that the receiving registers
-already crowd (their density there was not read in this run). Run release-6 needed the same hold
-at those pins, and how many buffers its later stages put there was not read, since its build
-folder is gone, so the difference between the two runs is not explained by this alone.
+The 827 hold buffers in x 220 to 260 um, y 80 to 140 um drive (read from ``cts.odb``, by the
+cell that each buffer's output reaches): 176 SRAM pins (``u_sram7`` 63, ``u_sram6`` 61,
+``u_sram5`` 49, ``u_sram4`` 3) and 228 cells of ``u_deskew``, among them the inverters in front of
+the SRAMs' write pins; 246 cells of the receiving pipelines ``u_pipe4`` to ``u_pipe7``; 45
+registers of ``u_synsum.g_hold`` and 129 of the assemblers. None drives another hold buffer. So
+about half serve the SRAMs' write paths and a third the receiving registers of lanes 4 to 7, whose
+regions lie between those SRAMs and the lanes' top edge. How many buffers run release-6 put there
+in its later stages was not read, since its build folder is gone, so the difference between the
+two runs is not explained by this alone.
 
-A write pin's hold comes from the SRAM branch of the clock trunk, which is brought to the latest gate
-stage's mean register arrival: at FF ``u_sram6.u_macro/wclk`` came at 199.5 ps, the launching registers of
-``u_deskew.sram_write_data`` at 163 to 172 ps, and the model's hold time is 50 ps, so each write
-path needs about 70 ps of data delay, two HB4 cells. The write paths had 585.8 ps of setup slack at
-SS and the read paths 607.3 ps. An earlier write clock would give that hold from the tree, but the
-project's clock tree check counts the SRAMs' clock pins in the core_clk skew limit of 100 ps (76.0
-ps at SS in run release-6), so it has room for about 20 ps of lead. The other way is room for the
-chains beside the SRAMs' pin edges in the receiving regions of lanes 5 to 7. Neither was tried in
-this run.
+A write pin's hold comes from the SRAM branch of the clock trunk, which is brought to the latest
+gate stage's mean register arrival: at FF ``u_sram6.u_macro/wclk`` came at 199.5 ps, the launching
+registers of ``u_deskew.sram_write_data`` at 163 to 172 ps, and the model's hold time is 50 ps, so
+each write path needs up to about 45 ps of data delay, one HB4 cell (36 to 38 ps at FF) or two.
+With the 319 hold buffers in front of the SRAM inputs taken out in a session on ``cts.odb``
+(placement parasitics), 521 of the 1,136 SRAM input pins are below the 10 ps hold margin at FF, the
+median at +13.2 ps. The write paths had 585.8 ps of setup slack at SS and the read paths 607.3 ps.
+An earlier write clock would give that hold from the tree, but the project's clock tree check
+counts the SRAMs' clock pins in the core_clk skew limit of 100 ps (76.0 ps at SS in run release-6),
+so it has room for about 20 ps of lead. The other way is room for those buffers beside the SRAMs'
+pin edges and in the receiving regions of lanes 4 to 7. Neither was tried in this run.

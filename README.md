@@ -31,13 +31,17 @@ The lane of the current RTL was rebuilt from a clean clone and signed off in run
 release-8 (SIGNOFF PASS, setup +185.3 ps at SS, hold +7.95 ps at FF, the same layout in both).
 The top of run release-7 did not finish, since its detailed routing was still running when the
 working session ended. Release run release-8 took the top of the current RTL through routing and
-the eco, closing and retouch stages, but its router violations stood at 65 after the route and at 62,
-121 and 168 after those stages (run release-6: 42, 1, 0 and 0), nearly all at x 220 to 250 um, y
-90 to 120 um. The clock tree stage of that run had repaired 1,765 endpoints below the hold margin
-with 2,063 hold buffers, 814 of them within x 220 to 260 um, y 80 to 140 um (run release-6: 10
-hold buffers in all at that stage). Its record gives how far the rest of the chain went and
-whether the trim stage's slew step of commit 63b244f (a net over the slew limit has its loads split by place,
-each group of at most 12 loads within 40 um driven by a BUFx4 of its own) was run on the top.
+the eco, closing and retouch stages, but its router violations stood at 65 after the route and at
+62, 121 and 168 after those stages (run release-6: 42, 1, 0 and 0), nearly all at x 220 to 250
+um, y 90 to 120 um, and at 259 after the mend stage's first routing, where the run was stopped.
+The clock tree stage of that run had repaired 1,765 endpoints below the hold margin with 2,063
+hold buffers, 827 of them in that place, about half for the SRAMs' write paths and a third for the
+receiving registers of lanes 4 to 7 (run release-6: 10 hold buffers in all at that stage). Its
+record gives the figures and the two ways open (room for those buffers there, or an earlier SRAM
+write clock within the core_clk skew limit). **The trim stage's slew step of commit 63b244f** (a
+net over the slew limit has its loads split by place, each group of at most 12 loads within 40 um
+driven by a BUFx4 of its own) **has not been run on a top**, so the slew fault of run release-6 is
+mended in the script and not yet shown mended in a layout. Both misses stand in `signoff/pending`.
 
 The last top layout that finished is that of run release-6 (RTL at commit d4e0b6b, flow scripts of
 commit 061c779). Its sign-off failed on electrical alone, two pins of one net at 709 ps of slew at
