@@ -93,3 +93,24 @@ An earlier write clock would give that hold from the tree, but the project's clo
 counts the SRAMs' clock pins in the core_clk skew limit of 100 ps (76.0 ps at SS in run release-6),
 so it has room for about 20 ps of lead. The other way is room for those buffers beside the SRAMs'
 pin edges and in the receiving regions of lanes 4 to 7. Neither was tried in this run.
+
+The trim stage's sessions on the retouch database (a probe)
+-----------------------------------------------------------
+
+Since the run did not reach the trim stage, its sessions were run on this run's retouch database
+as if it were the ease stage's, in a folder of their own (14 threads). This shows how the slew
+step acts on a top database. It says nothing of the stage's result on an ease stage's layout.
+
+- The checker's session found 987 markers. The report session's extraction read setup +7.0 ps at
+  SS, hold +9.9 ps at FF and core_clk at the top's registers from 411.5 to 582.1 ps at SS.
+- At the stage's target of 315 ps after routing, one net was over: ``ring_clk_west_2_net``, a
+  clock trunk net of three pins (``ring_clk_west_2``, a BUFx12 at x 217.6 um, driving
+  ``ring_clk_w`` at x 109.4 um and ``ring_clk_e`` at x 325.4 um), at 419.1 ps at SS. The step
+  leaves clock nets to the tree, and no stage after the tree mends a clock net's slew, so this net
+  would fail the electrical check.
+- With the target lowered to 200 ps in a copy of the script outside the repository, so that the
+  step had nets to act on, the report session listed 286 nets and took 204 faster Vt cells in
+  place. The slew session split the loads of 10 nets into 18 groups, each with a BUFx4 of its own
+  (``net13336``, 25 loads over the target, in 3 groups; ``net11464``, 47 of its 64 loads, in 4
+  groups of 11 or 12), legalized them and named 27 nets for a global route and 89 within their
+  wires' guides. Its routing session was still running when this record was written.
