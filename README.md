@@ -41,7 +41,11 @@ record gives the figures and the two ways open (room for those buffers there, or
 write clock within the core_clk skew limit). **The trim stage's slew step of commit 63b244f** (a
 net over the slew limit has its loads split by place, each group of at most 12 loads within 40 um
 driven by a BUFx4 of its own) **has not been run on a top**, so the slew fault of run release-6 is
-mended in the script and not yet shown mended in a layout. Both misses stand in `signoff/pending`.
+mended in the script and not yet shown mended in a layout. A probe of its sessions on the
+retouch stage's database of run release-8 split the loads of 10 nets into groups of at most 12
+(with its target lowered to have nets to act on), and found a clock trunk net,
+`ring_clk_west_2_net`, at 419.1 ps of slew at SS, which no stage mends. These misses stand in
+`signoff/pending`.
 
 The last top layout that finished is that of run release-6 (RTL at commit d4e0b6b, flow scripts of
 commit 061c779). Its sign-off failed on electrical alone, two pins of one net at 709 ps of slew at
