@@ -110,7 +110,12 @@ step acts on a top database. It says nothing of the stage's result on an ease st
   would fail the electrical check.
 - With the target lowered to 200 ps in a copy of the script outside the repository, so that the
   step had nets to act on, the report session listed 286 nets and took 204 faster Vt cells in
-  place. The slew session split the loads of 10 nets into 18 groups, each with a BUFx4 of its own
-  (``net13336``, 25 loads over the target, in 3 groups; ``net11464``, 47 of its 64 loads, in 4
-  groups of 11 or 12), legalized them and named 27 nets for a global route and 89 within their
-  wires' guides. Its routing session was still running when this record was written.
+  place. The slew session took the 10 worst nets, left the ring clock net, and split the loads of
+  the other 9 into 18 groups, each with a BUFx4 of its own (``net13336``, 25 loads over the
+  target, in 3 groups; ``net11464``, 47 of its 64 loads, in 4 groups of 11 or 12). It legalized
+  them and named 27 nets for a global route and 89 within their wires' guides. The routing session
+  ended with 58 violations in the place it worked on. The report session on its extraction found
+  8 of the 9 nets and every new buffer's output below 200 ps. ``_47797_`` (285.0 ps before, two
+  loads 46 um apart, one buffer each) was still over 200 ps. ``ring_clk_west_2_net`` read 418.6 ps
+  and ``clock_tap_4_leg0_net`` 262.5 ps, both left as clock nets. At the stage's own target of
+  315 ps, no signal net was over the limit before or after.

@@ -42,8 +42,9 @@ write clock within the core_clk skew limit). **The trim stage's slew step of com
 net over the slew limit has its loads split by place, each group of at most 12 loads within 40 um
 driven by a BUFx4 of its own) **has not been run on a top**, so the slew fault of run release-6 is
 mended in the script and not yet shown mended in a layout. A probe of its sessions on the
-retouch stage's database of run release-8 split the loads of 10 nets into groups of at most 12
-(with its target lowered to have nets to act on), and found a clock trunk net,
+retouch stage's database of run release-8 split the loads of 9 nets into groups of at most 12
+(with its target lowered to 200 ps to have nets to act on), after which 8 of them read below 200
+ps, and found a clock trunk net,
 `ring_clk_west_2_net`, at 419.1 ps of slew at SS, which no stage mends. These misses stand in
 `signoff/pending`.
 
