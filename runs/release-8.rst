@@ -117,5 +117,10 @@ step acts on a top database. It says nothing of the stage's result on an ease st
   ended with 58 violations in the place it worked on. The report session on its extraction found
   8 of the 9 nets and every new buffer's output below 200 ps. ``_47797_`` (285.0 ps before, two
   loads 46 um apart, one buffer each) was still over 200 ps. ``ring_clk_west_2_net`` read 418.6 ps
-  and ``clock_tap_4_leg0_net`` 262.5 ps, both left as clock nets. At the stage's own target of
-  315 ps, no signal net was over the limit before or after.
+  and ``clock_tap_4_leg0_net`` 262.5 ps, both left as clock nets. The same extraction read 27
+  pins over the 320 ps limit at SS, where before the round only the ring clock net's two were over.
+  25 are loads of ``net13321`` (39 pins, driven by ``place13321``, a BUFx8), up to 443.8 ps. That
+  net was one of the 89 routed again within its wires' guides, because a new buffer stood over its
+  wires, and it came back slower. ``place13320/A`` read 418.2 ps. In the stage, a second slew
+  round would take such nets. The probe ran one round, so whether the second round clears them
+  was not seen.

@@ -44,7 +44,8 @@ driven by a BUFx4 of its own) **has not been run on a top**, so the slew fault o
 mended in the script and not yet shown mended in a layout. A probe of its sessions on the
 retouch stage's database of run release-8 split the loads of 9 nets into groups of at most 12
 (with its target lowered to 200 ps to have nets to act on), after which 8 of them read below 200
-ps, and found a clock trunk net,
+ps. A 39-pin net that the round routed again beside a new buffer, `net13321`, came back at 443.8
+ps, over the 320 ps limit, and a second round was not run. The probe also found a clock trunk net,
 `ring_clk_west_2_net`, at 419.1 ps of slew at SS, which no stage mends. These misses stand in
 `signoff/pending`.
 
